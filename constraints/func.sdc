@@ -73,14 +73,14 @@ set_max_delay 8.33 -ignore_clock_latency -to [get_ports {spi_miso irq}]
 set chain_heads {}
 foreach bit {0 1 2 3 4 5 6 7} {
   set nets [get_nets -of_objects [get_pins "pad_img_data_$bit/p2c"]]
-  # Follow input buffers that repair may have put ahead of the chain head
-  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+  # Follow buffers and hold delay cells that repair may have put ahead of the chain head
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
     set next {}
     foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
       if {[get_property $pin lib_pin_name] == "SCD"} {
         lappend chain_heads $pin
-      } elseif {[string match "sg13g2_buf*" [get_property $cell ref_name]]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
         lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
       }
     }

@@ -43,19 +43,32 @@ if {[catch {global_route -congestion_iterations 50 \
 estimate_parasitics -global_routing
 report_timing_state "after global route"
 
-# Repair setup at global route
-# Only core_clk setup is repaired here, since each change reroutes its nets
-# and hold was settled one corner at a time after the tree.
+# Repair at global route
+# Slew and capacitance are repaired on every run, since a few hundred long nets
+# (bank addresses, crossbar responses, SRAM data inputs) were over their limits
+# with global-route parasitics and worse once extracted. Setup is repaired by
+# sizing and cloning, as in placement.
 puts [format "core_clk setup slack at global route: %.3f" [core_setup_slack]]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 if {[core_setup_slack] < 0.0} {
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,clone"
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_timing_state "after repair at global route"
 }
+
+# Repair hold at global route
+# With both corners loaded, vid_div and vid_clk take the slow latency up to the
+# divider at the fast corner too, which shows hold misses that a one-corner
+# analysis does not have. Their endpoints are left out here and repaired in the
+# one-corner sessions of the ECO stage. The SRAM data inputs need about 1 ns.
+set_false_path -hold -to [get_clocks {vid_div vid_clk}]
+repair_timing -hold -hold_margin 0.1 -max_utilization 75 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt
+connect_supplies
+estimate_parasitics -global_routing
+report_timing_state "after repair at global route"
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports_dir/grt_electrical.rpt
 
 # Repair antennas
 # The ratio margin leaves room for the longer wires of detailed routing.
@@ -78,12 +91,19 @@ if {[core_setup_slack] < $setup_floor} {
 }
 
 # Detailed route
-detailed_route \
-  -output_drc $reports_dir/route_drc.rpt -save_guide_updates -verbose 1
-set violations [detailed_route_num_drvs]
-puts "router violations: $violations"
+detailed_route -output_drc $reports_dir/route_drc.rpt -save_guide_updates -verbose 1
+puts "router violations: [detailed_route_num_drvs]"
 
-# Check antennas on the real wires
+# Repair antennas on the routed wires
+# The margin at global route leaves some nets over the ratio once detailed
+# routing has set their real layers. Each round adds diodes and routes the
+# touched nets again, which costs about ten minutes.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  connect_supplies
+  detailed_route -output_drc $reports_dir/route_drc.rpt -save_guide_updates -verbose 1
+  puts "antenna round $round: router violations [detailed_route_num_drvs]"
+}
 check_antennas -report_file $reports_dir/antenna.rpt
 
 save_stage 5_2_route

@@ -39,9 +39,13 @@ floorplan-check: place
 # Continuous integration
 check: model-selftest bench-check coverage mutants early floorplan-check
 
-# Full sign-off from a clean checkout
+# Full sign-off from a clean checkout, then the project's own checks
+# Both always run. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: cases final
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -527,6 +527,49 @@ multiplexer, and in func mode the four branches are balanced against each other.
 The skew within the core domain is at most 0.6 ns and the insertion delay at
 most 3.5 ns.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the clock-tree stage from this structure, not from the
+tree builder's defaults:
+
+- The root multiplexer stands at the head of the bank corridor nearest the
+  ``core_clk`` pad. The trunk runs down that corridor to the four group
+  multiplexers and the stagger delay line, which sit together at the corridor
+  mouth, so that every group starts from one point in both func and shift.
+- The seven clock multiplexers (root, four groups, image and video) are sized
+  up to ``mux2_2`` and held in place while the tree is built, because the tree
+  builder moves each tree's driver to the middle of its sinks.
+- G3 spans the whole core, so its registers are cut into four columns by two
+  rows of equal register count, each with its own ``buf_16`` branch buffer. G2
+  and G1 are cut two by two in the same way, and G0 keeps one register tree
+  and one tree below its clock gates.
+- Each SRAM gets its own leaf buffer, a twin of the leaf that clocks its output
+  register, so that the macro and the register that samples its data are
+  clocked together.
+- The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most
+  eight sinks, within 60 um, and buffers stand at most 200 um apart.
+- The branches are then brought to the latest branch's mean arrival with
+  ``buf_4`` chains ahead of each branch root, in two rounds.
+
+The pad and root multiplexer alone take about 1 ns at the slow corner, and the
+latest branches, which set the balance target, are the gated trees. Core
+insertion delay therefore misses 3.5 ns at the slow corner on the current tree
+(runs/README.rst gives the figure of the latest run).
+
+Timing repair
+~~~~~~~~~~~~~
+
+Hold is repaired after the tree one corner at a time, in a session of its own,
+because with both corners loaded ``vid_div`` and ``vid_clk`` take the slow
+latency up to the divider at the fast corner and show hold misses that do not
+exist. At global route, slew, capacitance, setup and hold are repaired with both
+corners loaded and the two video clocks left out of hold repair. The ECO stage
+then works on the routed database, one corner per session with extracted
+parasitics: fast first, then slow, where it also repairs slew and setup. It
+puts ``dlygate4sd3`` cells in front of each pin that still misses hold and
+routes only the nets that changed.
+
 Video clocks
 ~~~~~~~~~~~~
 

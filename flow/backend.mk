@@ -5,7 +5,7 @@ FLOW_FINAL_GDS := $(FLOW_RESULTS)/final.gds
 KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 FILLER_SCRIPT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
 
-.PHONY: stitch cts route finish gds final
+.PHONY: stitch cts route eco finish gds final handoff
 
 # Scan chains by location
 stitch: place
@@ -23,9 +23,15 @@ route: cts
 	@$(STAGE) route $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/cts flow/route.tcl $(FLOW_COMMON) -- \
 	  $(OPENROAD) flow/route.tcl
 
+# Timing ECO on the routed database, one corner per session
+eco: route
+	@$(STAGE) eco $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/route flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) -- \
+	  sh -c 'EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && ECO_CORNER=fast $(OPENROAD) flow/eco.tcl && \
+	  EXTRACT_STAGE=5_3_eco_fast $(OPENROAD) flow/extract.tcl && ECO_CORNER=slow $(OPENROAD) flow/eco.tcl'
+
 # Fill cells, final database, DEF, netlist and parasitics
-finish: route
-	@$(STAGE) finish $(FLOW_FINAL_ODB) $(FLOW_STAMPS)/route flow/finish.tcl $(FLOW_COMMON) -- \
+finish: eco
+	@$(STAGE) finish $(FLOW_FINAL_ODB) $(FLOW_STAMPS)/eco flow/finish.tcl $(FLOW_COMMON) -- \
 	  $(OPENROAD) flow/finish.tcl
 
 # Stream-out, seal ring and fill
@@ -37,3 +43,12 @@ gds: finish
 	  $(FLOW_RESULTS)/final_unfilled.gds'
 
 final: gds
+
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, parasitics and SDC
+HANDOFF_DIR := $(FLOW_BUILD)/handoff
+handoff: gds
+	@$(STAGE) handoff $(HANDOFF_DIR)/banburyn.lef $(FLOW_STAMPS)/gds flow/handoff.tcl \
+	  constraints/shift.sdc constraints/capture.sdc $(FLOW_COMMON) -- \
+	  sh -c 'for corner in slow typ fast; do HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl || exit 1; done && \
+	  cp $(FLOW_FINAL_GDS) $(FLOW_RESULTS)/final.v $(FLOW_RESULTS)/final.spef $(HANDOFF_DIR)/ && \
+	  cp -r constraints $(HANDOFF_DIR)/'

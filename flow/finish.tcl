@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage $results_dir/5_2_route.odb
+open_stage $results_dir/5_3_eco.odb
 set_propagated_clock [all_clocks]
 
 # Fill the rows

@@ -47,6 +47,21 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Note the pins of every net
+# Removing a buffer joins two nets, and the net that is kept changes its pins
+# without any of its cells moving.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set connected [dict create]
+foreach net [$block getNets] {
+  dict set connected [$net getName] [net_pins $net]
+}
+
 # Layer capacity, as in the route stage
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
@@ -54,9 +69,11 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.05
 
 # Repair slew, capacitance and setup at the slow corner
+# Setup repair sizes and clones only, since removing buffers would also take
+# out the delay cells of the fast session.
 if {$corner eq "slow"} {
   repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 0.02 -sequence "unbuffer,sizeup,swap,clone"
+  repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap,clone"
 }
 
 # Add hold delay cells at each failing endpoint
@@ -91,6 +108,15 @@ check_placement -verbose
 
 # Remove the wires of every net whose pins were added, moved or resized
 set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {

@@ -35,12 +35,15 @@ finish: eco
 	  $(OPENROAD) flow/finish.tcl
 
 # Stream-out, seal ring and fill
-# gds.py fills Activ and GatPoly itself, and the kit's script adds the metal fill.
+# gds.py fills Activ and GatPoly itself, metal_fill.py fills Metal1 to Metal5,
+# and the kit's script adds the TopMetal fill.
 gds: finish
-	@$(STAGE) gds $(FLOW_FINAL_GDS) $(FLOW_STAMPS)/finish flow/gds.py -- \
+	@$(STAGE) gds $(FLOW_FINAL_GDS) $(FLOW_STAMPS)/finish flow/gds.py flow/metal_fill.py -- \
 	  sh -c '$(KLAYOUT_KIT) -r flow/gds.py -rd results=$(FLOW_RESULTS) -rd reports=$(FLOW_BUILD)/reports && \
-	  $(KLAYOUT_KIT) -r $(FILLER_SCRIPT) -rd output_file=$(FLOW_FINAL_GDS) -rd no_activ \
-	  $(FLOW_RESULTS)/final_unfilled.gds'
+	  klayout -b -r flow/metal_fill.py -rd input=$(FLOW_RESULTS)/final_unfilled.gds \
+	  -rd output=$(FLOW_RESULTS)/final_metal_fill.gds && \
+	  $(KLAYOUT_KIT) -r $(FILLER_SCRIPT) -rd output_file=$(FLOW_FINAL_GDS) -rd no_activ -rd no_metal \
+	  $(FLOW_RESULTS)/final_metal_fill.gds'
 
 final: gds
 

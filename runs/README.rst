@@ -18,9 +18,21 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    06     clock tree (run 04)      +0.304       0            +0.070    n/a        n/a       n/a         r06_clock_tree.rst
    06b    global route (run 06)    -0.98        n/a          n/a       n/a        n/a       n/a         r06_clock_tree.rst
    07     global route, own adj.   +0.103       0            -0.399    0          n/a       n/a         r07_global_route.rst
+   08     routed, antennas clean   -1.731       -19.49       -0.491 f  0          35 **     60%         r08_first_routed_database.rst
+   09     clean build, routed      -1.836       -21.41       -0.024 f  0          n/a       60%         r09_clean_build.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
+\** DRC of the sign-off command on the run 08 GDS, before the ECO: 34 density
+items (one global, 33 windows) and one TopMetal2 spacing item. Runs 08 and 09 give
+extracted slack; their hold figure is at the fast corner loaded alone (f).
 Hold in runs 04 and 06 is at the fast corner; run 06 uses parasitics
 estimated from placement. Area is standard-cell area at synthesis
 and utilization of the core after placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b953032``, the RTL that runs 04b, 08 and 09
+implement. From here on an RTL change needs a reason from a report, a review or
+a failing test, and its run record names it.

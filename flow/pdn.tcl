@@ -20,9 +20,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # The ring on TopMetal1 and TopMetal2 sits in the 35 um between core and pads
 # and takes every core supply pad. Straps on both top metals cross the whole
-# core, and drop to the Metal1 rails by stacked vias.
+# core, and drop to the Metal1 rails by stacked vias. The two rings stand 5 um
+# apart, the kit's spacing for wide TopMetal2 lines with a long parallel run
+# (TM2.bR), which 3 um broke.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 3.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 5.0 \
   -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 \

@@ -78,10 +78,14 @@ The GDS was streamed before the ECO, with the kit's metal fill.
 The kit's metal fill keeps 1.5 to 2 um between 1 um squares, which gives at
 most 11 to 16% where nothing else is drawn, and the logic bands route only 15
 to 24% of Metal2 to Metal5. ``flow/metal_fill.py`` now fills Metal1 to Metal5
-with 2 um squares 0.8 um apart and 1 um squares in the gaps left, in 4 minutes.
+with 2 um squares and then 1 um squares in the gaps left, in 4 minutes. The
+kit's density deck, run alone on this run's GDS with that fill (2 um squares
+0.8 um apart, 1 um squares 0.6 um apart, 0.5 um from other metal), passed the
+global minimum on every layer and every window of Metal4 and Metal5, and left 13
+windows under 25%: 7 on Metal2 (lowest 19.7%) and 6 on Metal3.
 The core rings on TopMetal1 and TopMetal2 were 3 um apart, and the kit wants 5 um
 between wide TopMetal2 lines with a long parallel run. The power-grid stage now
-spaces them 5 um apart. Neither fix has been through a DRC run on a final GDS
+spaces them 5 um apart. Neither fix has been through the sign-off command's DRC on a final GDS
 yet.
 
 Not checked in this run: timing sign-off, IR drop, the project's own checks on

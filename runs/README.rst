@@ -19,7 +19,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    06b    global route (run 06)    -0.98        n/a          n/a       n/a        n/a       n/a         r06_clock_tree.rst
    07     global route, own adj.   +0.103       0            -0.399    0          n/a       n/a         r07_global_route.rst
    08     routed, antennas clean   -1.731       -19.49       -0.491 f  0          35 **     60%         r08_first_routed_database.rst
-   09     clean build, routed      -1.836       -21.41       -0.024 f  0          n/a       60%         r09_clean_build.rst
+   09     routed, fast ECO         -1.836       -21.41       -0.024 f  0          n/a       60%         r09_clean_build.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.

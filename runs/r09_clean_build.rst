@@ -19,7 +19,8 @@ run of the complete flow as committed, with repair at global route.
                                       detailed route 0 violations in 58 min;
                                       antennas clean after two rounds
    eco, fast session                  19 delay cells in front of 19 pins, 74 nets
-                                      routed again, 0 violations
+                                      routed again, 0 violations, antennas clean
+   eco, slow session      not run     stopped, see below
    =====================  ==========  ==================================================
 
 Repair at global route, both corners loaded (the fast figures include the
@@ -51,3 +52,9 @@ on one cell). The reset tree also misses recovery by 0.28 ns at a bank output
 register, where hold repair put eight delay cells on the system reset. The slow
 session of the ECO sizes and clones against both. Its first attempt stopped on
 joined nets (DRT-0206, see run 08) and was run again with the fix.
+
+Stage reached: the fast session of the ECO (``5_3_eco_fast.odb``). The rerun of
+the ECO stage was stopped after that session by a command meant for the test
+bed of run 08, whose pattern also matched this make's command line, so the
+slow session, fill, GDS, the full sign-off run and the project's own checks on
+this database did not run. None of the figures above is a sign-off figure.

@@ -90,9 +90,9 @@ and were each seen to fail on a bad input (`make check-scripts-fail`).
 
 Run 08 routed the chip with no router or antenna violation; its GDS passed LVS
 and the bench and MBIST passed on its routed netlist, and its DRC found 35
-items, all fixed in the flow since (metal fill and core-ring spacing) but not
-yet run again. Run 09, the first clean build of the committed flow, reached the
-routed database and the ECO stage.
+items. The core-ring spacing is fixed in the flow, and the project's own metal
+fill leaves 13 of the 33 density windows under 25% on that GDS. Run 09, the first clean build of the committed flow, reached the
+routed database and the fast-corner session of the ECO stage.
 
 Open: a full sign-off run on the final GDS and the project's own checks on the
 final layout; setup at the slow corner (-1.8 ns extracted on the crossbar's

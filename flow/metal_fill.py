@@ -9,12 +9,13 @@ import pya
 # at most 11 to 16% in open areas. The logic bands route only 15 to 24% of
 # Metal2 to Metal5, so 800 um windows stayed under the 25% minimum and Metal2
 # under the 35% global minimum. This fill uses larger squares at the rule's
-# spacing: 2 um squares 0.8 um apart, then 1 um squares in the gaps left.
+# spacing: 2 um squares 0.6 um apart, then 1 um squares 0.42 um apart in the
+# gaps left, each 0.42 um from other metal.
 LAYERS = [(8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]
-SPACE_TO_METAL = 0.5
+SPACE_TO_METAL = 0.42
 TRANS_SPACE = 1.0
 EDGE_INSET = 4.0
-PATTERNS = [(2.0, 2.8), (1.0, 1.6)]
+PATTERNS = [(2.0, 2.6), (1.0, 1.42)]
 
 layout = pya.Layout()
 layout.read(input)  # noqa: F821, set by -rd

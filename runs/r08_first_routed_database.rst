@@ -82,7 +82,11 @@ with 2 um squares and then 1 um squares in the gaps left, in 4 minutes. The
 kit's density deck, run alone on this run's GDS with that fill (2 um squares
 0.8 um apart, 1 um squares 0.6 um apart, 0.5 um from other metal), passed the
 global minimum on every layer and every window of Metal4 and Metal5, and left 13
-windows under 25%: 7 on Metal2 (lowest 19.7%) and 6 on Metal3.
+windows under 25%: 7 on Metal2 (lowest 19.7%) and 6 on Metal3. With 2 um
+squares 0.6 um apart and 1 um squares 0.42 um apart, each 0.42 um from other
+metal (the kit's own spacing), 6 windows remain, all on Metal2 (lowest 22.3%).
+The Metal2 windows over the logic bands need more than square fill between the
+routed wires gives; this stays open.
 The core rings on TopMetal1 and TopMetal2 were 3 um apart, and the kit wants 5 um
 between wide TopMetal2 lines with a long parallel run. The power-grid stage now
 spaces them 5 um apart. Neither fix has been through the sign-off command's DRC on a final GDS

@@ -29,7 +29,7 @@ run has been made yet (see Status).
 | static IR drop, printing and shift, 1.25 x peak | <= 2% per rail | printing 0.620% VDD, 0.604% VSS; shift 0.549% VDD, 0.584% VSS (unrouted grid, earlier tree) | runs/r06 |
 | shift stagger between group mean arrivals | 2.5 +/- 0.5 ns | 2.26 to 2.48 ns at slow and fast (estimated parasitics) | runs/r08 |
 | shift groups | <= 30% of flops each | G0 27.2%, G1 27.6%, G2 22.4%, G3 22.7% | runs/r08 |
-| DRC | clean | **35 items** on the run 08 GDS (34 density, 1 TopMetal2 ring spacing); with the own fill 13 density windows remain (density deck alone); ring spacing fixed, not yet run | runs/r08 |
+| DRC | clean | **35 items** on the run 08 GDS (34 density, 1 TopMetal2 ring spacing); with the own fill 6 Metal2 density windows remain (density deck alone, lowest 22.3%); ring spacing fixed, not yet run | runs/r08 |
 | LVS | clean | pass on the run 08 GDS | runs/r08 |
 | MBIST and bench on the routed netlist | pass | pass on the run 08 routed netlist (before its ECO) and on the synthesized netlist | runs/r08 |
 | line time | <= 30,720 core cycles | 30,720 | runs/r02 (bench, test=workload) |
@@ -91,7 +91,7 @@ and were each seen to fail on a bad input (`make check-scripts-fail`).
 Run 08 routed the chip with no router or antenna violation; its GDS passed LVS
 and the bench and MBIST passed on its routed netlist, and its DRC found 35
 items. The core-ring spacing is fixed in the flow, and the project's own metal
-fill leaves 13 of the 33 density windows under 25% on that GDS. Run 09, the first clean build of the committed flow, reached the
+fill leaves 6 of the 33 density windows under 25% on that GDS, all on Metal2. Run 09, the first clean build of the committed flow, reached the
 routed database and the fast-corner session of the ECO stage.
 
 Open: a full sign-off run on the final GDS and the project's own checks on the

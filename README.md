@@ -83,9 +83,10 @@ rerun only when the content of its inputs changes.
 Closed: full RTL at size, frozen at commit `b953032`; the reference model and
 an eight-run chip testbench that passes on the RTL (101 s under the sign-off
 command); coverage (99.1% of lines, 97.9% of branches, in CI); mutants (30 of
-30 and 19 of 20, runs/r03); constraints in three modes that pass the early
-sign-off run; scan stitching and a designed clock tree; and a flow that
-routes, repairs, fills and streams out the chip. The project's own checks exist
+30 and 19 of 20, runs/r03, whose one survivor changes nothing at the pads);
+constraints in three modes that pass the early sign-off run; scan stitching and
+a designed clock tree; and a flow that routes, repairs, fills and streams out
+the chip. The project's own checks exist
 and were each seen to fail on a bad input (`make check-scripts-fail`).
 
 Run 08 routed the chip with no router or antenna violation; its GDS passed LVS
@@ -97,7 +98,6 @@ routed database and the fast-corner session of the ECO stage.
 Open: a full sign-off run on the final GDS and the project's own checks on the
 final layout; setup at the slow corner (-1.8 ns extracted on the crossbar's
 long wires before the slow ECO session); core insertion delay (4.21 ns at slow before
-routing against 3.5 ns); the bench's 101 s against the 40 s guide; one
-surviving control mutant. `signoff/pending` lists each open sign-off item with
-its reason. This is a single flat level, so flat timing across a hierarchy does
-not apply.
+routing against 3.5 ns); the bench's 101 s against the 40 s guide.
+`signoff/pending` lists each open sign-off item with its reason. This is a
+single flat level, so flat timing across a hierarchy does not apply.

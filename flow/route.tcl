@@ -64,7 +64,18 @@ set_false_path -hold -to [get_clocks {vid_div vid_clk}]
 repair_timing -hold -hold_margin 0.1 -max_utilization 75 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt
+
+# Route every net again
+# The incremental router can end with overflow where the repair's new cells
+# land in a full region (the clean build after the ring change stopped here
+# with GRT-0116), so it ends with congestion allowed and the whole design is
+# then routed globally again, which takes about three minutes.
+global_route -end_incremental -allow_congestion
+if {[catch {global_route -congestion_iterations 50 \
+    -congestion_report_file $reports_dir/congestion_repair.rpt -verbose} message]} {
+  save_stage 5_1_grt_failed
+  error "global route after repair left overflow: $message"
+}
 connect_supplies
 estimate_parasitics -global_routing
 report_timing_state "after repair at global route"

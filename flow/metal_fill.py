@@ -8,14 +8,20 @@ import pya
 # The kit's metal fill keeps 1.5 to 2 um between its 1 um squares, which gives
 # at most 11 to 16% in open areas. The logic bands route only 15 to 24% of
 # Metal2 to Metal5, so 800 um windows stayed under the 25% minimum and Metal2
-# under the 35% global minimum. This fill uses larger squares at the rule's
-# spacing: 2 um squares 0.6 um apart, then 1 um squares 0.42 um apart in the
-# gaps left, each 0.42 um from other metal.
+# under the 35% global minimum. This fill puts 2 um squares 0.6 um apart in
+# open areas, then 1 um squares 0.42 um apart in the gaps left. On Metal2 those
+# gaps take strips of any shape at least 1 um wide instead, cut into tiles of at
+# most 5 um, since squares on a grid used only a third of the gaps between its
+# routed wires. Strips on Metal4 and Metal5 would take them over the 60% global
+# maximum.
 LAYERS = [(8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]
 SPACE_TO_METAL = 0.42
 TRANS_SPACE = 1.0
 EDGE_INSET = 4.0
 PATTERNS = [(2.0, 2.6), (1.0, 1.42)]
+FILL_WIDTH = 1.0
+FILL_SPACE = 0.42
+TILE = 5.0
 
 layout = pya.Layout()
 layout.read(input)  # noqa: F821, set by -rd
@@ -55,6 +61,22 @@ if inside.is_empty():
     sys.exit(1)
 trans_keep_out = region_of(26, 0).sized(micron(TRANS_SPACE)) + region_of(160, 0)
 
+
+def tile_cuts(box):
+    cuts = pya.Region()
+    step = micron(TILE + FILL_SPACE)
+    for x in range(box.left + micron(TILE), box.right, step):
+        cuts.insert(pya.Box(x, box.bottom, x + micron(FILL_SPACE), box.top))
+    for y in range(box.bottom + micron(TILE), box.top, step):
+        cuts.insert(pya.Box(box.left, y, box.right, y + micron(FILL_SPACE)))
+    return cuts
+
+
+def opened(region):
+    half = micron(FILL_WIDTH / 2)
+    return region.sized(-half).sized(half)
+
+
 # Fill each layer around its own shapes
 for number, name in LAYERS:
     start = time.time()
@@ -65,8 +87,9 @@ for number, name in LAYERS:
         keep_out += macros.sized(micron(SPACE_TO_METAL))
     free = (inside - keep_out).merged()
     fill_layer = layout.layer(number, 22)
+    patterns = PATTERNS[:1] if name == "Metal2" else PATTERNS
     squares = 0
-    for size, pitch in PATTERNS:
+    for size, pitch in patterns:
         cell = layout.create_cell(f"fill_{name.lower()}_{size:g}")
         cell.shapes(fill_layer).insert(pya.DBox(0.0, 0.0, size, size))
         remaining = pya.Region()
@@ -75,7 +98,25 @@ for number, name in LAYERS:
         squares += sum(instance.cell_inst.size() for instance in top.each_inst()
                        if instance.cell_index == cell.cell_index())
         free = remaining
-    print(f"metal fill: {name}, {squares} squares in {time.time() - start:.0f} s", flush=True)
+    strips = pya.Region()
+    if name == "Metal2":
+
+        # Fill the gaps between wires with strips
+        # The squares' remaining area touches their lower left edges, so the
+        # squares themselves are kept out again at the fill spacing. Strips that
+        # still break the width or spacing rule after the cut are dropped.
+        placed = pya.Region(top.begin_shapes_rec(fill_layer))
+        gaps = opened(free - placed.sized(micron(FILL_SPACE)))
+        strips = opened(gaps - tile_cuts(gaps.bbox())).merged()
+        faults = strips.width_check(micron(FILL_WIDTH)).polygons()
+        faults += strips.space_check(micron(FILL_SPACE)).polygons()
+        strips -= strips.interacting(faults)
+        strips = strips.with_bbox_max(None, micron(TILE) + 1)
+        strip_cell = layout.create_cell(f"fill_{name.lower()}_strips")
+        strip_cell.shapes(fill_layer).insert(strips)
+        top.insert(pya.CellInstArray(strip_cell.cell_index(), pya.Trans()))
+    print(f"metal fill: {name}, {squares} squares and {strips.count()} strips "
+          f"in {time.time() - start:.0f} s", flush=True)
 
 # Write the stream without PCell context
 save = pya.SaveLayoutOptions()

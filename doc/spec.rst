@@ -570,6 +570,12 @@ parasitics: fast first, then slow, where it also repairs slew and setup. It
 puts ``dlygate4sd3`` cells in front of each pin that still misses hold and
 routes only the nets that changed.
 
+Hold repair after the tree also puts delay cells on the trees of the reset
+synchronizers, and at the slow corner these cost recovery time. The fast ECO
+session therefore takes out each such cell whose output keeps at least 0.58 ns
+of hold and removal slack, which is a delay cell's fast delay with a 0.08 ns
+margin. The slow session adds a cell back wherever its own removal check fails.
+
 Video clocks
 ~~~~~~~~~~~~
 
@@ -946,6 +952,24 @@ in the sign-off configuration. The chip is flat, so the whole limit belongs to
 one level. The project's script checks 1.25 times the highest window of both
 workloads. In shift the stagger spreads the edges of the four groups, which
 lowers the peak but not the average current.
+
+Metal fill
+~~~~~~~~~~
+
+Every 800 um window must hold at least 25% of each metal, and each of Metal1
+to Metal5 at least 35% over the die. The routed logic covers only 10 to 24% of
+Metal2 to Metal5, so the GDS stage adds its own fill on Metal1 to Metal5 before
+the kit's script fills TopMetal1 and TopMetal2. The fill follows the kit's
+filler rules: at least 1 um wide, at most 5 um across, 0.42 um from other fill
+and from metal, and 1 um from transistors. Open areas take 2 um squares 0.6 um
+apart and the gaps left take 1 um squares 0.42 um apart. On Metal2 those gaps
+take strips instead, of any outline that is at least 1 um wide, cut into tiles
+of 5 um, because squares on a grid filled only a third of the room between its
+routed wires. A strip that still breaks the width or spacing rule after the cut
+is dropped. Strips on Metal4 and Metal5 would take those layers over the 60%
+global maximum. The SRAM
+outlines are kept free of fill on Metal1 to Metal4, the layers that the macros
+use.
 
 
 Verification

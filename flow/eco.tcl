@@ -76,6 +76,35 @@ if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap,clone"
 }
 
+# Take out reset delay cells that removal does not need
+# Hold repair after the tree put delay cells on the reset synchronizers'
+# trees, on estimated parasitics, and at the slow corner they then cost more
+# than the recovery check has (run 09: -0.282 ns). At the fast corner each one
+# whose output keeps more removal and hold slack than a delay cell gives there
+# is taken out, one at a time, upstream first. The slow session puts cells
+# back where its own removal check fails.
+if {$corner eq "fast"} {
+  set reset_cells {}
+  foreach path [find_timing_paths -path_delay max -path_group asynchronous \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$inst ne "" && [string match sg13g2_dlygate* [get_property $inst ref_name]] &&
+          [get_full_name $inst] ni $reset_cells} {
+        lappend reset_cells [get_full_name $inst]
+      }
+    }
+  }
+  set removed 0
+  foreach name $reset_cells {
+    if {[get_property [get_pins $name/X] slack_min] >= 0.5 + 0.08} {
+      remove_buffers $name
+      incr removed
+    }
+  }
+  puts "ECO: $removed of [llength $reset_cells] delay cells taken off the reset trees"
+}
+
 # Add hold delay cells at each failing endpoint
 # repair_timing inserted no buffer on the routed database and left the SRAM
 # data inputs failing (RSZ-0064), so delay cells go in front of each failing

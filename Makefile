@@ -40,11 +40,12 @@ floorplan-check: place
 check: model-selftest bench-check coverage mutants early floorplan-check
 
 # Full sign-off from a clean checkout, then the project's own checks
-# Both always run. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Both always run, and the own checks read the final extraction at every
+# corner. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: cases final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks CHECKS_SPEF=build/flow/results/final.spef || status=1; \
 	exit $$status
 
 clean:

@@ -53,6 +53,63 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# Clock-domain crossings
+# The reset synchronizers pass rst_n straight through while test_mode is high,
+# so the test modes take the reset entries of their own, ahead of the
+# functional ones.
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n"]
+reason = "in the test modes test_mode bypasses every reset synchronizer (specification, Resets), and the tester changes rst_n only with the test clocks stopped"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core.u_clock_ctrl.system_reset.stage", "u_core.u_rst_dp.stage", "u_core.u_rst_fifo_rd.stage", "u_core.u_rst_link.stage"]
+reason = "rst_n is asynchronous at the pad and is released in each domain by its own two-flop reset synchronizer (specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core.u_ctrl_regs.dp_hold", "u_core.u_ctrl_regs.dp_reset", "u_core.u_ctrl_regs.link_reset", "u_core.u_rst_dp.stage[1]", "u_core.u_rst_fifo_rd.stage[1]"]
+reason = "the datapath and link resets assert the FIFO read and link resets, which are released by their own reset synchronizers in core_clk and img_clk (specification, Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bd", "facet_index"]
+to = ["u_core.u_sync_bd.stage", "u_core.u_sync_facet_index.stage"]
+reason = "beam detect and facet index are asynchronous inputs with two-stage synchronizers (specification, Beam detect and facets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mark"]
+to = ["u_core.g_mark_sync[*].u_sync_mark.stage"]
+reason = "the registration-mark sensors are asynchronous inputs, one two-stage synchronizer each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_mosi", "spi_cs_n"]
+to = ["u_core.u_spi_slave.sclk_sync.stage", "u_core.u_spi_slave.mosi_sync.stage", "u_core.u_spi_slave.cs_n_sync.stage"]
+reason = "the SPI slave oversamples its bus in core_clk through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_fifo.wr_gray", "u_core.u_link_fifo.wr_bin[3]", "u_core.u_link_fifo.rd_gray", "u_core.u_link_fifo.rd_bin[3]"]
+reason = "Gray-coded FIFO pointers between img_clk and core_clk; synthesis merges each pointer's top Gray bit with the binary count's top bit, which is the same register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ctrl_regs.link_enable", "u_core.u_link_rx.img_ready"]
+reason = "link enable and the core side's out-of-reset state reach img_ready in img_clk through synchronizers (specification, Resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_fifo.entry"]
+to = ["u_core.u_line_writer.bank_wr_data"]
+reason = "FIFO words are written in img_clk and read in core_clk only after the synchronized write pointer shows them (specification, Link and FIFO)"
+
 # Power workload
 [power]
 workload = "test=workload"

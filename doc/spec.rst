@@ -567,8 +567,12 @@ exist. At global route, slew, capacitance, setup and hold are repaired with both
 corners loaded and the two video clocks left out of hold repair. The ECO stage
 then works on the routed database, one corner per session with extracted
 parasitics: fast first, then slow, where it also repairs slew and setup. It
-puts ``dlygate4sd3`` cells in front of each pin that still misses hold and
-routes only the nets that changed.
+puts ``dlygate4sd3`` cells in front of each pin that still misses hold. The
+slow session repairs with 20% slew and capacitance margins and 0.3 ns of setup
+margin, because sign-off reads the slow corner with 1.12 times the extracted
+capacitance. Each session then removes the wires of the nets that changed,
+routes every net globally, so that new nets get guides, and routes the nets
+without wires in detail. It stops if any signal net is left without wires.
 
 Hold repair after the tree also puts delay cells on the trees of the reset
 synchronizers, and at the slow corner these cost recovery time. The fast ECO

@@ -69,11 +69,15 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.05
 
 # Repair slew, capacitance and setup at the slow corner
-# Setup repair sizes and clones only, since removing buffers would also take
-# out the delay cells of the fast session.
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance, so
+# the margins here cover it. On run 09 the repair met setup with 0.02 ns to
+# spare by its own reading and sign-off then found -0.737 ns, behind a nand3_1
+# whose long wire the repair had left at 2.9 ns of slew. Buffer removal is
+# skipped, since it would also take out the delay cells of the fast session.
 if {$corner eq "slow"} {
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap,clone"
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
+  report_timing_state "repaired, before routing"
 }
 
 # Take out reset delay cells that removal does not need
@@ -166,19 +170,16 @@ dict for {name net} $touched {
   }
 }
 
-# Global route the touched nets alone
-# The incremental router treats every wire that exists when it starts as a
-# blockage, so it starts only once the touched nets' wires are gone. Each
-# touched net is then marked for it by reconnecting one of its pins.
-global_route -start_incremental
-dict for {name net} $touched {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
+# Global route every net
+# The incremental router gave the nets that the ECO created no guides, so the
+# detailed router left them without wires (106 nets after both sessions on run
+# 09's database, found by LVS). A full global route takes about three minutes
+# and gives every net its guides. The detailed router then routes the nets that
+# have no wires and keeps the others.
+if {[catch {global_route -congestion_iterations 50 \
+    -congestion_report_file $reports_dir/eco_${corner}_congestion.rpt -verbose} message]} {
+  error "ECO global route left overflow: $message"
 }
-global_route -end_incremental -congestion_report_file $reports_dir/eco_${corner}_congestion.rpt
 connect_supplies
 
 # Route the touched nets
@@ -191,6 +192,22 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   puts "antenna round $round: router violations [detailed_route_num_drvs]"
 }
 check_antennas -report_file $reports_dir/eco_${corner}_antenna.rpt
+
+# Stop on any signal net left without wires
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} ||
+      [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets] > 0} {
+  error "ECO: [llength $open_nets] nets have no wires, first [lrange $open_nets 0 4]"
+}
+puts "ECO: every signal net has wires"
 
 save_stage $output
 

@@ -6,6 +6,7 @@ CHECKS_ODB ?= build/flow/results/final.odb
 CHECKS_NETLIST ?= build/flow/results/final.v
 CHECKS_SCAN_CHAINS ?= $(dir $(CHECKS_NETLIST))../reports/scan_chains.txt
 CHECKS_PLACED_ODB ?= build/flow/results/3_place.odb
+CHECKS_DEF ?= $(dir $(CHECKS_ODB))final.def
 # SPEF for every corner, or one with {corner} for slow, typical and fast.
 # Left empty, a routed database is extracted and a placed one estimated.
 CHECKS_SPEF ?=
@@ -38,7 +39,12 @@ CHECK_hold-buffers = ODB=$(CHECKS_ODB) $(CHECKS_OPENROAD) scripts/hold_buffers.t
 CHECK_ir-drop = $(PYTHON) scripts/ir_drop.py --odb $(CHECKS_ODB) $(CHECKS_TYPICAL_SPEF) \
   --work $(CHECKS_BUILD)/ir_drop
 
-OWN_CHECKS := four-state four-state-netlist scan-shift clock-targets shift-groups hold-buffers ir-drop
+# Signal wires on Metal1 to Metal5 only
+# Sign-off's routing check also counts the bond pads' pins on TopMetal2, which
+# every pad of the ring needs, so this check reads the routed wires alone.
+CHECK_signal-layers = $(PYTHON) scripts/signal_layers.py --def $(CHECKS_DEF)
+
+OWN_CHECKS := signal-layers four-state four-state-netlist scan-shift clock-targets shift-groups hold-buffers ir-drop
 
 .PHONY: own-checks check-scripts-fail $(OWN_CHECKS)
 
@@ -63,12 +69,15 @@ check-scripts-fail:
 	@patch -s -d $(CHECKS_BAD) -p1 < tests/cases/bad_four_state_reset.patch
 	@ODB=$(CHECKS_ODB) OUT=$(CHECKS_BAD)/hold.odb $(CHECKS_OPENROAD) tests/cases/bad_hold_buffers.tcl
 	@ODB=$(CHECKS_ODB) OUT=$(CHECKS_BAD)/grid.odb $(CHECKS_OPENROAD) tests/cases/bad_ir_grid.tcl
+	@awk '/^NETS /{n=1} n && !done && sub(/NEW Metal3 /,"NEW TopMetal1 "){done=1} {print}' \
+	  $(CHECKS_DEF) > $(CHECKS_BAD)/top_metal.def
 	@failed=""; \
 	expect_fail() { \
 	  name=$$1; shift; echo "== $$name"; \
 	  if "$$@"; then echo "$$name: passed on a bad input"; failed="$$failed $$name"; \
 	  else echo "$$name: failed as expected"; fi; \
 	}; \
+	expect_fail signal-layers-top-metal $(PYTHON) scripts/signal_layers.py --def $(CHECKS_BAD)/top_metal.def; \
 	expect_fail four-state-reset-removed $(PYTHON) scripts/four_state_sim.py --rtl $(CHECKS_BAD)/rtl \
 	  --work $(CHECKS_BAD)/four_state_rtl; \
 	expect_fail four-state-no-reset $(PYTHON) scripts/four_state_sim.py --no-reset --work $(CHECKS_BAD)/four_state; \

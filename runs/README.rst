@@ -20,12 +20,19 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    07     global route, own adj.   +0.103       0            -0.399    0          n/a       n/a         r07_global_route.rst
    08     routed, antennas clean   -1.731       -19.49       -0.491 f  0          35 **     60%         r08_first_routed_database.rst
    09     routed, fast ECO         -1.836       -21.41       -0.024 f  0          n/a       60%         r09_clean_build.rst
+   10     full sign-off (run 09)   -0.737       -16.58       -0.002 f  0          ***       60%         r10_first_signoff_run.rst
+   11     global route, clean      -0.586       -8.94        +0.094    0          n/a       60%         r11_release_build.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
 \** DRC of the sign-off command on the run 08 GDS, before the ECO: 34 density
 items (one global, 33 windows) and one TopMetal2 spacing item. Runs 08 and 09 give
 extracted slack; their hold figure is at the fast corner loaded alone (f).
+\*** 3,175,178 markers in run 10: 3,175,176 Offgrid markers of the fill squares
+(fixed since), one Metal2 notch and one TopMetal2 ring spacing; density passes.
+Run 10's figures are the sign-off command's, with 5% OCV and 1.12 times the
+extracted capacitance at slow; its hold figure is an output port's at fast.
+Run 11's figures are at global route after repair, both corners loaded.
 Hold in runs 04 and 06 is at the fast corner; run 06 uses parasitics
 estimated from placement. Area is standard-cell area at synthesis
 and utilization of the core after placement.

@@ -11,36 +11,41 @@ facets) up to date from four registration-mark sensors. The chip is flat on
 IHP SG13G2 at 120 MHz: a pad ring of 78 pads, 13 SRAM macros and about 60,000
 standard cells after synthesis.
 
-![Routed chip, run 08](runs/images/routed_r08.png)
+![Final layout, run 10](runs/images/final_r10.png)
 
-The design is **not signed off**. The flow now reaches a routed, filled and
-seal-ringed GDS, and the RTL is frozen at commit `b953032`. No full sign-off
-run has been made yet (see Status).
+The design is **not signed off**. The first full sign-off run on a final,
+filled and seal-ringed GDS (run 10, on run 09's routed database) passed 18
+checks and failed 12; the causes it found are fixed in the flow and the
+configuration, but no `make signoff` from a clean checkout has finished yet
+(see Status). The RTL is frozen at commit `b953032`.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, slow corner with 5% OCV | slack >= 0 | **-1.836 ns** func, extracted, before the slow ECO session (crossbar response registers); -0.219 ns at global route after repair | runs/r09 |
-| hold, every mode, slow and fast | slack >= 0 | **-0.024 ns** fast, +0.222 ns slow, extracted, before the ECO; the fast ECO session then added 19 delay cells | runs/r09 |
-| skew, core domain and each shift group | <= 0.6 ns | 0.59 ns core at slow (estimated parasitics) | runs/r08 |
-| core insertion delay | <= 3.5 ns | **4.21 ns at slow (miss)**, latest register (estimated parasitics) | runs/r08 |
-| hold buffers | < 10% of cell area | 0.84% (earlier tree) | runs/r06 |
-| static IR drop, printing and shift, 1.25 x peak | <= 2% per rail | printing 0.620% VDD, 0.604% VSS; shift 0.549% VDD, 0.584% VSS (unrouted grid, earlier tree) | runs/r06 |
-| shift stagger between group mean arrivals | 2.5 +/- 0.5 ns | 2.26 to 2.48 ns at slow and fast (estimated parasitics) | runs/r08 |
-| shift groups | <= 30% of flops each | G0 27.2%, G1 27.6%, G2 22.4%, G3 22.7% | runs/r08 |
-| DRC | clean | **35 items** on the run 08 GDS (34 density, 1 TopMetal2 ring spacing); with the own fill 6 Metal2 density windows remain (density deck alone, lowest 22.3%); ring spacing fixed, not yet run | runs/r08 |
-| LVS | clean | pass on the run 08 GDS | runs/r08 |
-| MBIST and bench on the routed netlist | pass | pass on the run 08 routed netlist (before its ECO) and on the synthesized netlist | runs/r08 |
-| line time | <= 30,720 core cycles | 30,720 | runs/r02 (bench, test=workload) |
-| beam detect to first pixel | <= 12 core cycles | 7 (simulation, no pad delay) | runs/r02 (bench, test=workload) |
-| last mark to all 32 sets in effect | <= 30,000 core cycles | 1,817 | runs/r02 (bench, test=workload) |
-| coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `make coverage` |
-| cells | 31,000 planned as placed | 60,040 synthesized, 74,631 placed before the tree, 75,075 routed | runs/r01, runs/r08, runs/r09 |
+| setup, every mode, slow corner with 5% OCV | slack >= 0 | **-0.737 ns** func (77 endpoints, crossbar response registers behind a nand3_1 with 3.4 ns of slew); other modes and corners pass | runs/r10 (sign-off) |
+| hold, every mode, slow and fast | slack >= 0 | **-0.0017 ns** output hold at vid_data[10], fast; register hold passes in every mode and corner | runs/r10 (sign-off) |
+| skew, core domain and each shift group | <= 0.6 ns | **core 1.276 ns** slow, 1.008 typical, 0.872 fast; **G3 1.108 ns, G0 0.611 ns** slow; G1 and G2 under 0.35 ns | runs/r10 (own check) |
+| core insertion delay | <= 3.5 ns | **4.376 ns at slow**, 3.056 typical, 2.292 fast | runs/r10 (own check) |
+| hold buffers | < 10% of cell area | 1.92% | runs/r10 (own check) |
+| static IR drop, printing and shift, 1.25 x peak | <= 2% per rail | printing 0.764% VDD, 0.604% VSS; shift 0.762% VDD, 0.606% VSS | runs/r10 (own check) |
+| shift stagger between group mean arrivals | 2.5 +/- 0.5 ns | 2.40 to 2.64 ns at every corner | runs/r10 (own check) |
+| shift groups | <= 30% of flops each | G0 27.2%, G1 27.6%, G2 22.4%, G3 22.7% | runs/r10 (own check) |
+| clock slew | <= 150 ps (sign-off limit) | **288 ps** at typical on 21 bank 3 register clock pins | runs/r10 (sign-off) |
+| DRC | clean | **3,175,178 markers**: 3,175,176 Offgrid fill squares (fixed in the fill since, not yet run by sign-off), 1 Metal2 notch, 1 TopMetal2 ring spacing (fixed since run 09); density passes | runs/r10 (sign-off) |
+| LVS | clean | **106 opens**, nets that the ECO left without wires (fixed in the ECO since); shorts, ports and devices pass | runs/r10 (sign-off) |
+| MBIST and bench on the final netlist | pass | pass, 16 of 16 gate-level runs including MBIST | runs/r10 (sign-off) |
+| power | reported | 93.5 mW, test=workload | runs/r10 (sign-off) |
+| line time | <= 30,720 core cycles | 30,720 | runs/r10 (sign-off bench) |
+| beam detect to first pixel | <= 12 core cycles | 7 (simulation, no pad delay) | runs/r10 (sign-off bench) |
+| last mark to all 32 sets in effect | <= 30,000 core cycles | 1,817 | runs/r10 (sign-off bench) |
+| coverage | 90% lines and branches | 99.3% lines, 98.2% branches (`make coverage` on commit `8e1558c`); the sign-off coverage check passes | runs/r03, runs/r10 |
+| cells | 31,000 planned as placed | 65,195 synthesized (sign-off size check passes), 75,738 after repair at global route | runs/r10, runs/r11 |
 
-Figures of runs 08 and 09 come from routed databases with parasitics extracted
-by the flow; the others come from placement estimates. None of them is a
-sign-off figure until a full sign-off run has read it.
+Figures marked sign-off come from the sign-off command; those marked own check
+from `make own-checks` on the same final database with the finish stage's
+extraction. Run 10 is a sign-off run on a final GDS made by hand from run 09's
+database, not a `make signoff` from a clean checkout.
 
 ## Tools
 
@@ -81,23 +86,37 @@ rerun only when the content of its inputs changes.
 ## Status
 
 Closed: full RTL at size, frozen at commit `b953032`; the reference model and
-an eight-run chip testbench that passes on the RTL (101 s under the sign-off
-command); coverage (99.1% of lines, 97.9% of branches, in CI); mutants (30 of
-30 and 19 of 20, runs/r03, whose one survivor changes nothing at the pads);
-constraints in three modes that pass the early sign-off run; scan stitching and
-a designed clock tree; and a flow that routes, repairs, fills and streams out
-the chip. The project's own checks exist
-and were each seen to fail on a bad input (`make check-scripts-fail`).
+an eight-run chip testbench that passes on the RTL and on the final netlist
+(87 s of runs under the sign-off command in run 10); coverage (in CI); mutants
+(30 of 30 and 19 of 20, runs/r03); constraints in three modes; scan stitching
+and a designed clock tree; a flow that routes, repairs, fills and streams out
+the chip; and the project's own checks, each seen to fail on a bad input
+(`make check-scripts-fail`), which have run on a final layout (runs/r10).
 
-Run 08 routed the chip with no router or antenna violation; its GDS passed LVS
-and the bench and MBIST passed on its routed netlist, and its DRC found 35
-items. The core-ring spacing is fixed in the flow, and the project's own metal
-fill leaves 6 of the 33 density windows under 25% on that GDS, all on Metal2. Run 09, the first clean build of the committed flow, reached the
-routed database and the fast-corner session of the ECO stage.
+Run 10 ran every sign-off check on a final GDS for the first time. It passed
+lock, design, size, structure, bench, antenna, coverage, grid, power, corners,
+placement, IR drop, exceptions, constrained, macros, gatesim, mutants and
+goals, and DRC density with the project's own metal fill. Its failures led to
+these fixes, each checked on run 10's database or netlist but not yet in a full
+run: crossing entries (crossings 13 of 13), the scan declaration (equiv 6 of 6,
+rtl 6 of 6), a full global route in each ECO session with a stop on any net
+without wires (0 of 106 nets left open), and fill squares on the 5 nm grid.
 
-Open: a full sign-off run on the final GDS and the project's own checks on the
-final layout; setup at the slow corner (-1.8 ns extracted on the crossbar's
-long wires before the slow ECO session); core insertion delay (4.21 ns at slow before
-routing against 3.5 ns); the bench's 101 s against the 40 s guide.
-`signoff/pending` lists each open sign-off item with its reason. This is a
-single flat level, so flat timing across a hierarchy does not apply.
+Open: a `make signoff` from a clean checkout to the end (run 11 stopped at the
+route stage's setup gate, -0.586 ns against -0.5 ns); setup at slow (-0.737 ns)
+and the slow ECO session's new margins, which have not run; slew and
+capacitance on SRAM data inputs and crossbar wires; core skew, insertion delay
+and G3 and G0 skew; clock slew at typical; the shift-mode input delay of the
+scan inputs; the record file. The one mutant survivor (engine 3's walk-done
+term) changes nothing that the specification states at the pads, by the
+analysis in runs/r03, so no test kills it; it is listed, not closed. The
+uncovered branch that sends a missing pixel as 0 with underrun
+(`pixel_select`) is reached by no run. The bench's 87 to 101 s exceed the 40 s
+guide.
+
+The sign-off routing check's top_layer item counts the nets between each bond
+pad and its I/O cell, whose pins lie on TopMetal2 in the kit's pad cells. It
+stands in `signoff/pending` as a fault of the check ('tool:'), and the own
+check `signal-layers` (every routed signal wire on Metal1 to Metal5) stands in
+for it. `signoff/pending` lists each open item with its figure and run. This is
+a single flat level, so flat timing across a hierarchy does not apply.

@@ -966,12 +966,13 @@ Metal2 to Metal5, so the GDS stage adds its own fill on Metal1 to Metal5 before
 the kit's script fills TopMetal1 and TopMetal2. The fill follows the kit's
 filler rules: at least 1 um wide, at most 5 um across, 0.42 um from other fill
 and from metal, and 1 um from transistors. Open areas take 2 um squares 0.6 um
-apart and the gaps left take 1 um squares 0.42 um apart. On Metal2 those gaps
-take strips instead, of any outline that is at least 1 um wide, cut into tiles
-of 5 um, because squares on a grid filled only a third of the room between its
-routed wires. A strip that still breaks the width or spacing rule after the cut
-is dropped. Strips on Metal4 and Metal5 would take those layers over the 60%
-global maximum. The SRAM
+apart and the gaps left take 1 um squares 0.42 um apart, both on grids that
+start at the origin, so that every square lies on the 5 nm drawing grid. On
+Metal2 and Metal3 those gaps take strips instead, of any outline that is at
+least 1 um wide, cut into tiles of 5 um, because squares on a grid filled only a
+third of the room between their routed wires. A strip that still breaks the
+width or spacing rule after the cut is dropped. Strips on Metal4 and Metal5
+would take those layers over the 60% global maximum. The SRAM
 outlines are kept free of fill on Metal1 to Metal4, the layers that the macros
 use.
 

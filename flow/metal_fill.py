@@ -9,11 +9,11 @@ import pya
 # at most 11 to 16% in open areas. The logic bands route only 15 to 24% of
 # Metal2 to Metal5, so 800 um windows stayed under the 25% minimum and Metal2
 # under the 35% global minimum. This fill puts 2 um squares 0.6 um apart in
-# open areas, then 1 um squares 0.42 um apart in the gaps left. On Metal2 those
-# gaps take strips of any shape at least 1 um wide instead, cut into tiles of at
-# most 5 um, since squares on a grid used only a third of the gaps between its
-# routed wires. Strips on Metal4 and Metal5 would take them over the 60% global
-# maximum.
+# open areas, then 1 um squares 0.42 um apart in the gaps left. On Metal2 and
+# Metal3 those gaps take strips of any shape at least 1 um wide instead, cut into
+# tiles of at most 5 um, since squares on a grid used only a third of the gaps
+# between their routed wires. Strips on Metal4 and Metal5 would take them over
+# the 60% global maximum.
 LAYERS = [(8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]
 SPACE_TO_METAL = 0.42
 TRANS_SPACE = 1.0
@@ -22,6 +22,7 @@ PATTERNS = [(2.0, 2.6), (1.0, 1.42)]
 FILL_WIDTH = 1.0
 FILL_SPACE = 0.42
 TILE = 5.0
+STRIP_LAYERS = ("Metal2", "Metal3")
 
 layout = pya.Layout()
 layout.read(input)  # noqa: F821, set by -rd
@@ -78,6 +79,9 @@ def opened(region):
 
 
 # Fill each layer around its own shapes
+# Every square pattern starts at the origin, since a pattern aligned to each
+# free area put the 1 um squares off the 5 nm grid (3.2 million Offgrid
+# markers on Metal1, Metal3, Metal4 and Metal5 on run 09's GDS).
 for number, name in LAYERS:
     start = time.time()
     metal = region_of(number, 0, name == "Metal5") + region_of(number, 2) + region_of(number, 22)
@@ -87,19 +91,19 @@ for number, name in LAYERS:
         keep_out += macros.sized(micron(SPACE_TO_METAL))
     free = (inside - keep_out).merged()
     fill_layer = layout.layer(number, 22)
-    patterns = PATTERNS[:1] if name == "Metal2" else PATTERNS
+    patterns = PATTERNS[:1] if name in STRIP_LAYERS else PATTERNS
     squares = 0
     for size, pitch in patterns:
         cell = layout.create_cell(f"fill_{name.lower()}_{size:g}")
         cell.shapes(fill_layer).insert(pya.DBox(0.0, 0.0, size, size))
         remaining = pya.Region()
         top.fill_region(free, cell.cell_index(), pya.DBox(0.0, 0.0, pitch, pitch).to_itype(dbu),
-                        None, remaining, pya.Vector(), None)
+                        pya.Point(0, 0), remaining, pya.Vector(), None)
         squares += sum(instance.cell_inst.size() for instance in top.each_inst()
                        if instance.cell_index == cell.cell_index())
         free = remaining
     strips = pya.Region()
-    if name == "Metal2":
+    if name in STRIP_LAYERS:
 
         # Fill the gaps between wires with strips
         # The squares' remaining area touches their lower left edges, so the
@@ -112,6 +116,11 @@ for number, name in LAYERS:
         faults += strips.space_check(micron(FILL_SPACE)).polygons()
         strips -= strips.interacting(faults)
         strips = strips.with_bbox_max(None, micron(TILE) + 1)
+
+        # Drop strips with slanted edges
+        # The seal ring's chamfered corners give the free area 45 degree edges
+        # there, whose corners lie off the 5 nm grid.
+        strips = strips.rectilinear()
         strip_cell = layout.create_cell(f"fill_{name.lower()}_strips")
         strip_cell.shapes(fill_layer).insert(strips)
         top.insert(pya.CellInstArray(strip_cell.cell_index(), pya.Trans()))

@@ -104,7 +104,14 @@ full global route and detailed route left 0 of the 106 nets open with 0
 router violations, and the new check failed on the faulty database.
 
 Fill grid. The 1 um fill squares were placed by a pattern aligned to each free
-area, which put them off the 5 nm grid. Every pattern now starts at the origin.
+area, which put them off the 5 nm grid. Every pattern now starts at the origin,
+and strips at the seal ring's chamfered corners are dropped. With fewer squares
+six Metal3 windows fell under 25%, so Metal3 takes strips too. On this layout
+every fill shape then lay on the grid (a probe of every fill polygon's
+vertices, which found 65,640 off-grid Metal3 shapes in the old fill), and the
+kit's density deck passed every window and layer before the corner filter,
+which drops 84 strips, and again with it as committed (0 markers; Metal2 45.9%,
+Metal3 52.7% over the die).
 
 Setup margins. The slow ECO session now repairs with 20% slew and capacitance
 margins and 0.3 ns of setup margin, because sign-off reads the slow corner with

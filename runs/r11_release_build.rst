@@ -50,9 +50,44 @@ routing (-0.5 ns) stopped the stage:
 
    Error: route.tcl, 102 core_clk setup slack -0.585825 ns is below -0.5 ns: detailed route not started
 
-Stage reached: global route with repair and antenna repair
-(``5_1_grt.odb``). The detailed route was then started by hand from that
-database with the route script's own commands, to learn how the routed
-database of this build behaves; it is not a stage of ``make``. The fill, GDS,
-sign-off and own checks of this build did not run in this session, so
-``make signoff`` from a clean checkout has not yet finished.
+Stage reached in make: global route with repair and antenna repair
+(``5_1_grt.odb``).
+
+Detailed route and ECO by hand
+------------------------------
+
+To learn how this build's routed database behaves, the detailed route was
+started by hand from ``5_1_grt.odb`` with the route script's own commands, and
+the ECO stage of commit ``446c882`` followed by hand (``NUM_CORES`` 8). Neither
+is a stage of ``make``.
+
+.. table::
+
+   ============================  ====================================================
+   step                          result
+   ============================  ====================================================
+   detailed route                0 violations; 58 antenna violations, clean after
+                                 one round
+   extracted, fast               setup +3.804 ns, hold +0.022 ns
+   ECO, fast session             9 of 13 delay cells off the reset trees, 10 delay
+                                 cells in front of 10 pins, 57 nets routed again,
+                                 0 router violations, antennas clean, every signal
+                                 net has wires
+   extracted, slow               setup -1.950 ns, TNS -25.93 ns, hold +0.218 ns
+   ECO, slow session repair      233 slew, 110 capacitance violations: 126 buffers,
+                                 95 resized cells; setup repair sized 56 cells and
+                                 reached -0.023 ns (RSZ-0062), short of its 0.3 ns
+                                 margin
+   ECO, slow session routing     715 nets routed again, 0 router violations, 41
+                                 antenna violations clean after two rounds, every
+                                 signal net has wires (``5_3_eco.odb``)
+   ============================  ====================================================
+
+The fast session confirms the ECO fix of run 10 on a new database: the nets
+that it created were routed. At slow, sizing alone could not reach the margin
+that sign-off's 1.12 times capacitance needs, and the repair inserted no
+buffer on the routed database.
+
+Not run in this session: the extraction of the ECO's result, the finish and
+GDS stages, the sign-off run and the own checks on this build, so ``make
+signoff`` from a clean checkout has not yet finished.

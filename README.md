@@ -32,7 +32,7 @@ configuration, but no `make signoff` from a clean checkout has finished yet
 | shift stagger between group mean arrivals | 2.5 +/- 0.5 ns | 2.40 to 2.64 ns at every corner | runs/r10 (own check) |
 | shift groups | <= 30% of flops each | G0 27.2%, G1 27.6%, G2 22.4%, G3 22.7% | runs/r10 (own check) |
 | clock slew | <= 150 ps (sign-off limit) | **288 ps** at typical on 21 bank 3 register clock pins | runs/r10 (sign-off) |
-| DRC | clean | **3,175,178 markers**: 3,175,176 Offgrid fill squares (fixed in the fill since, not yet run by sign-off), 1 Metal2 notch, 1 TopMetal2 ring spacing (fixed since run 09); density passes | runs/r10 (sign-off) |
+| DRC | clean | **3,175,178 markers**: 3,175,176 Offgrid fill squares (every fill shape on the grid since, by an own probe, not yet run by sign-off), 1 Metal2 notch, 1 TopMetal2 ring spacing (fixed since run 09); density passes | runs/r10 (sign-off) |
 | LVS | clean | **106 opens**, nets that the ECO left without wires (fixed in the ECO since); shorts, ports and devices pass | runs/r10 (sign-off) |
 | MBIST and bench on the final netlist | pass | pass, 16 of 16 gate-level runs including MBIST | runs/r10 (sign-off) |
 | power | reported | 93.5 mW, test=workload | runs/r10 (sign-off) |
@@ -103,7 +103,9 @@ rtl 6 of 6), a full global route in each ECO session with a stop on any net
 without wires (0 of 106 nets left open), and fill squares on the 5 nm grid.
 
 Open: a `make signoff` from a clean checkout to the end (run 11 stopped at the
-route stage's setup gate, -0.586 ns against -0.5 ns); setup at slow (-0.737 ns)
+route stage's setup gate, -0.586 ns against -0.5 ns; a detailed route and the
+fast ECO session run by hand from its database were clean, and the slow
+session's sizing reached only -0.023 ns); setup at slow (-0.737 ns)
 and the slow ECO session's new margins, which have not run; slew and
 capacitance on SRAM data inputs and crossbar wires; core skew, insertion delay
 and G3 and G0 skew; clock slew at typical; the shift-mode input delay of the

@@ -305,6 +305,11 @@ the underrun flag. A line inside the image that is not complete in the store
 when a beam needs it reads as blank for that beam and sets
 ``FLAGS.underrun[b]``.
 
+The flag is set when the engine prepares the line and fetches its first words,
+about 250 core cycles before the ``bd`` edge that starts it. A ``FLAGS`` read
+just after a line has been printed can therefore already show the underrun of
+the next line.
+
 End of image
 ~~~~~~~~~~~~
 
@@ -658,6 +663,21 @@ With 5% on-chip variation the slow path takes 12.5 ns. The remaining 2.5 ns
 cover about two more delay cells on the reset tree (1.29 ns each at slow). The
 video data outputs clear through the datapath reset synchronizer and the delay
 cells in front of their pads in 11.49 ns at slow, within the same bound.
+
+Datapath reset at the video pads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A datapath reset (``COMMAND.dp_reset`` or ``CONTROL.dp_hold``) clears
+``vid_lv`` and ``vid_data`` asynchronously from the ``core_clk`` edge at which
+the register write takes effect. ``vid_clk`` keeps running. The clear reaches
+the pads up to 13 ns after that ``core_clk`` edge at its pad, so it can fall
+anywhere in a ``vid_clk`` cycle, including the 7.5 ns before a rising edge. The
+outputs sampled at the first rising ``vid_clk`` edge after that write are
+therefore undefined, and the receiver must discard them. From the second rising
+edge on, ``vid_lv`` and ``vid_data`` are low until a line starts.
+
+The 13 ns are the longest clear path to a video pad in the final layout of
+run 12 at slow (12.97 ns), with 10 pF on the pads.
 
 Link reset
 ~~~~~~~~~~

@@ -52,14 +52,21 @@ gds: finish
 final: gds
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, parasitics and SDC
-# Each view is read back after writing, and a miss fails the target.
+# Each view is read back after writing, and a miss fails the target. The func
+# session records the board drivers' slews, the liberty session writes the
+# timing model and measures the video arcs, and handoff_liberty.py edits both
+# into the corner's Liberty view.
 HANDOFF_DIR := $(FLOW_BUILD)/handoff
+HANDOFF_WORK := $(FLOW_BUILD)/handoff_work
 HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_DIR)
 handoff: gds
-	@$(STAGE) handoff $(HANDOFF_DIR)/banburyn.lef $(FLOW_STAMPS)/gds flow/handoff.tcl \
+	@$(STAGE) handoff $(HANDOFF_DIR)/banburyn.lef $(FLOW_STAMPS)/gds flow/handoff.tcl flow/handoff_liberty.py \
 	  constraints/shift.sdc constraints/capture.sdc $(FLOW_COMMON) -- \
 	  sh -c 'for corner in slow typ fast; do \
 	    HANDOFF_CORNER=$$corner HANDOFF_MODE=func $(OPENROAD) flow/handoff.tcl && \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=liberty $(OPENROAD) flow/handoff.tcl && \
+	    $(PYTHON) flow/handoff_liberty.py --model $(HANDOFF_WORK)/banburyn_$${corner}_model.lib \
+	      --arcs $(HANDOFF_WORK)/video_arcs_$$corner.txt --out $(HANDOFF_DIR)/banburyn_$$corner.lib && \
 	    HANDOFF_CORNER=$$corner HANDOFF_MODE=shift $(OPENROAD) flow/handoff.tcl || exit 1; done && \
 	  HANDOFF_CORNER=slow HANDOFF_MODE=capture $(OPENROAD) flow/handoff.tcl && \
 	  cp $(FLOW_FINAL_GDS) $(HANDOFF_DIR)/banburyn.gds && cp $(FLOW_RESULTS)/final.v $(HANDOFF_DIR)/banburyn.v && \

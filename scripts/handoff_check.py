@@ -16,6 +16,12 @@ SUPPLIES = {"vdd": "VDD", "vss": "VSS", "iovdd": "IOVDD", "iovss": "IOVSS"}
 # Nets of the ports run from each bond pad to its I/O cell inside the pad
 # and are not extracted, one for each signal pad.
 PORT_NETS_ALLOWED = 56
+# Supply pins of the Liberty views: type and the kit's voltage name
+PG_PINS = {"VDD": ("primary_power", "vdd"), "VSS": ("primary_ground", "vss"),
+           "IOVDD": ("primary_power", "iovdd"), "IOVSS": ("primary_ground", "iovss")}
+PAD_LIBERTY = {"slow": "sg13g2_io_slow_1p08V_3p0V_125C", "typ": "sg13g2_io_typ_1p2V_3p3V_25C",
+               "fast": "sg13g2_io_fast_1p32V_3p6V_m40C"}
+VIDEO_OUTPUTS = ["vid_clk"] + [f"vid_lv[{bit}]" for bit in range(4)] + [f"vid_data[{bit}]" for bit in range(16)]
 
 results = []
 # Physical cells of the pad ring, with no Liberty view
@@ -258,6 +264,75 @@ def between(lines, begin, end):
     return picked if closed else None
 
 
+# Read the supplies and pins of a Liberty view as text
+def liberty_supplies(text):
+    voltages = {name: float(value) for name, value in re.findall(r"voltage_map\s*\(\s*(\w+)\s*,\s*([\d.]+)\s*\)", text)}
+    pg_pins = {}
+    for name, body in re.findall(r'pg_pin\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)\}', text, re.S):
+        pg_type = re.search(r"pg_type\s*:\s*(\w+)", body)
+        voltage = re.search(r"voltage_name\s*:\s*(\w+)", body)
+        pg_pins[name] = (pg_type.group(1) if pg_type else None, voltage.group(1) if voltage else None)
+    return voltages, pg_pins
+
+
+def check_supplies(view, library, corner):
+    kit = Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "ihp-sg13g2" / "lib" / f"{PAD_LIBERTY[corner]}.lib"
+    if not kit.is_file():
+        judge(view, "supplies", False, f"the kit's pad Liberty {kit} is missing")
+        return
+    kit_voltages, _ = liberty_supplies(kit.read_text())
+    text = library.read_text()
+    voltages, pg_pins = liberty_supplies(text)
+    misses = []
+    for name, (pg_type, kit_name) in PG_PINS.items():
+        if name not in pg_pins:
+            misses.append(f"no pg_pin {name}")
+            continue
+        if pg_pins[name] != (pg_type, name):
+            misses.append(f"pg_pin {name}: pg_type {pg_pins[name][0]}, voltage_name {pg_pins[name][1]}; "
+                          f"expected {pg_type}, {name}")
+        if kit_name not in kit_voltages:
+            misses.append(f"no voltage for {kit_name} in {kit.name}")
+        elif voltages.get(name) is None or abs(voltages[name] - kit_voltages[kit_name]) > 1e-6:
+            misses.append(f"voltage_map {name} {voltages.get(name)} V, the kit's {kit_name} {kit_voltages[kit_name]} V")
+    extra = sorted(set(pg_pins) - set(PG_PINS))
+    if extra:
+        misses.append(f"other pg_pins {extra}")
+    plain = re.findall(r'^\s*pin\s*\(\s*"?(VDD|VSS|IOVDD|IOVSS)"?\s*\)', text, re.M)
+    if plain:
+        misses.append(f"supplies as plain pins {plain}")
+    unrelated = [name for name, body in re.findall(r'^\s*pin\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{(.*?)^\s*\}', text, re.M | re.S)
+                 if "related_power_pin : IOVDD;" not in body or "related_ground_pin : IOVSS;" not in body]
+    if unrelated:
+        misses.append(f"{len(unrelated)} signal pins not related to IOVDD and IOVSS, {unrelated[:4]}")
+    show(misses)
+    judge(view, "supplies", not misses, f"pg_pins {sorted(pg_pins)}, voltages {voltages} against {kit.name}; "
+          f"{len(misses)} misses")
+
+
+# Check the video outputs' arcs: rising core_clk, tables over the load
+def check_video_arcs(view, library, arcs):
+    text = library.read_text()
+    misses = []
+    for name in VIDEO_OUTPUTS:
+        found = [arc for arc in arcs if arc[1] == name]
+        if [arc[0] for arc in found] != ["core_clk"] or found[0][2:] != ["Reg_Clk_to_Q", "rise"]:
+            misses.append(f"{name} arcs {found}, expected one from the rising core_clk edge")
+            continue
+        block = re.search(r'pin\("' + re.escape(name) + r'"\) \{(.*?)^    \}', text, re.M | re.S)
+        tables = re.findall(r'(cell_rise|cell_fall|rise_transition|fall_transition)\(\w+\) \{\s*'
+                            r'index_1\("([^"]+)"\);\s*values\("([^"]+)"\);', block.group(1) if block else "")
+        shapes = {table: (len(index.split(",")), len(values.split(","))) for table, index, values in tables}
+        if len(shapes) != 4 or any(loads < 2 or loads != values for loads, values in shapes.values()):
+            misses.append(f"{name} tables {shapes}, expected four tables over the load")
+    outputs = set(re.findall(r'pin\("([^"]+)"\) \{\s*direction : output;', text))
+    from_outputs = [arc for arc in arcs if arc[0] in outputs]
+    if not outputs or from_outputs:
+        misses.append(f"{len(from_outputs)} arcs from one of {len(outputs)} output pins")
+    show(misses)
+    judge(view, "video_arcs", not misses, f"{len(VIDEO_OUTPUTS)} video outputs, {len(misses)} misses")
+
+
 def check_liberty(handoff, netlist, work, corners):
     for corner in corners:
         view = f"liberty_{corner}"
@@ -280,6 +355,12 @@ def check_liberty(handoff, netlist, work, corners):
         judge(view, "read_warnings", not dropped, f"{len(dropped)} warnings while OpenSTA read the model")
         judge(view, "outputs_timed", figures.get("untimed_outputs") == "0",
               f"{figures.get('untimed_outputs')} outputs without an arc, {figures.get('arcs')} arc sets")
+        arcs = [line.split()[1:] for line in lines if line.startswith("ARC ")]
+        if len(arcs) != int(figures.get("arcs", -1)):
+            judge(view, "video_arcs", False, f"{len(arcs)} arcs listed, {figures.get('arcs')} counted")
+        else:
+            check_video_arcs(view, library, arcs)
+        check_supplies(view, library, corner)
 
 
 def check_spef(handoff, netlist, work):

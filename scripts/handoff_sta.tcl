@@ -66,12 +66,19 @@ if {$view eq "liberty"} {
     }
   }
 
-  # Count the arcs that reach each output
+  # Count the arcs that reach each output, and list them
   set arcs 0
   set timed {}
   foreach arc_set [[lindex $cells 0] timing_arc_sets] {
     incr arcs
     dict incr timed [get_name [$arc_set to]]
+    set from [$arc_set from]
+    set edges {}
+    foreach arc [$arc_set timing_arcs] {
+      lappend edges [$arc from_edge_name]
+    }
+    puts "ARC [expr {$from eq "NULL" ? "-" : [get_name $from]}] [get_name [$arc_set to]]\
+      [string map {" " _} [$arc_set role]] [join [lsort -unique $edges] ,]"
   }
   set untimed 0
   foreach entry $model_ports {

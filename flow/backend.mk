@@ -90,10 +90,12 @@ handoff-checks-fail:
 	@ln -s $(abspath $(HANDOFF_DIR))/banburyn.v $(abspath $(HANDOFF_DIR))/banburyn.gds $(HANDOFF_BAD)/
 	@sed -f tests/cases/bad_handoff_lef.sed $(HANDOFF_DIR)/banburyn.lef > $(HANDOFF_BAD)/banburyn.lef
 	@sed -f tests/cases/bad_handoff_liberty.sed $(HANDOFF_DIR)/banburyn_typ.lib > $(HANDOFF_BAD)/banburyn_typ.lib
-	@for case in video_arc supply; do mkdir -p $(HANDOFF_BAD)/$$case && \
+	@for case in video_arc video_delay supply; do mkdir -p $(HANDOFF_BAD)/$$case && \
 	  ln -s $(abspath $(HANDOFF_DIR))/banburyn.v $(abspath $(HANDOFF_DIR))/banburyn.spef \
 	    $(abspath $(HANDOFF_DIR))/banburyn_func.sdc $(HANDOFF_BAD)/$$case/; done
 	@awk -f tests/cases/bad_handoff_video_arc.awk $(HANDOFF_DIR)/banburyn_typ.lib > $(HANDOFF_BAD)/video_arc/banburyn_typ.lib
+	@awk -f tests/cases/bad_handoff_video_delay.awk $(HANDOFF_DIR)/banburyn_typ.lib \
+	  > $(HANDOFF_BAD)/video_delay/banburyn_typ.lib
 	@sed -f tests/cases/bad_handoff_supply.sed $(HANDOFF_DIR)/banburyn_typ.lib > $(HANDOFF_BAD)/supply/banburyn_typ.lib
 	@cat $(HANDOFF_DIR)/banburyn_func.sdc tests/cases/bad_handoff_missing_pin.sdc > $(HANDOFF_BAD)/banburyn_func.sdc
 	@awk -f tests/cases/bad_handoff_spef.awk $(HANDOFF_DIR)/banburyn.spef > $(HANDOFF_BAD)/banburyn.spef
@@ -111,6 +113,8 @@ handoff-checks-fail:
 	  $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_BAD) --views liberty --corners typ; \
 	expect_fail liberty-video-arc-removed 'MISS output vid_data\[5\] has no timing arc' \
 	  $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_BAD)/video_arc --views liberty --corners typ; \
+	expect_fail liberty-video-delay-shifted 'CHECK liberty_typ video_timing: .* -0\.[45][0-9]* ns setup \(vid_data\[5\]\).*FAIL' \
+	  $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_BAD)/video_delay --views liberty --corners typ; \
 	expect_fail liberty-vss-as-power 'pg_pin VSS: pg_type primary_power' \
 	  $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_BAD)/supply --views liberty --corners typ; \
 	expect_fail sdc-missing-pin 'CHECK sdc_func objects: [1-9][0-9]* objects not found.*FAIL' \

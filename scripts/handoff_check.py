@@ -21,6 +21,11 @@ PG_PINS = {"VDD": ("primary_power", "vdd"), "VSS": ("primary_ground", "vss"),
            "IOVDD": ("primary_power", "iovdd"), "IOVSS": ("primary_ground", "iovss")}
 PAD_LIBERTY = {"slow": "sg13g2_io_slow_1p08V_3p0V_125C", "typ": "sg13g2_io_typ_1p2V_3p3V_25C",
                "fast": "sg13g2_io_fast_1p32V_3p6V_m40C"}
+# The model holds the latest arrivals alone. The netlist times setup with the
+# earliest capture clock and hold with the earliest data, which differ from the
+# latest by the slew spread of the board driver and the tree, so the model
+# reads 0.02 to 0.05 ns more slack than the netlist at each corner of run 12.
+VIDEO_AGREEMENT = 0.1
 VIDEO_OUTPUTS = ["vid_clk"] + [f"vid_lv[{bit}]" for bit in range(4)] + [f"vid_data[{bit}]" for bit in range(16)]
 
 results = []
@@ -225,10 +230,12 @@ def check_lef(lef, gds):
           f"differing edges {wrong_edges}")
 
 
-def run_sta(handoff, netlist, view, corner, log, sdc=None, timeout=1800):
+def run_sta(handoff, netlist, view, corner, log, sdc=None, timeout=1800, wrapper=None):
     environment = {"VIEW": view, "CORNER": corner, "HANDOFF": str(handoff), "NETLIST": str(netlist)}
     if sdc:
         environment["SDC"] = str(sdc)
+    if wrapper:
+        environment["WRAPPER"] = str(wrapper)
     progress(f"start {log.stem}")
     started = time.time()
     try:
@@ -333,6 +340,53 @@ def check_video_arcs(view, library, arcs):
     judge(view, "video_arcs", not misses, f"{len(VIDEO_OUTPUTS)} video outputs, {len(misses)} misses")
 
 
+# Write a top with the model as its one cell, from the netlist's ports
+def write_wrapper(netlist, path):
+    with open(netlist) as handle:
+        head = handle.read(20000)
+    ports = re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\w+);", head[:head.find("wire")], re.M)
+    if not ports:
+        return False
+    names = [name for _, _, name in ports]
+    lines = [f"module board ({', '.join(names)});"]
+    lines += [f"  {direction} {width + ' ' if width else ''}{name};" for direction, width, name in ports]
+    lines += [f"  banburyn chip ({', '.join(f'.{name}({name})' for name in names)});", "endmodule"]
+    path.write_text("\n".join(lines) + "\n")
+    return True
+
+
+def video_slacks(lines):
+    return {words[1]: (float(words[2]), float(words[3]))
+            for words in (line.split() for line in lines if line.startswith("SLACK "))}
+
+
+# Compare the video pads' slack through the model with the netlist's
+def check_video_timing(handoff, netlist, work, corner):
+    view = f"liberty_{corner}"
+    wrapper = work / "board.v"
+    sdc = handoff / "banburyn_func.sdc"
+    if not write_wrapper(netlist, wrapper) or not sdc.is_file():
+        judge(view, "video_timing", False, f"no ports in {netlist} or no {sdc}")
+        return
+    model_status, model_lines = run_sta(handoff, netlist, "video_model", corner,
+                                        work / f"video_model_{corner}.log", wrapper=wrapper)
+    chip_status, chip_lines = run_sta(handoff, netlist, "video_chip", corner, work / f"video_chip_{corner}.log", sdc=sdc)
+    model = video_slacks(model_lines)
+    chip = video_slacks(chip_lines)
+    if model_status != 0 or chip_status != 0 or len(model) != 20 or sorted(model) != sorted(chip):
+        judge(view, "video_timing", False, f"no slacks, exit status {model_status} and {chip_status}, "
+              f"{len(model)} and {len(chip)} outputs")
+        return
+    setup = max(model, key=lambda name: abs(model[name][0] - chip[name][0]))
+    hold = max(model, key=lambda name: abs(model[name][1] - chip[name][1]))
+    setup_difference = model[setup][0] - chip[setup][0]
+    hold_difference = model[hold][1] - chip[hold][1]
+    judge(view, "video_timing", max(abs(setup_difference), abs(hold_difference)) <= VIDEO_AGREEMENT,
+          f"worst slack through the model {min(value[0] for value in model.values()):.3f} ns setup, "
+          f"{min(value[1] for value in model.values()):.3f} ns hold; model minus netlist {setup_difference:+.3f} ns "
+          f"setup ({setup}), {hold_difference:+.3f} ns hold ({hold}), at most {VIDEO_AGREEMENT} ns")
+
+
 def check_liberty(handoff, netlist, work, corners):
     for corner in corners:
         view = f"liberty_{corner}"
@@ -361,6 +415,7 @@ def check_liberty(handoff, netlist, work, corners):
         else:
             check_video_arcs(view, library, arcs)
         check_supplies(view, library, corner)
+        check_video_timing(handoff, netlist, work, corner)
 
 
 def check_spef(handoff, netlist, work):

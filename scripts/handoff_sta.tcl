@@ -6,6 +6,49 @@ set handoff $::env(HANDOFF)
 set netlist $::env(NETLIST)
 puts "handoff_sta: $view view, $corner corner, netlist $netlist"
 
+# Time the video pads through the model alone
+# The model sits in a one-cell top with the func mode's video constraints, as
+# an integrator would time it. It launches the video outputs at every rising
+# core_clk edge, while the chip changes them only with vid_clk, every second
+# one, so the launch moves back by one core_clk period for setup and stays at
+# the vid_clk edge for hold.
+if {$view eq "video_model"} {
+  read_liberty $handoff/banburyn_$corner.lib
+  read_verilog $::env(WRAPPER)
+  link_design board
+  create_clock -name core_clk -period 8.33 [get_ports core_clk]
+  create_generated_clock -name vid_clk -source [get_ports core_clk] -master_clock core_clk -divide_by 2 \
+    [get_ports vid_clk]
+  set_propagated_clock [all_clocks]
+  set_clock_uncertainty -setup 0.5 [get_clocks vid_clk]
+  set_clock_uncertainty -hold 0.05 [get_clocks vid_clk]
+  set_load 10.0 [all_outputs]
+  set_output_delay -clock vid_clk -max 7.5 [get_ports {vid_lv[*] vid_data[*]}]
+  set_output_delay -clock vid_clk -min 0.0 [get_ports {vid_lv[*] vid_data[*]}]
+  set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to [get_clocks vid_clk]
+  set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -to [get_clocks vid_clk]
+}
+
+# Report the setup and hold slack of each video output
+proc report_video_slacks {} {
+  foreach port [get_ports {vid_lv[*] vid_data[*]}] {
+    set slacks {}
+    foreach delay {max min} {
+      set ends [find_timing_paths -to $port -path_delay $delay]
+      if {[llength $ends] != 1} {
+        puts "MISS no $delay path to [get_full_name $port]"
+        exit 1
+      }
+      lappend slacks [format %.4f [get_property [lindex $ends 0] slack]]
+    }
+    puts "SLACK [get_full_name $port] [join $slacks { }]"
+  }
+}
+if {$view eq "video_model"} {
+  report_video_slacks
+  exit 0
+}
+
 # Read the kit's views of the corner
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -98,6 +141,14 @@ set spef $handoff/banburyn.spef
 puts "BEGIN read_spef"
 read_spef $spef
 puts "END read_spef"
+
+if {$view eq "video_chip"} {
+  # Time the video pads on the netlist, without derates as in the model
+  read_sdc $::env(SDC)
+  unset_timing_derate
+  report_video_slacks
+  exit 0
+}
 
 if {$view eq "spef"} {
   # Sort the drivers that the SPEF leaves unannotated

@@ -186,6 +186,117 @@ files in ``tests/cases/`` (``make handoff-checks-fail``, 1 min 33 s):
                         left out                                        port nets
    ===================  ==============================================  ====================================
 
+Liberty views again, 25 December 2026
+-------------------------------------
+
+The Liberty views were made again on run 12's database (copied unchanged into
+a fresh build folder, as above) after the Liberty misses were fixed, and
+``make -o gds handoff NUM_CORES=2``, ``make handoff-check`` and ``make
+handoff-checks-fail`` were run. The check now has 45 items and all of them
+pass:
+
+.. code-block:: text
+
+   before  handoff checks: FAIL (9 of 36: liberty_slow:ports liberty_slow:read_warnings
+           liberty_slow:outputs_timed liberty_typ:ports ... liberty_fast:outputs_timed)
+   after   handoff checks: PASS (45 items)
+
+Each corner is now written in three steps. The func session records the slew
+that the board's ``sg13g2_buf_4`` makes at every input. The liberty session
+reads the func constraints without ``set_driving_cell``, sets those slews
+instead, deletes the ``vid_clk`` clock and runs ``write_timing_model``. It
+then measures the 20 video outputs from the rising edge of ``vid_div``, which
+is the rising ``core_clk`` edge with the divider's latency included, as
+``write_timing_model`` measures its own arcs: the latest arrival without
+derates, at the six loads of the 30 mA pad's table (2 to 30 pF), with the
+pad's slew. ``flow/handoff_liberty.py`` turns the four supplies into
+``pg_pin`` groups with the kit's voltages for the corner, relates every signal
+pin to IOVDD and IOVSS, and adds the 20 arcs. It stops if its own measurement
+of ``vid_clk`` differs from the written arc by more than 2 ps; at all three
+corners the two agree within 0.00001 ns.
+
+The driving cell had put its own delay into every arc of the old views. The
+``core_clk`` clock tree arcs at slow fell from 2.935 ns (min) and 4.693 ns
+(max) to 2.706 ns and 4.410 ns for the rising edge. The setup and hold arcs
+of the inputs lost the driver on both the data and the clock side and moved
+by 0.082 ns at most (slow). The model's slew thresholds are
+now 10 and 90%, those of the pad tables that every transition in it comes
+from. The old views carried the same transitions under the core cells'
+20/80 thresholds.
+
+.. table::
+
+   ====================  ===============================================  =======================
+   new item (x3)         rule                                             run 12
+   ====================  ===============================================  =======================
+   supplies              VDD, VSS, IOVDD and IOVSS are ``pg_pin`` groups   pass
+                         with their type and voltage name, the voltages
+                         equal the kit's pad library of the corner, and
+                         every signal pin names IOVDD and IOVSS
+   video_arcs            ``vid_clk``, ``vid_lv`` and ``vid_data`` each     pass, 21 outputs
+                         have one arc, from the rising ``core_clk``
+                         edge, with tables over the load, and no arc
+                         starts at an output
+   video_timing          the model in a one-cell top with the func        pass, 0.018 to 0.049 ns
+                         mode's video constraints and the netlist with    apart
+                         the hand-off SPEF, both without derates, give
+                         each video output's setup and hold slack within
+                         0.1 ns of each other
+   ====================  ===============================================  =======================
+
+.. table:: Video outputs in the Liberty views at 10 pF, run 12 (ns)
+
+   =======  ===========  ==============  ==============  =================  =================
+   corner   ``vid_clk``  data rising     data falling    slack through the  model minus
+            rising                                       model, setup /     netlist, setup /
+                                                         hold               hold
+   =======  ===========  ==============  ==============  =================  =================
+   slow     7.775        9.529-10.381    9.256-9.970     6.054 / 1.431      +0.049 / +0.030
+   typical  4.928        6.051-6.588     5.672-6.107     7.000 / 0.694      +0.033 / +0.023
+   fast     3.487        4.244-4.579     3.867-4.160     7.568 / 0.330      +0.022 / +0.018
+   =======  ===========  ==============  ==============  =================  =================
+
+The arcs make every rising ``core_clk`` edge a launch, while the chip changes
+the video outputs only with ``vid_clk``, on every second edge. To time them
+against ``vid_clk`` from the views, you generate ``vid_clk`` at its pin from
+``core_clk`` divided by 2 and move the launch back one ``core_clk`` period
+for setup and none for hold (``set_multicycle_path 2 -setup -start`` and
+``set_multicycle_path 1 -hold -start`` from ``core_clk`` to ``vid_clk``), as
+the video_timing item does.
+
+Three bad inputs were added to ``make handoff-checks-fail`` (2 min 42 s in
+all), and each fails with its own miss:
+
+.. table::
+
+   ===========================  ==============================================  ==================================
+   case                         bad input                                       miss reported
+   ===========================  ==============================================  ==================================
+   liberty-video-arc-removed    ``bad_handoff_video_arc.awk``: the arc of       ``vid_data[5]`` has no timing arc
+                                ``vid_data[5]`` removed                         (outputs_timed, video_arcs and
+                                                                                video_timing fail)
+   liberty-video-delay-shifted  ``bad_handoff_video_delay.awk``:                -0.467 ns setup against the
+                                ``vid_data[5]`` rises 0.5 ns later              netlist
+   liberty-vss-as-power         ``bad_handoff_supply.sed``: VSS a power pin     ``pg_pin VSS: pg_type
+                                                                                primary_power``
+   ===========================  ==============================================  ==================================
+
+``make handoff`` took 7 min 37 s (writing 3 min 26 s) and ``make
+handoff-check`` 4 min 20 s. The three netlist sessions of video_timing take
+about 30 s each.
+
+Still open or unchecked:
+
+- Each arc holds the latest arrival alone, as ``write_timing_model`` writes
+  every arc, so the views have no early values and no derates. Through the
+  model the video outputs show 0.018 to 0.049 ns more slack than the netlist
+  without derates, and more still against the sign-off, which derates (hold
+  0.063 ns at fast in run 12's sign-off against 0.330 ns through the model).
+- The arcs of ``irq``, ``spi_miso``, ``img_ready`` and the setup and hold
+  arcs of the inputs are ``write_timing_model``'s own. They are read back,
+  but no item compares them with the netlist.
+- The views were read by OpenSTA alone.
+
 Shift groups
 ------------
 

@@ -64,6 +64,7 @@ database or at global route, and none of them is a sign-off of the design:
 | gate-level bench on run 12's final netlist | 7 of 8 runs fail the old launch check | 32 of 32 pass with the interface's video window (outside the sign-off) | runs/r14 |
 | DRC markers of run 12 | 5 | 0 in the kit's deck on the refilled layout and rebuilt grid (trial, not the sign-off) | runs/r16 |
 | IR at 1.25 x peak, shift | 0.744% VDD, 0.603% VSS | 0.887% VDD, 0.734% VSS: the shift activity now toggles the clock trees | runs/r19 |
+| hand-off checks on run 12's database | 27 of 36 pass: supplies as plain pins, no arcs from `core_clk` to `vid_clk`, `vid_lv` and `vid_data` | 45 of 45 pass: supplies as `pg_pin` groups, every output timed from `core_clk`, the video arcs within 0.05 ns of the netlist | runs/r19 |
 | walk-done mutant | analysis only | bounded miter clean for 29 cycles, unbounded proof timed out after 45 min: still listed | runs/r15 |
 
 ## Tools
@@ -146,12 +147,12 @@ Known weaknesses, listed and not closed:
   Simulation cannot show it, and the interface does not yet state it.
 - `FLAGS.underrun` is set when the next line is prepared, about 250 cycles
   before its `bd`, which the interface does not state (runs/r14).
-- The hand-off Liberty views drop the supply pins into plain inputs, lose the
-  two `vid_clk` arcs and carry no arcs for `vid_lv` and `vid_data`, so
-  `make handoff-check` fails 9 of its 36 checks on run 12's database, all of
-  them Liberty items at the three corners (runs/r19; the LEF edge check, which
-  failed there on the interface's old pad edges, passes since they were
-  corrected).
+- Each arc of the hand-off Liberty views holds the latest arrival alone,
+  without derates, as `write_timing_model` writes it. Through the views the
+  video outputs show 0.02 to 0.05 ns more slack than the netlist without
+  derates on run 12's database, and the views launch them at every rising
+  `core_clk` edge, so an integrator needs a multicycle to `vid_clk`
+  (runs/r19). Only OpenSTA has read the views.
 - The bench's runs take 81 to 99 s under the sign-off command, over the 40 s
   guide.
 

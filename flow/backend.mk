@@ -52,14 +52,21 @@ gds: finish
 final: gds
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, parasitics and SDC
-# Each view is read back after writing, and a miss fails the target.
+# Each view is read back after writing, and a miss fails the target. The func
+# session records the board drivers' slews, the liberty session writes the
+# timing model and measures the video arcs, and handoff_liberty.py edits both
+# into the corner's Liberty view.
 HANDOFF_DIR := $(FLOW_BUILD)/handoff
+HANDOFF_WORK := $(FLOW_BUILD)/handoff_work
 HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_DIR)
 handoff: gds
-	@$(STAGE) handoff $(HANDOFF_DIR)/banburyn.lef $(FLOW_STAMPS)/gds flow/handoff.tcl \
+	@$(STAGE) handoff $(HANDOFF_DIR)/banburyn.lef $(FLOW_STAMPS)/gds flow/handoff.tcl flow/handoff_liberty.py \
 	  constraints/shift.sdc constraints/capture.sdc $(FLOW_COMMON) -- \
 	  sh -c 'for corner in slow typ fast; do \
 	    HANDOFF_CORNER=$$corner HANDOFF_MODE=func $(OPENROAD) flow/handoff.tcl && \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=liberty $(OPENROAD) flow/handoff.tcl && \
+	    $(PYTHON) flow/handoff_liberty.py --model $(HANDOFF_WORK)/banburyn_$${corner}_model.lib \
+	      --arcs $(HANDOFF_WORK)/video_arcs_$$corner.txt --out $(HANDOFF_DIR)/banburyn_$$corner.lib && \
 	    HANDOFF_CORNER=$$corner HANDOFF_MODE=shift $(OPENROAD) flow/handoff.tcl || exit 1; done && \
 	  HANDOFF_CORNER=slow HANDOFF_MODE=capture $(OPENROAD) flow/handoff.tcl && \
 	  cp $(FLOW_FINAL_GDS) $(HANDOFF_DIR)/banburyn.gds && cp $(FLOW_RESULTS)/final.v $(HANDOFF_DIR)/banburyn.v && \
@@ -83,6 +90,13 @@ handoff-checks-fail:
 	@ln -s $(abspath $(HANDOFF_DIR))/banburyn.v $(abspath $(HANDOFF_DIR))/banburyn.gds $(HANDOFF_BAD)/
 	@sed -f tests/cases/bad_handoff_lef.sed $(HANDOFF_DIR)/banburyn.lef > $(HANDOFF_BAD)/banburyn.lef
 	@sed -f tests/cases/bad_handoff_liberty.sed $(HANDOFF_DIR)/banburyn_typ.lib > $(HANDOFF_BAD)/banburyn_typ.lib
+	@for case in video_arc video_delay supply; do mkdir -p $(HANDOFF_BAD)/$$case && \
+	  ln -s $(abspath $(HANDOFF_DIR))/banburyn.v $(abspath $(HANDOFF_DIR))/banburyn.spef \
+	    $(abspath $(HANDOFF_DIR))/banburyn_func.sdc $(HANDOFF_BAD)/$$case/; done
+	@awk -f tests/cases/bad_handoff_video_arc.awk $(HANDOFF_DIR)/banburyn_typ.lib > $(HANDOFF_BAD)/video_arc/banburyn_typ.lib
+	@awk -f tests/cases/bad_handoff_video_delay.awk $(HANDOFF_DIR)/banburyn_typ.lib \
+	  > $(HANDOFF_BAD)/video_delay/banburyn_typ.lib
+	@sed -f tests/cases/bad_handoff_supply.sed $(HANDOFF_DIR)/banburyn_typ.lib > $(HANDOFF_BAD)/supply/banburyn_typ.lib
 	@cat $(HANDOFF_DIR)/banburyn_func.sdc tests/cases/bad_handoff_missing_pin.sdc > $(HANDOFF_BAD)/banburyn_func.sdc
 	@awk -f tests/cases/bad_handoff_spef.awk $(HANDOFF_DIR)/banburyn.spef > $(HANDOFF_BAD)/banburyn.spef
 	@failed=""; \
@@ -97,6 +111,12 @@ handoff-checks-fail:
 	  $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_BAD) --views lef; \
 	expect_fail liberty-renamed-pin 'MISS port irq \(output\) is not a pin' \
 	  $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_BAD) --views liberty --corners typ; \
+	expect_fail liberty-video-arc-removed 'MISS output vid_data\[5\] has no timing arc' \
+	  $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_BAD)/video_arc --views liberty --corners typ; \
+	expect_fail liberty-video-delay-shifted 'CHECK liberty_typ video_timing: .* -0\.[45][0-9]* ns setup \(vid_data\[5\]\).*FAIL' \
+	  $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_BAD)/video_delay --views liberty --corners typ; \
+	expect_fail liberty-vss-as-power 'pg_pin VSS: pg_type primary_power' \
+	  $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_BAD)/supply --views liberty --corners typ; \
 	expect_fail sdc-missing-pin 'CHECK sdc_func objects: [1-9][0-9]* objects not found.*FAIL' \
 	  $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF_BAD) --views sdc --sdc banburyn_func.sdc:slow; \
 	expect_fail spef-dropped-nets 'CHECK spef annotation: .* [1-9][0-9]* others.*FAIL' \

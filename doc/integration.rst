@@ -614,6 +614,173 @@ passes, using the typical delays of the stagger cells and no wire delay. No
 test patterns (ATPG) or fault coverage figures exist yet.
 
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the chip into ``build/flow/handoff/`` from
+the final database, the same one that ``make signoff`` judges, and then reads
+every view back. A failed item fails the target, and ``make handoff-check``
+runs the same checks on views already written. The views described here were
+written from run 12's database in run 19, where all 45 items of the check
+passed. They describe a chip that is not signed off, and the release run will
+write them again from its own database.
+
+The timing views are written in func mode, each corner in an OpenROAD session
+of its own. The corners are those of `Supplies and corners`_, with the SRAMs
+at -55 C in the fast corner, the only fast corner of their views.
+
+.. table:: Hand-off views, run 19 on run 12's database
+
+   ========  ============================  ========================================  ================================================
+   view      file                          how made                                  how checked
+   ========  ============================  ========================================  ================================================
+   GDS       ``banburyn.gds``              The layout of the gds stage, with seal    It serves as the reference of the LEF checks.
+                                           ring, Activ and GatPoly fill, Metal1 to   DRC and LVS are the sign-off's (see `Open
+                                           Metal5 fill and the kit's TopMetal fill.  items`_).
+   netlist   ``banburyn.v``                The Verilog netlist of the finish stage,  OpenSTA links it with the kit's views of each
+                                           without fill cells and supply             corner. Only the pad ring's physical cells (bond
+                                           connections.                              pads, corners, fillers) may lack a Liberty view.
+   LEF       ``banburyn.lef``              ``write_abstract_lef                      SIZE equals the GDS prBoundary and the extent of
+                                           -bloat_occupied_layers``: the die         the top cell with seal ring and fill (4,338 by
+                                           outline, obstructions on the occupied     2,162 um). Every pin rectangle covers a
+                                           layers and 60 pins on the TopMetal2 bond  TopMetal2 pin shape and a label of the same name
+                                           pads. The 56 signal pins have one port    in the GDS (78 of 78). Names, directions, ports
+                                           each, VDD and VSS have 6 and IOVDD and    per supply and edges match the pad tables of the
+                                           IOVSS have 5.                             interface document (section Pads), and each edge
+                                                                                     holds its pads in the floorplan's order.
+   Liberty   ``banburyn_slow.lib``,        ``write_timing_model`` in func mode with  OpenSTA reads each view without a warning, and
+             ``banburyn_typ.lib``,         the final parasitics and the board's      its pins equal the netlist's top ports with
+             ``banburyn_fast.lib``         input slews. Supply pins and the video    their directions. Every output has an arc, and
+                                           arcs are added afterwards (see below).    VDD, VSS, IOVDD and IOVSS are ``pg_pin`` groups
+                                                                                     with the kit's voltages of the corner. The video
+                                                                                     outputs are timed through the model and on the
+                                                                                     netlist with the SPEF, both without derates, and
+                                                                                     their setup and hold slacks must agree within
+                                                                                     0.1 ns.
+   SPEF      ``banburyn.spef``             The extraction of the finish stage with   OpenSTA reads it without a warning. No driver is
+                                           the platform's OpenRCX pattern rules,     left unannotated but the 56 port nets inside the
+                                           one file for all three corners.           pads and the drivers without loads (502, of
+                                                                                     which 499 are dummy loads of the clock tree),
+                                                                                     and none is partly annotated.
+   SDC       ``banburyn_func.sdc``,        ``write_sdc`` after reading the mode's    OpenSTA reads each file on the netlist with the
+             ``banburyn_capture.sdc``,     constraints as the sign-off reads them,   SPEF, func and capture at slow and shift at its
+             ``banburyn_shift_slow.sdc``,  with clocks propagated. Shift is written  own corner. No object may be missing, no other
+             ``banburyn_shift_typ.sdc``,   for each corner with that corner's        warning may appear and no endpoint may be
+             ``banburyn_shift_fast.sdc``   stagger code (1, 8 and 15).               unconstrained. An endpoint bounded by
+                                                                                     ``set_max_delay`` alone counts as constrained
+                                                                                     when its slack is finite.
+   ========  ============================  ========================================  ================================================
+
+The SDC files are flat, with every object named and the comments of the
+sources left out. They name pins inside the chip, so they apply to the netlist
+and not to the Liberty views. ``make handoff-checks-fail`` damages copies of the
+LEF, Liberty, SDC and SPEF views in seven ways (the bad inputs are kept in
+``tests/cases/``) and shows each check failing with its own miss.
+
+Each Liberty view is made in three steps. A func session of the corner records
+the slew that the board's ``sg13g2_buf_4`` makes at every input. A second
+session reads the func constraints without the driving cell, sets those slews
+instead, removes the ``vid_clk`` clock and writes the model. The video
+registers run on ``vid_div``, a clock defined on a pin inside the chip, so
+``write_timing_model`` gives ``vid_lv`` and ``vid_data`` no arc. The session
+measures them from the rising ``core_clk`` edge instead, as the latest arrival
+without derates at the six loads of the 30 mA pad's table (2 to 30 pF), with
+the pad's own transition. A script then turns the four supplies into
+``pg_pin`` groups, relates every signal pin to IOVDD and IOVSS, sets the pads'
+slew thresholds and adds the 20 video arcs. It stops if its own measurement of
+``vid_clk`` differs from the written arc by more than 2 ps. In run 19 the two
+agree within 0.00001 ns at every corner.
+
+Using the timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the Liberty views ``vid_clk``, ``vid_lv[3:0]`` and ``vid_data[15:0]`` each
+have one arc, of type ``rising_edge`` from ``core_clk``. The model therefore
+launches them at every rising ``core_clk`` edge, while the chip changes them
+only with ``vid_clk``, at every second edge. The hand-off func SDC does not
+apply to the model, because it launches the video registers from ``vid_div``,
+which the model does not contain. On the netlist no multicycle is needed,
+because ``vid_div`` and ``vid_clk`` have the same period there. Time the video
+outputs through the model with constraints such as these. They are the ones
+that the check of the video arcs uses, in a top whose only cell is the model
+and whose ports carry the chip's pin names, so at a board the objects are the
+chip's pins.
+
+.. code-block:: tcl
+
+   create_clock -name core_clk -period 8.33 [get_ports core_clk]
+   create_generated_clock -name vid_clk -source [get_ports core_clk] -master_clock core_clk \
+     -divide_by 2 [get_ports vid_clk]
+   set_propagated_clock [all_clocks]
+   set_clock_uncertainty -setup 0.5 [get_clocks vid_clk]
+   set_clock_uncertainty -hold 0.05 [get_clocks vid_clk]
+   set_load 10.0 [all_outputs]
+   set_output_delay -clock vid_clk -max 7.5 [get_ports {vid_lv[*] vid_data[*]}]
+   set_output_delay -clock vid_clk -min 0.0 [get_ports {vid_lv[*] vid_data[*]}]
+   set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to [get_clocks vid_clk]
+   set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -to [get_clocks vid_clk]
+
+The two multicycle paths move the setup launch back by one ``core_clk``
+period, to the edge on which ``vid_clk`` rises, and keep the hold check at that
+same ``vid_clk`` edge. This gives the relation of the func constraints and of
+the interface document (section Video output): the outputs change no earlier
+than the rising edge of ``vid_clk`` and are stable 7.5 ns before the next one.
+
+Each arc holds the latest arrival alone, as ``write_timing_model`` writes
+every arc, so the views have no early values and no derates. In run 19 the
+video outputs show 0.018 to 0.049 ns more slack through the model than on the
+netlist with the same SPEF and no derates. Run 12's sign-off applies 5% derates
+and its own extraction, and against it the model shows 0.22 to 0.81 ns more
+setup slack and 0.27 to 0.53 ns more hold slack. The bounds at the pads in `Video output`_ come from the sign-off
+timing, and the board must be designed to them rather than to the model's
+slacks.
+
+.. table:: Video outputs in the Liberty views at 10 pF, run 19 on run 12's database (ns)
+
+   =======  ===========  ============  ============  ===============  ===============  ===============
+   corner   ``vid_clk``  data rising   data falling  slack through    model minus      run 12's
+            rising                                   the model,       netlist,         sign-off,
+                                                     setup / hold     setup / hold     setup / hold
+   =======  ===========  ============  ============  ===============  ===============  ===============
+   slow     7.775        9.529-10.381  9.256-9.970   6.054 / 1.431    +0.049 / +0.030  5.240 / 0.903
+   typical  4.928        6.051-6.588   5.672-6.107   7.000 / 0.694    +0.033 / +0.023  6.591 / 0.341
+   fast     3.487        4.244-4.579   3.867-4.160   7.568 / 0.330    +0.022 / +0.018  7.347 / 0.063
+   =======  ===========  ============  ============  ===============  ===============  ===============
+
+The delays count from the rising ``core_clk`` edge at its pin, and the data
+columns give the range over the 20 outputs. At fast, hold is 0.063 ns in the
+sign-off against 0.330 ns through the model.
+
+The views declare the slew thresholds of the pad library, 10 and 90%, because
+every transition in them comes from the output pads' tables. The kit's core
+cells use 20 and 80%, so a transition from the views must be converted before
+it is compared with a core cell's.
+
+The board driver of `Loads and drivers`_ is left out of the Liberty arcs,
+which start at the chip's pins. OpenSTA adds a driving cell's own delay to the
+arrival at its port, and with the driver in, every arc carried the board's
+buffer (0.23 to 0.28 ns on the ``core_clk`` tree arcs at slow, run 19). Only the slew
+that the ``sg13g2_buf_4`` makes at each input is kept. The hand-off SDC keeps
+``set_driving_cell`` on every input and 10 pF on every output, so timing the
+netlist with it includes the driver. With the Liberty views, your own board
+model supplies it.
+
+These points were not cross-checked:
+
+- The arcs of ``irq``, ``spi_miso`` and ``img_ready`` and the setup and hold
+  arcs of the inputs are ``write_timing_model``'s own. The check reads them
+  back, but nothing compares them with the netlist.
+- Only OpenSTA has read the Liberty, SDC and SPEF views, and the LEF has been
+  read by the check alone. No other timer or place-and-route tool has been
+  tried.
+- One SPEF serves all three corners, and the Liberty views of slow and fast
+  were written with it as well. The sign-off's timing sets its slow and fast
+  extraction about 11% from nominal. To time slow or fast on the netlist as
+  the sign-off does, scale the capacitance of ``banburyn.spef`` in the same
+  way.
+- The sign-off command has not been run on the views.
+
+
 Open items
 ----------
 

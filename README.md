@@ -153,6 +153,7 @@ Known weaknesses, listed and not closed:
   derates on run 12's database, and the views launch them at every rising
   `core_clk` edge, so an integrator needs a multicycle to `vid_clk`
   (runs/r19). Only OpenSTA has read the views.
+  The integration notes (section Hand-off views) give the constraints to use.
 - The bench's runs take 81 to 99 s under the sign-off command, over the 40 s
   guide.
 

@@ -44,9 +44,18 @@ CHECK_ir-drop = $(PYTHON) scripts/ir_drop.py --odb $(CHECKS_ODB) $(CHECKS_TYPICA
 # every pad of the ring needs, so this check reads the routed wires alone.
 CHECK_signal-layers = $(PYTHON) scripts/signal_layers.py --def $(CHECKS_DEF)
 
+# Beam detect to first pixel at the pads, slow corner
+# This is a report for the integration notes rather than an own check, so it
+# stays out of OWN_CHECKS. BD_CORE_CYCLES replaces the bench's in-core count.
+BD_LATENCY_SPEF ?= $(dir $(CHECKS_ODB))final.spef
+BD_LATENCY_FIGURES ?= runs/signoff.csv
+BD_CORE_CYCLES ?=
+BD_LATENCY_ENV = ODB=$(CHECKS_ODB) SPEF=$(BD_LATENCY_SPEF) FIGURES=$(BD_LATENCY_FIGURES) \
+  CORE_CYCLES=$(BD_CORE_CYCLES)
+
 OWN_CHECKS := signal-layers four-state four-state-netlist scan-shift clock-targets shift-groups hold-buffers ir-drop
 
-.PHONY: own-checks check-scripts-fail $(OWN_CHECKS)
+.PHONY: own-checks check-scripts-fail bd-latency bd-latency-fail $(OWN_CHECKS)
 
 $(OWN_CHECKS):
 	$(CHECK_$@)
@@ -92,3 +101,28 @@ check-scripts-fail:
 	  --work $(CHECKS_BAD)/ir_drop; \
 	if [ -n "$$failed" ]; then echo "check-scripts-fail: FAIL ($$failed )"; exit 1; fi; \
 	echo "check-scripts-fail: PASS, every check failed on its bad input"
+
+bd-latency:
+	$(BD_LATENCY_ENV) $(CHECKS_OPENROAD) scripts/bd_latency.tcl
+
+# Show the latency report failing on bad inputs
+# The bench count of 9 core cycles is one more than the bound allows. Each run
+# must fail with its own message, so that a missing database does not pass
+# for the expected failure.
+bd-latency-fail:
+	@mkdir -p $(CHECKS_BAD)
+	@failed=""; \
+	expect_fail() { \
+	  name=$$1; message=$$2; shift 2; echo "== $$name"; \
+	  if env $(BD_LATENCY_ENV) "$$@" $(CHECKS_OPENROAD) scripts/bd_latency.tcl > $(CHECKS_BAD)/$$name.log 2>&1; then \
+	    echo "$$name: passed on a bad input"; failed="$$failed $$name"; \
+	  elif ! grep -q "$$message" $(CHECKS_BAD)/$$name.log; then \
+	    echo "$$name: failed without '$$message'"; failed="$$failed $$name"; \
+	  else echo "$$name: failed as expected"; fi; \
+	  grep -E "^(ERROR|bd_latency:|in-core)" $(CHECKS_BAD)/$$name.log; \
+	}; \
+	expect_fail bd-latency-slow-core "core cycles (limit 12) FAIL" FIGURES=tests/cases/bad_bd_latency_slow_core.csv; \
+	expect_fail bd-latency-unparsed "is not a positive whole number" FIGURES=tests/cases/bad_bd_latency_unparsed.csv; \
+	expect_fail bd-latency-no-spef "cannot read $(CHECKS_BAD)/missing.spef" SPEF=$(CHECKS_BAD)/missing.spef; \
+	if [ -n "$$failed" ]; then echo "bd-latency-fail: FAIL ($$failed )"; exit 1; fi; \
+	echo "bd-latency-fail: PASS, the report failed on every bad input"

@@ -379,7 +379,10 @@ The delays at the pads are added from an OpenROAD timing session on run 12's
 final database, with the sign-off command's extraction at slow, its libraries
 and the func-mode constraints. Its slacks equal those of the sign-off reports
 (6.047 ns for ``bd`` falling at the synchronizer, 5.616 ns for ``vid_lv[0]``).
-Only the slow corner was evaluated.
+Only the slow corner was evaluated. ``make bd-latency`` produces this table and
+both bounds from any final database (``CHECKS_ODB``, with its slow SPEF in
+``BD_LATENCY_SPEF``), and ``make bd-latency-fail`` shows it failing on bad
+inputs.
 
 .. table:: Latency bound at slow, run 12
 

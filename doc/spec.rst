@@ -599,10 +599,16 @@ out hold delay cells that slow setup needs, puts ``dlygate4sd3`` cells in front
 of each pin that still misses hold (in front of the pad's core-side input
 where the miss is at an output port), as many as the pin's fast hold needs and
 no more than its slow setup allows with 0.3 ns to spare, and repairs slew,
-capacitance and setup. Unchanged cells are locked while the new ones are
+capacitance and setup. An SRAM input still over its slew limit gets a
+``buf_4`` of its own two rows off the bank's edge, and a tie cell that drives
+such a pin is moved there, because a stronger driver cannot help a wire that
+goes round a bank. Unchanged cells are locked while the new ones are
 legalized, only the changed nets are routed globally, and the round is timed on
-their routes before the next. The changed nets are then routed in detail, and
-the stage stops if any signal net is left without wires.
+their routes before the next. Where the global route of the changed nets
+ends with a few overflowing edges, it is repeated with the congestion allowed
+and the detailed router resolves them. The changed nets are then routed in
+detail, and the stage stops if the router leaves any violation or any signal
+net is left without wires.
 
 Hold repair after the tree also puts delay cells on the trees of the reset
 synchronizers, and at the slow corner these cost recovery time. The ECO takes

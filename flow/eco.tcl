@@ -332,6 +332,74 @@ proc strengthen_drivers {} {
 }
 set strong_buffers 0
 
+# Drive far macro pins from beside the pin
+# A write-data net shared by two banks, or a tie cell that the placer put on
+# the far side of its bank, reached some SRAM inputs round the bank with 0.7 to
+# 0.9 ns of slew against their 0.595 ns limit at slow (run 18). A stronger
+# driver does not help a wire that long, and repair_design judges the net by
+# its placement estimate. Each such pin gets a buf_4 of its own two rows off
+# the macro's edge, and a tie cell that drives such a pin is moved there.
+proc drive_macro_pins {} {
+  set report $::reports_dir/eco_macro_pins.rpt
+  report_check_types -max_slew -violators -digits 3 > $report
+  set file [open $report]
+  set names {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $file
+  set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
+  set buffered 0
+  set tied 0
+  set moved_ties {}
+  foreach name [lsort -unique $names] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [$db_pin getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$db_pin getInst]
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    lassign [$db_pin getAvgXY] found x y
+    set box [$inst getBBox]
+    if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+      set y [expr {[$box yMin] - 2 * $row_height}]
+    } else {
+      set y [expr {[$box yMax] + 2 * $row_height}]
+    }
+    set net [$db_pin getNet]
+    set driver [$net getFirstOutput]
+    set driver_master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+    if {$driver_master in {sg13g2_tiehi sg13g2_tielo}} {
+      set tie [$driver getInst]
+      if {[lsearch -exact $moved_ties [$tie getName]] < 0} {
+        lappend moved_ties [$tie getName]
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        incr tied
+      }
+    } else {
+      incr ::pin_buffers
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+        -buffer_name eco_pin_$::pin_buffers -net_name eco_pin_net_$::pin_buffers
+      incr buffered
+    }
+  }
+  puts "ECO: macro pins over their slew limit: $buffered buffered, $tied tie cells moved beside them"
+  estimate_parasitics -placement
+  read_parasitics
+  return [expr {$buffered + $tied}]
+}
+set pin_buffers 0
+
 # Add hold delay in front of one pin
 # As many delay cells as the pin's hold slack needs at the fast corner, and no
 # more than its slow setup slack allows.
@@ -430,15 +498,24 @@ proc touched_nets {} {
 }
 
 # Route the changed nets and time them
+set congested_rounds 0
 # global_route routes only the nets without wires, so each round routes every
 # net that the ECO has changed so far and keeps the others' routed wires. The
 # estimate from those routes is what the detailed router will follow.
 proc predict {title} {
   set start [clock seconds]
   set count [touched_nets]
+  # Leave a few overflowing edges to the detailed router
+  # On run 20's routed database the first round's route of 994 changed nets
+  # ended with 2 overflowing edges (GRT-0116) among wires that it may not move.
+  # The detailed router resolves that much, and the stage stops below if it
+  # leaves any violation.
   if {[catch {global_route -congestion_iterations 50 \
       -congestion_report_file $::reports_dir/eco_congestion.rpt -verbose} message]} {
-    error "ECO global route left overflow: $message"
+    puts "ECO: global route left overflow ($message), routed again with the congestion allowed"
+    global_route -congestion_iterations 50 -allow_congestion \
+      -congestion_report_file $::reports_dir/eco_congestion.rpt -verbose
+    incr ::congested_rounds
   }
   estimate_parasitics -global_routing -spef_file $::results_dir/eco_estimate.spef
   merge_estimates
@@ -466,6 +543,7 @@ puts "ECO: $video_pins video clock hold pins"
 for {set round 1} {$round <= $rounds} {incr round} {
   set start [clock seconds]
   strengthen_drivers
+  set macro_pins_driven [drive_macro_pins]
   take_off_delay_cells
   repair_hold
   repair_design -slew_margin 20 -cap_margin 20
@@ -482,7 +560,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     > $reports_dir/eco_round${round}_setup.rpt
   report_checks -path_delay min -group_path_count 3 -fields {slew cap} -digits 3 \
     > $reports_dir/eco_round${round}_hold.rpt
-  if {[sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -corner fast -min] >= 0} {
+  if {[sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -corner fast -min] >= 0 &&
+      $macro_pins_driven == 0} {
     break
   }
 }
@@ -501,6 +580,9 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   puts "antenna round $round: router violations [detailed_route_num_drvs]"
 }
 check_antennas -report_file $reports_dir/eco_antenna.rpt
+if {[detailed_route_num_drvs] > 0} {
+  error "ECO: the detailed router left [detailed_route_num_drvs] violations ($congested_rounds rounds with global-route overflow)"
+}
 
 # Stop on any signal net left without wires
 set open_nets {}

@@ -554,10 +554,14 @@ tree builder's defaults:
 - The tree builder builds each region's tree with leaf clusters of at most
   eight sinks within 60 um (the kit's fanout limit of 8 binds clock nets too)
   and buffers at most 200 um apart. A leaf whose registers still span more
-  than 250 um is split into twins on the same input.
+  than 250 um is split into twins on the same input. A twin more than 250 um
+  from that input's driver, or whose input already has 8 loads, hangs one
+  level up where that net has a load to spare.
+- A register that the tree builder left on a net driving leaf buffers moves to
+  the nearest of those leaves, so that it is not one buffer early.
 - Each SRAM gets its own leaf buffer, a twin of the leaf that clocks its output
   register, so that the macro and the register that samples its data are
-  clocked together.
+  clocked together. Its input follows the same rule of 8 loads.
 - The branches are brought to the latest branch's mean arrival with
   ``buf_4`` chains ahead of each branch root, in two rounds, on estimated
   wires. Once the design is routed globally, the stage measures the branches

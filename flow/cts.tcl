@@ -468,6 +468,44 @@ puts "split $split_count clock buffers over the fanout limit"
 # input, placed among its registers.
 set wide_count 0
 set wide_limit [expr {250 * $dbu}]
+
+# Feed a far or crowded twin one level up
+# An MBIST part of one register lay 576 um from its feed's driver, and that
+# wire took 0.38 ns at slow (run 18), so the register came last in the tree by
+# 0.23 ns. Twins on full feeds gave two region roots 10 and 11 loads against
+# the fanout limit of 8. A twin more than 250 um from the feed's driver, or on a
+# feed that already has 8 loads, hangs on the driver's own input net instead,
+# if that net has a load to spare and, for a far twin, its driver is nearer.
+proc twin_feed {feed x y} {
+  global wide_limit
+  set driver [$feed getFirstOutput]
+  if {$driver eq "NULL"} {
+    return $feed
+  }
+  lassign [center_of [$driver getInst]] driver_x driver_y
+  set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  set full [expr {[llength [$feed getITerms]] > 8}]
+  if {$distance <= $wide_limit && !$full} {
+    return $feed
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+    set upper [$input getNet]
+    set upper_driver [$upper getFirstOutput]
+    if {$upper_driver ne "NULL" && [llength [$upper getITerms]] <= 8} {
+      lassign [center_of [$upper_driver getInst]] upper_x upper_y
+      if {$full || abs($upper_x - $x) + abs($upper_y - $y) < $distance} {
+        incr ::twin_feeds_raised
+        return $upper
+      }
+    }
+  }
+  if {$full} {
+    puts "warning: clock net [$feed getName] goes over 8 loads"
+  }
+  return $feed
+}
+set twin_feeds_raised 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -531,7 +569,7 @@ foreach net [$block getNets] {
     set twin [odb::dbInst_create $block [$buffer getMaster] "clkbuf_wide_$wide_count"]
     set twin_net [odb::dbNet_create $block "clknet_wide_$wide_count"]
     $twin_net setSigType CLOCK
-    [$twin findITerm A] connect $feed
+    [$twin findITerm A] connect [twin_feed $feed $middle_x $middle_y]
     [$twin findITerm X] connect $twin_net
     foreach member $members {
       [lindex $member 0] disconnect
@@ -540,7 +578,69 @@ foreach net [$block getNets] {
     move_to $twin $middle_x $middle_y
   }
 }
-puts "split wide leaves with $wide_count twin buffers"
+puts "split wide leaves with $wide_count twin buffers, $twin_feeds_raised fed one level up"
+
+# Move registers off branch nets
+# The tree builder hung a register on a net that drives leaf buffers, one
+# buffer ahead of its neighbours and 0.12 ns before the rest of the core at
+# slow (run 18). Each such register moves to the nearest leaf on that net
+# with a load to spare.
+proc is_register {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_sdf* $name] || [string match sg13g2_df* $name]}]
+}
+set moved_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set registers {}
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend registers $iterm
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+        lappend leaves $inst
+      }
+    }
+  }
+  if {[llength $registers] == 0 || [llength $leaves] == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [center_of [$iterm getInst]] x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      set leaf_net [[$leaf findITerm X] getNet]
+      if {[llength [$leaf_net getITerms]] > 8} {
+        continue
+      }
+      lassign [center_of $leaf] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $leaf_net
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_registers
+    }
+  }
+}
+puts "moved $moved_registers registers from branch nets to leaves"
 
 # Build the group trunks
 # The tree builder reached the far regions of a group through branch points
@@ -798,7 +898,7 @@ foreach inst [lsort -unique [lmap entry $sram_clocks {lindex $entry 0}]] {
   set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_$twin_count"]
   set twin_net [odb::dbNet_create $block "clknet_sram_$twin_count"]
   $twin_net setSigType CLOCK
-  [$twin findITerm A] connect $feed
+  [$twin findITerm A] connect [twin_feed $feed $pin_x $pin_y]
   [$twin findITerm X] connect $twin_net
   foreach entry $pins {
     [$inst findITerm [lindex $entry 1]] connect $twin_net
@@ -821,6 +921,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set means [measure_branches]
 report_branches "built tree" $means
+
+# Count clock nets over the fanout limit
+set crowded 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > 9} {
+    incr crowded
+    puts "warning: clock net [$net getName] has [expr {[llength [$net getITerms]] - 1}] loads"
+  }
+}
+puts "clock nets over 8 loads: $crowded"
 
 # Balance the branches
 # Every branch is brought up to the latest branch's mean by buffers in front

@@ -605,10 +605,10 @@ such a pin is moved there, because a stronger driver cannot help a wire that
 goes round a bank. Unchanged cells are locked while the new ones are
 legalized, only the changed nets are routed globally, and the round is timed on
 their routes before the next. Where the global route of the changed nets
-ends with a few overflowing edges, it is repeated with the congestion allowed
-and the detailed router resolves them. The changed nets are then routed in
-detail, and the stage stops if the router leaves any violation or any signal
-net is left without wires.
+overflows, it is repeated with half of each layer's reserve and then with
+none, since every other net is already routed. The changed nets are then
+routed in detail, and the stage stops if the router leaves any violation or
+any signal net is left without wires.
 
 Hold repair after the tree also puts delay cells on the trees of the reset
 synchronizers, and at the slow corner these cost recovery time. The ECO takes

@@ -505,17 +505,32 @@ set congested_rounds 0
 proc predict {title} {
   set start [clock seconds]
   set count [touched_nets]
-  # Leave a few overflowing edges to the detailed router
+  # Give the changed nets more of each layer if they overflow
   # On run 20's routed database the first round's route of 994 changed nets
-  # ended with 2 overflowing edges (GRT-0116) among wires that it may not move.
-  # The detailed router resolves that much, and the stage stops below if it
-  # leaves any violation.
-  if {[catch {global_route -congestion_iterations 50 \
-      -congestion_report_file $::reports_dir/eco_congestion.rpt -verbose} message]} {
-    puts "ECO: global route left overflow ($message), routed again with the congestion allowed"
-    global_route -congestion_iterations 50 -allow_congestion \
-      -congestion_report_file $::reports_dir/eco_congestion.rpt -verbose
+  # ended with 2 overflowing edges (GRT-0116), Metal3 and Metal5, among wires
+  # that it may not move. The reserve kept on each layer is meant for the
+  # detailed router's own detours, and every other net is already routed, so
+  # the route is repeated with half the reserve and then with none. Congestion
+  # is never allowed, since the detailed router refuses congested guides
+  # (DRT-0352) after the antenna repair's reroute.
+  set routed 0
+  foreach share {1.0 0.5 0.0} {
+    foreach {layer adjustment} {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.05} {
+      set_global_routing_layer_adjustment $layer [expr {$adjustment * $share}]
+    }
+    if {![catch {global_route -congestion_iterations 50 \
+        -congestion_report_file $::reports_dir/eco_congestion.rpt -verbose} message]} {
+      set routed 1
+      break
+    }
+    puts "ECO: global route with [expr {$share * 100}]% of the layer reserve left overflow ($message)"
     incr ::congested_rounds
+  }
+  foreach {layer adjustment} {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.05} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {!$routed} {
+    error "ECO global route left overflow with no layer reserve"
   }
   estimate_parasitics -global_routing -spef_file $::results_dir/eco_estimate.spef
   merge_estimates
@@ -581,7 +596,7 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
 }
 check_antennas -report_file $reports_dir/eco_antenna.rpt
 if {[detailed_route_num_drvs] > 0} {
-  error "ECO: the detailed router left [detailed_route_num_drvs] violations ($congested_rounds rounds with global-route overflow)"
+  error "ECO: the detailed router left [detailed_route_num_drvs] violations ($congested_rounds global routes repeated with less reserve)"
 }
 
 # Stop on any signal net left without wires

@@ -89,6 +89,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 | `make handoff-check`, `make handoff-checks-fail` | reads every hand-off view back; shows each check failing on a damaged view |
 | `make shift-group-report` | the shift-group timing report from the final database |
 | `make check-bench-fail` | shows the bench's video window and reset checks failing on a patched bench |
+| `make bd-latency`, `make bd-latency-fail` | the beam-detect to first-pixel bound at the pads from the final database at slow; shows it failing on bad inputs |
 | `make mutant-proof`, `make mutant-bmc`, `make mutant-sim` | the walk-done miter: unbounded proof (times out), bounded check and random simulation |
 
 `ROUTE_GLOBAL_ONLY=1` stops the route stage after global routing and its

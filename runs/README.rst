@@ -30,6 +30,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    18     global route, tree D     -0.214       -0.214       +0.155    0          n/a       n/a         r18_clock_tree_at_global_route.rst
    18e    routed, ECO (tree D)     +0.283       0            +0.064 f  0          n/a       60%         r18_clock_tree_at_global_route.rst
    19     hand-off views (run 12)  n/a          n/a          n/a       n/a        n/a       n/a         r19_handoff_views.rst
+   20     route, ECO stopped (b)   -0.214       -0.214       +0.155    0          n/a       60%         r20_full_run_eco_route.rst
    21     global route, tree E5    +0.053       0            +0.155    0          n/a       n/a         r21_tree_outliers_and_electrical.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
@@ -52,7 +53,9 @@ grid rebuilt; not the sign-off. Run 18's figures are at global route after
 repair and antenna repair, both corners loaded; its record gives attempts A to D.
 Run 18e is attempt D routed in detail outside the flow and repaired by the ECO
 stage, with the flow's extraction and sign-off's capacitance factors; its hold
-figure is at the fast corner loaded alone (f). Run 21's figures are tree
+figure is at the fast corner loaded alone (f). Run 20's figures are at global route after
+repair and antenna repair, as run 18's; its ECO stage stopped. (b) Three
+commands in one build, not one command from a clean checkout. Run 21's figures are tree
 attempt E5's at global route after repair and antenna repair, on run 18's
 placement; its record also gives the ECO's pin-side buffers on run 18's routed
 database. Runs 14, 15 and 19 are bench, proof and hand-off runs without a

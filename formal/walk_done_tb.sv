@@ -23,6 +23,7 @@ module walk_done_tb;
   int unsigned seed = 1;
   int          lines = 20;
   int          stall_percent;
+  longint      refuse_from = -1;
   logic [31:0] coef [4];
   logic        fixed_coef;
   logic        trace;
@@ -55,6 +56,12 @@ module walk_done_tb;
     for (int b = 0; b < 16; b++) begin
       refused[b] = ($urandom % 100) < stall_percent;
     end
+
+    // Refuse every bank for three cycles from +refuse
+    if (refuse_from >= 0 && cycles >= refuse_from && cycles < refuse_from + 3) begin
+      refused = '1;
+    end
+
     fresh_data = {$urandom, $urandom};
   end
 
@@ -146,6 +153,8 @@ module walk_done_tb;
     fixed_coef    = $test$plusargs("r=");
     trace         = $test$plusargs("trace");
     stall_percent = 10 + seed % 50;
+    void'($value$plusargs("stall=%d", stall_percent));
+    void'($value$plusargs("refuse=%d", refuse_from));
 
     fork
       begin

@@ -6,13 +6,21 @@ MUTANT_SEEDS ?= 40
 FORMAL_RTL := rtl/beam_engine.sv rtl/engine_position.sv rtl/engine_prefetch.sv rtl/pixel_select.sv
 FORMAL_MODULES := beam_engine|engine_position|engine_prefetch|pixel_select
 FORMAL_BAD_PATCH := tests/cases/bad_walk_done_stage_free.patch
+FORMAL_SAME_PATCH := tests/cases/bad_walk_done_equivalent.patch
 
 # The bow peaks on a whole line at pixel 200, one pixel after a word step, so
 # pixels 200 and 201 each need a first-line word alone while the walker is
 # still behind with the step's two words.
 MUTANT_FIXED_CASE := +r=00fffff4 +s=00001ea1 +b=ffd8b72f +p=f7ae147a
 
-.PHONY: mutant-copy mutant-proof mutant-bmc mutant-sim mutant-proof-fail
+# The same bow at a pitch of 0.804 keeps two of the four word slots free, so
+# only the crossbar holds the walker back. Every bank is refused in cycles 625
+# to 627, the walker waits at pixel 200 with pixel 201 queued, and the original
+# engine then asks for pixel 201's word one cycle before the mutated one.
+MUTANT_KILL_CASE := +seed=1 +lines=1 +stall=0 +refuse=625 +r=00fffff4 +s=00001ea1 +b=ffd8b72f +p=337510ba
+
+.PHONY: mutant-copy mutant-proof mutant-bmc mutant-sim-build mutant-sim mutant-proof-fail
+.PHONY: mutant-kill mutant-kill-fail
 
 # Patch a copy of the engine
 mutant-copy:
@@ -36,10 +44,10 @@ mutant-bmc: mutant-copy
 	  { echo "mutant-bmc: FAIL"; exit 1; }
 	@echo "mutant-bmc: PASS to the depth in formal/walk_done.sby, which is not a proof"
 
-# Random and fixed lines through the same miter
+# Build the miter testbench
 # Verilator needs a name of its own for every module of each copy, and the
 # engine under test is engine 3.
-mutant-sim: mutant-copy
+mutant-sim-build: mutant-copy
 	@rm -rf $(FORMAL_BUILD)/sim && mkdir -p $(FORMAL_BUILD)/sim
 	@for copy in gold mutant; do \
 	  source=rtl; [ $$copy = mutant ] && source=$(FORMAL_BUILD)/mutant/rtl; \
@@ -54,6 +62,9 @@ mutant-sim: mutant-copy
 	  --top-module walk_done_tb -Mdir $(FORMAL_BUILD)/sim/obj -o walk_done_tb \
 	  formal/walk_done_tb.sv formal/walk_done_miter.sv formal/walk_done_assume.sv \
 	  $(FORMAL_BUILD)/sim/*_gold.sv $(FORMAL_BUILD)/sim/*_mutant.sv > $(FORMAL_BUILD)/sim/build.log
+
+# Run random, fixed and directed lines
+mutant-sim: mutant-sim-build
 	@failed=""; \
 	for seed in $$(seq 1 $(MUTANT_SEEDS)); do \
 	  $(FORMAL_BUILD)/sim/obj/walk_done_tb +seed=$$seed > $(FORMAL_BUILD)/sim/seed$$seed.log 2>&1; \
@@ -69,8 +80,13 @@ mutant-sim: mutant-copy
 	  [ -n "$$line" ] || line="seed $$seed: $$(grep -m1 -h -E 'Error|FAIL' $(FORMAL_BUILD)/sim/fixed$$seed.log)"; \
 	  echo "fixed case, $$line"; \
 	done; \
+	$(FORMAL_BUILD)/sim/obj/walk_done_tb $(MUTANT_KILL_CASE) > $(FORMAL_BUILD)/sim/directed.log 2>&1; \
+	tail -n 20 $(FORMAL_BUILD)/sim/directed.log | grep -q '^MITER PASS' || failed="$$failed directed"; \
+	line=$$(grep -h '^seed .*: .* cycles' $(FORMAL_BUILD)/sim/directed.log); \
+	[ -n "$$line" ] || line="$$(grep -m1 -h -E 'Error|FAIL' $(FORMAL_BUILD)/sim/directed.log)"; \
+	echo "directed case: $$line"; \
 	if [ -n "$$failed" ]; then echo "mutant-sim: FAIL (seeds$$failed )"; exit 1; fi; \
-	echo "mutant-sim: PASS, no difference at the engine outputs in $(MUTANT_SEEDS) random seeds and 8 fixed runs"
+	echo "mutant-sim: PASS, no difference at the engine outputs in $(MUTANT_SEEDS) random seeds, 8 fixed runs and the directed case"
 
 # Show the miter failing on a mutant that changes the engine
 mutant-proof-fail:
@@ -81,3 +97,26 @@ mutant-proof-fail:
 	grep -q 'DONE (FAIL, rc=' $(FORMAL_BUILD)/bmc/logfile.txt || failed="$$failed mutant-bmc"; \
 	if [ -n "$$failed" ]; then echo "mutant-proof-fail: FAIL, no counterexample from$$failed"; exit 1; fi; \
 	echo "mutant-proof-fail: PASS, the miter failed on $(FORMAL_BAD_PATCH)"
+
+# Kill the survivor with the directed case
+# Only a stop at the request compare counts. A time-out or a failing
+# assumption would also stop the run, and neither shows a difference.
+mutant-kill: mutant-sim-build
+	@compare=$$(grep -n 'assert (gold_req == mutant_req);' formal/walk_done_miter.sv | cut -d: -f1); \
+	echo "mutant-kill: directed case with $(MUTANT_PATCH), request compare at walk_done_miter.sv:$$compare"; \
+	$(FORMAL_BUILD)/sim/obj/walk_done_tb $(MUTANT_KILL_CASE) +trace > $(FORMAL_BUILD)/sim/kill.log 2>&1; \
+	grep -h '^cycle ' $(FORMAL_BUILD)/sim/kill.log; \
+	first=$$(grep -m1 -h -E '%Error|MITER' $(FORMAL_BUILD)/sim/kill.log); \
+	echo "$$first"; \
+	case "$$first" in \
+	  *"walk_done_miter.sv:$$compare: Assertion failed"*) ;; \
+	  *) echo "mutant-kill: FAIL, the directed case shows no difference at req"; exit 1 ;; \
+	esac; \
+	echo "mutant-kill: PASS, req of the two engines differs in the directed case"
+
+# Show the kill check failing on an equivalent copy
+mutant-kill-fail:
+	@if $(MAKE) --no-print-directory mutant-kill MUTANT_PATCH=$(FORMAL_SAME_PATCH); then \
+	  echo "mutant-kill-fail: FAIL, mutant-kill passed on $(FORMAL_SAME_PATCH)"; exit 1; \
+	fi; \
+	echo "mutant-kill-fail: PASS, mutant-kill failed on $(FORMAL_SAME_PATCH)"

@@ -65,7 +65,7 @@ database or at global route, and none of them is a sign-off of the design:
 | DRC markers of run 12 | 5 | 0 in the kit's deck on the refilled layout and rebuilt grid (trial, not the sign-off) | runs/r16 |
 | IR at 1.25 x peak, shift | 0.744% VDD, 0.603% VSS | 0.887% VDD, 0.734% VSS: the shift activity now toggles the clock trees | runs/r19 |
 | hand-off checks on run 12's database | 27 of 36 pass: supplies as plain pins, no arcs from `core_clk` to `vid_clk`, `vid_lv` and `vid_data` | 45 of 45 pass: supplies as `pg_pin` groups, every output timed from `core_clk`, the video arcs within 0.05 ns of the netlist | runs/r19 |
-| walk-done mutant | analysis only | bounded miter clean for 29 cycles, unbounded proof timed out after 45 min: still listed | runs/r15 |
+| walk-done mutant | analysis only | killed at the engine outputs by a directed case of the miter (pitch 0.804, two bank refusals), still invisible at the pads | runs/r23 |
 
 ## Tools
 
@@ -90,7 +90,8 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 | `make shift-group-report` | the shift-group timing report from the final database |
 | `make check-bench-fail` | shows the bench's video window and reset checks failing on a patched bench |
 | `make bd-latency`, `make bd-latency-fail` | the beam-detect to first-pixel bound at the pads from the final database at slow; shows it failing on bad inputs |
-| `make mutant-proof`, `make mutant-bmc`, `make mutant-sim` | the walk-done miter: unbounded proof (times out), bounded check and random simulation |
+| `make mutant-proof`, `make mutant-bmc`, `make mutant-sim` | the walk-done miter: unbounded proof (times out), bounded check, and random, fixed and directed lines (fails on the survivor) |
+| `make mutant-kill`, `make mutant-kill-fail` | the directed case that kills the walk-done survivor at the engine's `req`; shows the check failing on an equivalent copy |
 
 `ROUTE_GLOBAL_ONLY=1` stops the route stage after global routing and its
 repair, with the tree and timing figures in its log, to judge a change there.
@@ -134,9 +135,10 @@ a clean checkout measures them together.
 
 Known weaknesses, listed and not closed:
 
-- The one mutant survivor (engine 3's walk-done term) is neither killed nor
-  proved equivalent: the miter found no difference in 29 cycles from reset and
-  in 24.8 million random cycles, and the unbounded proof timed out (runs/r15).
+- The one mutant survivor (engine 3's walk-done term) is killed by the engine
+  miter, which sees one crossbar request move by a cycle, but the chip bench
+  watches the pads, where by analysis it cannot show, so the sign-off's mutant run can be
+  expected to list it again (runs/r23).
 - The branch of `pixel_select` that sends a missing pixel as 0 with underrun is
   reached by no run, `test=underrun` included. An incomplete line goes through
   the engine's blank-word path instead, and by analysis no input that the

@@ -32,7 +32,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    19     hand-off views (run 12)  n/a          n/a          n/a       n/a        n/a       n/a         r19_handoff_views.rst
    20     route, ECO stopped (b)   -0.214       -0.214       +0.155    0          n/a       60%         r20_full_run_eco_route.rst
    21     global route, tree E5    +0.053       0            +0.155    0          n/a       n/a         r21_tree_outliers_and_electrical.rst
-   23     walk-done mutant killed  n/a          n/a          n/a       n/a        n/a       n/a         r23_walk_done_induction.rst
+   23     walk-done mutant killed  n/a          n/a          n/a       n/a        n/a       n/a         r23_walk_done_killed.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.

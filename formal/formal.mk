@@ -120,3 +120,63 @@ mutant-kill-fail:
 	  echo "mutant-kill-fail: FAIL, mutant-kill passed on $(FORMAL_SAME_PATCH)"; exit 1; \
 	fi; \
 	echo "mutant-kill-fail: PASS, mutant-kill failed on $(FORMAL_SAME_PATCH)"
+
+# Missing pixel of pixel_select
+
+PICK_BUILD := $(FORMAL_BUILD)/pick
+PICK_PATCH ?=
+PICK_BAD_PATCH := tests/cases/bad_pick_valid_no_flag.patch
+PICK_BAD_PITCHES := tests/cases/bad_pick_valid_pitches.txt
+
+# The sub-scan position dips just below the nominal line at pixels 199 and 200
+# alone, and a word step falls on pixel 200. Pixels 199 to 201 then need five
+# words, one more than the four word slots hold, and the fifth is requested
+# only when pixel 199 takes its words. The pitches are 0.16 and 3.84.
+PICK_COEFFICIENTS := +r=0000004b +s=ffff3fff +b=00f70000
+PICK_PITCHES ?= 0a3d70a4 f5c28f5d
+
+.PHONY: pick-valid-sim-build pick-valid-case pick-valid-case-fail
+
+# Build the engine testbench on a copy of the engine
+pick-valid-sim-build:
+	@rm -rf $(PICK_BUILD) && mkdir -p $(PICK_BUILD)/rtl
+	@cp $(FORMAL_RTL) $(PICK_BUILD)/rtl/
+	@if [ -n "$(PICK_PATCH)" ]; then \
+	  patch -s -d $(PICK_BUILD) -p1 < "$(PICK_PATCH)" && echo "pick-valid-sim-build: $(PICK_PATCH) applied"; \
+	fi
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 1 \
+	  --top-module pick_valid_tb -Mdir $(PICK_BUILD)/obj -o pick_valid_tb \
+	  formal/pick_valid_tb.sv formal/walk_done_assume.sv $(PICK_BUILD)/rtl/*.sv > $(PICK_BUILD)/build.log
+
+# Run the directed case
+# Each pitch runs with every request granted at once and with every request
+# refused for three cycles. Only CASE PASS counts: the arm taken, symbol 0
+# and the underrun flag set with every window line complete.
+pick-valid-case: pick-valid-sim-build
+	@failed=""; run=0; \
+	for pitch in $(PICK_PITCHES); do \
+	  for wait in 0 3; do \
+	    run=$$((run + 1)); \
+	    log=$(PICK_BUILD)/case$$run.log; \
+	    $(PICK_BUILD)/obj/pick_valid_tb +expect_missing +wait=$$wait $(PICK_COEFFICIENTS) +p=$$pitch > $$log 2>&1; \
+	    grep -h -E '^(cycle .*missing|cycle .*sent as|line:|R )' $$log; \
+	    verdict=$$(grep -h -E '^CASE (PASS|FAIL)|%Error' $$log | head -n 1); \
+	    echo "run $$run, pitch $$pitch, wait $$wait: $${verdict:-no verdict}"; \
+	    case "$$verdict" in "CASE PASS"*) ;; *) failed="$$failed $$run" ;; esac; \
+	  done; \
+	done; \
+	[ $$run -gt 0 ] || failed=" none"; \
+	if [ -n "$$failed" ]; then echo "pick-valid-case: FAIL (runs$$failed )"; exit 1; fi; \
+	echo "pick-valid-case: PASS, a missing pixel in $$run of $$run runs, sent as 0 with the underrun flag"
+
+# Show the case check failing on bad inputs
+pick-valid-case-fail:
+	@failed=""; \
+	if $(MAKE) --no-print-directory pick-valid-case PICK_PATCH=$(PICK_BAD_PATCH); then \
+	  failed="$$failed $(PICK_BAD_PATCH)"; \
+	fi; \
+	if $(MAKE) --no-print-directory pick-valid-case PICK_PITCHES="$$(cat $(PICK_BAD_PITCHES))"; then \
+	  failed="$$failed $(PICK_BAD_PITCHES)"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "pick-valid-case-fail: FAIL, pick-valid-case passed on$$failed"; exit 1; fi; \
+	echo "pick-valid-case-fail: PASS, pick-valid-case failed on $(PICK_BAD_PATCH) and $(PICK_BAD_PITCHES)"

@@ -127,6 +127,7 @@ PICK_BUILD := $(FORMAL_BUILD)/pick
 PICK_PATCH ?=
 PICK_BAD_PATCH := tests/cases/bad_pick_valid_no_flag.patch
 PICK_BAD_PITCHES := tests/cases/bad_pick_valid_pitches.txt
+PICK_BMC_TASK ?= bmc
 
 # The sub-scan position dips just below the nominal line at pixels 199 and 200
 # alone, and a word step falls on pixel 200. Pixels 199 to 201 then need five
@@ -135,7 +136,7 @@ PICK_BAD_PITCHES := tests/cases/bad_pick_valid_pitches.txt
 PICK_COEFFICIENTS := +r=0000004b +s=ffff3fff +b=00f70000
 PICK_PITCHES ?= 0a3d70a4 f5c28f5d
 
-.PHONY: pick-valid-sim-build pick-valid-case pick-valid-case-fail
+.PHONY: pick-valid-sim-build pick-valid-case pick-valid-case-fail pick-valid-bmc
 
 # Build the engine testbench on a copy of the engine
 pick-valid-sim-build:
@@ -180,3 +181,17 @@ pick-valid-case-fail:
 	fi; \
 	if [ -n "$$failed" ]; then echo "pick-valid-case-fail: FAIL, pick-valid-case passed on$$failed"; exit 1; fi; \
 	echo "pick-valid-case-fail: PASS, pick-valid-case failed on $(PICK_BAD_PATCH) and $(PICK_BAD_PITCHES)"
+
+# Search for a missing pixel from reset
+# read_slang takes no implication in a concurrent assertion, so the copy drops
+# the engine's two own assertions. Task unprepared leaves out the ready rule.
+pick-valid-bmc:
+	@mkdir -p build/formal/pick_rtl
+	@for module in $(subst |, ,$(FORMAL_MODULES)); do \
+	  sed '/^  assert property/d' rtl/$$module.sv > build/formal/pick_rtl/$$module.sv; \
+	done
+	-sby -f -d $(FORMAL_BUILD)/pick_$(PICK_BMC_TASK) formal/pick_valid.sby $(PICK_BMC_TASK)
+	@grep -h -E 'summary: +failed assertion|Reached TIMEOUT|DONE' $(FORMAL_BUILD)/pick_$(PICK_BMC_TASK)/logfile.txt
+	@grep -q 'failed assertion pick_valid_harness.*pick_valid_harness.sv' $(FORMAL_BUILD)/pick_$(PICK_BMC_TASK)/logfile.txt || \
+	  { echo "pick-valid-bmc: FAIL, task $(PICK_BMC_TASK) reached no missing pixel"; exit 1; }
+	@echo "pick-valid-bmc: PASS, task $(PICK_BMC_TASK) reached a missing pixel"

@@ -184,7 +184,8 @@ pick-valid-case-fail:
 
 # Search for a missing pixel from reset
 # read_slang takes no implication in a concurrent assertion, so the copy drops
-# the engine's two own assertions. Task unprepared leaves out the ready rule.
+# the engine's two own assertions. Task unprepared leaves out the ready rule,
+# and task ready asserts that the engine never reports ready.
 pick-valid-bmc:
 	@mkdir -p build/formal/pick_rtl
 	@for module in $(subst |, ,$(FORMAL_MODULES)); do \
@@ -193,5 +194,5 @@ pick-valid-bmc:
 	-sby -f -d $(FORMAL_BUILD)/pick_$(PICK_BMC_TASK) formal/pick_valid.sby $(PICK_BMC_TASK)
 	@grep -h -E 'summary: +failed assertion|Reached TIMEOUT|DONE' $(FORMAL_BUILD)/pick_$(PICK_BMC_TASK)/logfile.txt
 	@grep -q 'failed assertion pick_valid_harness.*pick_valid_harness.sv' $(FORMAL_BUILD)/pick_$(PICK_BMC_TASK)/logfile.txt || \
-	  { echo "pick-valid-bmc: FAIL, task $(PICK_BMC_TASK) reached no missing pixel"; exit 1; }
-	@echo "pick-valid-bmc: PASS, task $(PICK_BMC_TASK) reached a missing pixel"
+	  { echo "pick-valid-bmc: FAIL, task $(PICK_BMC_TASK) found no counterexample to the harness assertion"; exit 1; }
+	@echo "pick-valid-bmc: PASS, task $(PICK_BMC_TASK) found a counterexample to the harness assertion"

@@ -142,9 +142,15 @@ module pick_valid_harness (
 `endif
 
   // Never send a missing pixel
+  // Task ready asserts instead that the engine never reports ready, and its
+  // counterexample shows that the rules leave a prepared engine reachable.
   always_comb begin
     if (rst_n) begin
+`ifdef READY_REACHED
+      assert (!ready);
+`else
       assert (!(engine.emit && !engine.select.pick_valid));
+`endif
     end
   end
 

@@ -33,6 +33,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    20     route, ECO stopped (b)   -0.214       -0.214       +0.155    0          n/a       60%         r20_full_run_eco_route.rst
    21     global route, tree E5    +0.053       0            +0.155    0          n/a       n/a         r21_tree_outliers_and_electrical.rst
    23     walk-done mutant killed  n/a          n/a          n/a       n/a        n/a       n/a         r23_walk_done_killed.rst
+   24     missing pixel reached    n/a          n/a          n/a       n/a        n/a       n/a         r24_missing_pixel_branch.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
@@ -59,7 +60,7 @@ repair and antenna repair, as run 18's; its ECO stage stopped. (b) Three
 commands in one build, not one command from a clean checkout. Run 21's figures are tree
 attempt E5's at global route after repair and antenna repair, on run 18's
 placement; its record also gives the ECO's pin-side buffers on run 18's routed
-database. Runs 14, 15, 19 and 23 are bench, proof and hand-off runs without a
+database. Runs 14, 15, 19, 23 and 24 are bench, proof and hand-off runs without a
 layout of their own.
 Hold in runs 04 and 06 is at the fast corner; run 06 uses parasitics
 estimated from placement. Area is standard-cell area at synthesis

@@ -66,6 +66,7 @@ database or at global route, and none of them is a sign-off of the design:
 | IR at 1.25 x peak, shift | 0.744% VDD, 0.603% VSS | 0.887% VDD, 0.734% VSS: the shift activity now toggles the clock trees | runs/r19 |
 | hand-off checks on run 12's database | 27 of 36 pass: supplies as plain pins, no arcs from `core_clk` to `vid_clk`, `vid_lv` and `vid_data` | 45 of 45 pass: supplies as `pg_pin` groups, every output timed from `core_clk`, the video arcs within 0.05 ns of the netlist | runs/r19 |
 | walk-done mutant | analysis only | killed at the engine outputs by a directed case of the miter (pitch 0.804, two bank refusals), still invisible at the pads | runs/r23 |
+| missing pixel in `pixel_select` | unreachable by analysis (runs/r14) | reached by a directed case of engine 3 with every line complete: pixels 201 and 202 sent as 0 with the underrun flag, and the chip bench fails the same input at the pads | runs/r24 |
 
 ## Tools
 
@@ -92,6 +93,8 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 | `make bd-latency`, `make bd-latency-fail` | the beam-detect to first-pixel bound at the pads from the final database at slow; shows it failing on bad inputs |
 | `make mutant-proof`, `make mutant-bmc`, `make mutant-sim` | the walk-done miter: unbounded proof (times out), bounded check, and random, fixed and directed lines (fails on the survivor) |
 | `make mutant-kill`, `make mutant-kill-fail` | the directed case that kills the walk-done survivor at the engine's `req`; shows the check failing on an equivalent copy |
+| `make pick-valid-case`, `make pick-valid-case-fail` | the directed case that sends missing pixels from engine 3 as 0 with the underrun flag; shows the check failing on a copy without the flag and on pitches that move the word step |
+| `make pick-valid-bmc` | bounded search from reset for a missing pixel (times out before the first line start); `PICK_BMC_TASK=unprepared` drops the ready rule and finds one at step 1, and `PICK_BMC_TASK=ready` finds a ready engine at step 56 |
 
 `ROUTE_GLOBAL_ONLY=1` stops the route stage after global routing and its
 repair, with the tree and timing figures in its log, to judge a change there.
@@ -140,9 +143,15 @@ Known weaknesses, listed and not closed:
   watches the pads, where by analysis it cannot show, so the sign-off's mutant run can be
   expected to list it again (runs/r23).
 - The branch of `pixel_select` that sends a missing pixel as 0 with underrun is
-  reached by no run, `test=underrun` included. An incomplete line goes through
-  the engine's blank-word path instead, and by analysis no input that the
-  interface allows reaches the branch (runs/r14). This is not proved.
+  reached by an input that the specification allows (runs/r24). When a beam's
+  position dips below a whole line for two or three pixels with a word step
+  inside the dip, three pixels in a row need five words and the engine has
+  four word slots. Pixels then go out as 0, the rest of the line moves by as
+  many places, and `FLAGS.underrun` is set with every line complete. No bank
+  refusal is needed. The engine testbench shows it, and so does the chip bench
+  with its underrun case rewritten from the reference model for that input.
+  The frozen RTL is unchanged, and the committed bench has no such case, so
+  coverage still lists the branch as missed.
 - A datapath reset clears the video registers asynchronously. At slow the clear
   reaches the pads 11.1 to 13.0 ns after its `core_clk` edge, so a reset issued
   in the middle of a `vid_clk` cycle can change the outputs inside the 7.5 ns

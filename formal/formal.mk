@@ -136,7 +136,7 @@ PICK_BMC_TASK ?= bmc
 PICK_COEFFICIENTS := +r=0000004b +s=ffff3fff +b=00f70000
 PICK_PITCHES ?= 0a3d70a4 f5c28f5d
 
-.PHONY: pick-valid-sim-build pick-valid-case pick-valid-case-fail pick-valid-bmc
+.PHONY: pick-valid-sim-build pick-valid-case pick-valid-case-fail pick-valid-bmc missing-pixel-check missing-pixel-check-good
 
 # Build the engine testbench on a copy of the engine
 pick-valid-sim-build:
@@ -196,3 +196,28 @@ pick-valid-bmc:
 	@grep -q 'failed assertion pick_valid_harness.*pick_valid_harness.sv' $(FORMAL_BUILD)/pick_$(PICK_BMC_TASK)/logfile.txt || \
 	  { echo "pick-valid-bmc: FAIL, task $(PICK_BMC_TASK) found no counterexample to the harness assertion"; exit 1; }
 	@echo "pick-valid-bmc: PASS, task $(PICK_BMC_TASK) found a counterexample to the harness assertion"
+
+# Judge the directed case against the specification
+# Every window line is complete, so every pixel must come from the store and
+# the underrun flag must stay clear. The frozen RTL fails this check, which is
+# kept as a listed miss. The pitches of PICK_BAD_PITCHES move the word step,
+# lose no pixel and must pass.
+missing-pixel-check: pick-valid-sim-build
+	@failed=""; run=0; \
+	for pitch in $(PICK_PITCHES); do \
+	  for wait in 0 3; do \
+	    run=$$((run + 1)); \
+	    log=$(PICK_BUILD)/check$$run.log; \
+	    $(PICK_BUILD)/obj/pick_valid_tb +wait=$$wait $(PICK_COEFFICIENTS) +p=$$pitch > $$log 2>&1; \
+	    verdict=$$(grep -h -E '^CASE (PASS|FAIL)|%Error' $$log | head -n 1); \
+	    echo "run $$run, pitch $$pitch, wait $$wait: $${verdict:-no verdict}"; \
+	    case "$$verdict" in "CASE PASS"*) ;; *) failed="$$failed $$run" ;; esac; \
+	  done; \
+	done; \
+	[ $$run -gt 0 ] || failed=" none"; \
+	if [ -n "$$failed" ]; then echo "missing-pixel-check: FAIL (runs$$failed )"; exit 1; fi; \
+	echo "missing-pixel-check: PASS, every pixel sent in $$run of $$run runs"
+
+# Show the check passing where no pixel is lost
+missing-pixel-check-good:
+	@$(MAKE) --no-print-directory missing-pixel-check PICK_PITCHES="$$(cat $(PICK_BAD_PITCHES))"

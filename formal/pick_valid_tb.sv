@@ -261,6 +261,11 @@ module pick_valid_tb;
         $display("CASE PASS: pixel %0d missing in cycle %0d, sent as symbol 0 with the underrun flag",
                  first_missing, first_missing_cycle);
       end
+    end else if (missing != 0 || underrun_flag || fetch_underrun_seen) begin
+      $display("CASE FAIL: %0d pixels missing with every window line complete, first %0d in cycle %0d, underrun flag %0b",
+               missing, first_missing, first_missing_cycle, underrun_flag);
+    end else begin
+      $display("CASE PASS: every pixel sent from the store, underrun flag clear");
     end
 
     $finish;

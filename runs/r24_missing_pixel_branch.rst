@@ -236,6 +236,23 @@ a copy whose missing pixel does not set the flag, and on the pitches in
    run 1, pitch 0a4a9cf2, wait 0: CASE FAIL: no pixel was missing at its emit
    pick-valid-case-fail: PASS, pick-valid-case failed on tests/cases/bad_pick_valid_no_flag.patch and tests/cases/bad_pick_valid_pitches.txt
 
+Check against the specification
+-------------------------------
+
+``make missing-pixel-check`` runs the same four lines and judges them by what
+the specification requires of a line whose window lines are complete: every
+pixel comes from the store and the underrun flag stays clear. It fails on the
+frozen RTL and stays in as a listed miss. ``make missing-pixel-check-good``
+runs it on the pitches that move the word step, where it passes.
+
+.. code-block:: text
+
+   run 1, pitch 0a3d70a4, wait 0: CASE FAIL: 2 pixels missing with every window line complete, first 201 in cycle 646, underrun flag 1
+   run 2, pitch 0a3d70a4, wait 3: CASE FAIL: 3 pixels missing with every window line complete, first 201 in cycle 646, underrun flag 1
+   missing-pixel-check: FAIL (runs 1 2 3 4 )
+   run 1, pitch 0a4a9cf2, wait 0: CASE PASS: every pixel sent from the store, underrun flag clear
+   missing-pixel-check: PASS, every pixel sent in 4 of 4 runs
+
 Open
 ----
 

@@ -94,6 +94,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 | `make mutant-proof`, `make mutant-bmc`, `make mutant-sim` | the walk-done miter: unbounded proof (times out), bounded check, and random, fixed and directed lines (fails on the survivor) |
 | `make mutant-kill`, `make mutant-kill-fail` | the directed case that kills the walk-done survivor at the engine's `req`; shows the check failing on an equivalent copy |
 | `make pick-valid-case`, `make pick-valid-case-fail` | the directed case that sends missing pixels from engine 3 as 0 with the underrun flag; shows the check failing on a copy without the flag and on pitches that move the word step |
+| `make missing-pixel-check`, `make missing-pixel-check-good` | the same lines judged against the specification: fails on the frozen RTL (listed miss); passes where the word step moves and no pixel is lost |
 | `make pick-valid-bmc` | bounded search from reset for a missing pixel (times out before the first line start); `PICK_BMC_TASK=unprepared` drops the ready rule and finds one at step 1, and `PICK_BMC_TASK=ready` finds a ready engine at step 56 |
 
 `ROUTE_GLOBAL_ONLY=1` stops the route stage after global routing and its

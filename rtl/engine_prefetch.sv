@@ -41,11 +41,13 @@ module engine_prefetch #(
 
   // Size the queues
   // Sixteen descriptors put each request about 32 cycles ahead of its pixel,
-  // enough for four words that each wait behind the three other engines. Four
-  // word slots hold a word boundary and a line change on both lines.
+  // enough for four words that each wait behind the three other engines. A
+  // slot is refilled at the earliest 10 cycles after its word is taken, and
+  // six pixels in a row need up to five words (a dip below a whole line with
+  // a word step inside it), so five slots are needed.
   localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
-  localparam int WORD_DEPTH  = 4;
+  localparam int WORD_DEPTH  = 5;
   localparam int LINE_WORDS  = 480;
 
   logic [QUEUE_DEPTH-1:0][2:0] queue_offset;
@@ -103,8 +105,8 @@ module engine_prefetch #(
 
   logic [WORD_DEPTH-1:0][63:0] word_mem;
   logic [WORD_DEPTH-1:0]       word_blank_mem;
-  logic [1:0]                  word_write;
-  logic [1:0]                  word_read;
+  logic [2:0]                  word_write;
+  logic [2:0]                  word_read;
   logic [2:0]                  word_count;
 
   // Queue descriptors from the position generator
@@ -290,11 +292,11 @@ module engine_prefetch #(
       if (flight_valid[3]) begin
         word_mem[word_write]       <= rsp_data;
         word_blank_mem[word_write] <= flight_blank[3];
-        word_write                 <= word_write + 2'd1;
+        word_write                 <= (word_write == 3'(WORD_DEPTH - 1)) ? 3'd0 : word_write + 3'd1;
       end
 
       if (word_pop) begin
-        word_read <= word_read + 2'd1;
+        word_read <= (word_read == 3'(WORD_DEPTH - 1)) ? 3'd0 : word_read + 3'd1;
       end
 
       word_count <= word_count + {2'b00, flight_valid[3]} - {2'b00, word_pop};

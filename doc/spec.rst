@@ -201,6 +201,68 @@ Because the sub-scan accumulator updates only in every second cycle, its 64-bit
 add, the line-boundary compare and the bank select are split over two registered
 cycles. There is no multicycle constraint on this path.
 
+Words reach the pixel select through a word queue of 5 slots. The engine keeps
+16 pixel descriptors ahead of the pixel select, and a walker goes through them
+in order, decides which words each pixel needs and requests them one per cycle.
+A pixel needs a new word of line A when its line or its source word changes,
+and a new word of line B as well when its weight is not 0. A request is made
+only while a slot is free, counting the words still in the crossbar, so the
+queue never overflows, and a pixel whose words are not in the queue when it is
+loaded is missing and goes out as 0 with the underrun flag.
+
+The number of slots is set by the largest burst that an allowed input can
+cause. The pixel select loads one pixel every 2 cycles and takes its words as
+it loads it. A slot freed in cycle t gets its next word in cycle t + 7 when
+the request is granted at once, and in cycle t + 10 when it is refused three
+times (see `Crossbar`_). That word can therefore serve a pixel at least 5
+places after the one that freed the slot, or 6 places for a line-B word, which
+is taken one cycle after the pixel's line-A word. With D slots a pixel can lose
+its word only if 6 consecutive pixels need more than D words.
+
+Because S and B are 32-bit words, y moves by at most 2.5 x 10^-3 line per
+pixel, and at least 26 pixels are needed to move by 1/16 line. Within 25
+pixels y can therefore reach at most one whole line or one level at which the
+weight leaves 0, and cross it at most twice, because y is quadratic in j. At a
+pitch below 4.0 the source word steps at most once in 8 pixels. The words that
+each event needs are:
+
+.. table::
+
+   ====================================  =====
+   event                                 words
+   ====================================  =====
+   word step, weight 0                   1
+   word step, weight not 0               2
+   y falls below a whole line            2
+   y rises back above that line          1
+   y rises above a whole line            1
+   y falls back below that line          1 or 2
+   weight leaves 0                       0 or 1
+   ====================================  =====
+
+A step on the pixel that enters or leaves a dip costs no extra word, because
+that pixel fetches new words anyway. The most words that N consecutive pixels
+can need, at any pitch below 4.0, are:
+
+.. table::
+
+   ===============  =====
+   pixels N         words
+   ===============  =====
+   1                2
+   2                4
+   3 to 8           5
+   9 and 10         6
+   11 to 18         7
+   ===============  =====
+
+The largest burst in 6 pixels is a dip below a whole line of two or more
+pixels with a word step inside it: 2 words to enter the dip, 2 for the step and
+1 to leave it. That sets the queue at 5 slots. Over longer stretches the need
+grows by at most 2 words every 8 pixels, while a request refused three times
+still leaves one word every 4 cycles, so the queue is full again before the
+next burst.
+
 
 Beam engine numerics
 --------------------

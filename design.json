@@ -78,7 +78,8 @@
       "+test=spi",
       "+test=start",
       "+test=video",
-      "+test=underrun"
+      "+test=underrun",
+      "+test=dip"
     ]
   },
   "spec": "doc/spec.rst",

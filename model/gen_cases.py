@@ -402,6 +402,47 @@ def underrun():
     return case
 
 
+# Sub-scan dip around a word step
+
+def dip():
+    case = Case("dip")
+    settings = model.Settings()
+    # The bow has its lowest point just under the nominal line between pixels 199 and 200, so
+    # every beam reads one line lower at those two pixels alone, and the pitch of 0.16 steps the
+    # source word at pixel 200. Pixels 199 to 201 then need five words from the line store.
+    settings.nominal = [0x0000004B, 0xFFFF3FFF, 0x00F70000, 0x0A3D70A4]
+    estimator = model.Estimator(settings)
+    image_lines = 8
+    below, steps = dip_pixels(settings.nominal, 198, 202)
+    if below != [199, 200] or steps != [200]:
+        raise SystemExit("dip: pixels %s below the line and word steps %s, expected 199 and 200 and 200"
+                         % (below, steps))
+    case.value("image_lines", image_lines)
+    case.value("nominal", *settings.nominal)
+    if print_facet(case, "dip.p0", estimator, 0, 2, image_lines):
+        raise SystemExit("dip: every line is complete, so no flag may be set")
+    case.value("flags", 0)
+    return case
+
+
+def dip_pixels(coef, first, last):
+    """Pixels from first to last below the nominal line, and those at which the source word steps."""
+    position = model.s32(coef[0]) << 32
+    slope = model.s32(coef[1]) << 16
+    below = []
+    steps = []
+    for pixel in range(last + 1):
+        source_word = (pixel * coef[3]) >> 35
+        if pixel >= first:
+            if position < 0:
+                below.append(pixel)
+            if source_word != ((pixel - 1) * coef[3]) >> 35:
+                steps.append(pixel)
+        position += slope
+        slope += model.s32(coef[2])
+    return below, steps
+
+
 # Video clock and launch phase
 
 def video():
@@ -422,6 +463,7 @@ GENERATORS = {
     "start": start,
     "video": video,
     "underrun": underrun,
+    "dip": dip,
 }
 
 

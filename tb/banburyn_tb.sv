@@ -1630,6 +1630,35 @@ module banburyn_tb;
     expect_reg(BASE_LINE, 32'hFFFF, 4, "base line after the stop");
   endtask
 
+  // Sub-scan dip around a word step, every line complete
+  task automatic run_dip();
+    longint b [3];
+
+    deadline = 1.0e6;
+    load_case("dip");
+    power_up();
+    for (int i = 0; i < 4; i++)
+      write_reg(NOMINAL_R + 7'(i), get("nominal", i));
+    datapath_reset();
+
+    note("dip: image of 8 lines, every beam one line lower at pixels 199 and 200");
+    write_reg(IMAGE_LINES, get("image_lines"));
+    start_source(0, int'(get("image_lines")), 10);
+    set_control(LINK_ENABLE);
+    command(PRINT_START);
+    b[1] = cycle + 7200;
+    b[2] = b[1] + BD_PERIOD;
+    schedule_bd(b[1]);
+    schedule_bd(b[2], "dip.p0");
+
+    // Read the flags after the dip and before base 4 is prepared
+    wait_until_cycle(b[2] + 15000);
+    expect_reg(FLAGS, 32'hFFF, get("flags"), "flags while the dip prints");
+    wait_group("dip.p0", 4);
+    command(PRINT_STOP);
+    expect_reg(FLAGS, 32'hFFF, get("flags"), "flags after the dip lines");
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
@@ -1644,6 +1673,7 @@ module banburyn_tb;
       "start": run_start();
       "video": run_video();
       "underrun": run_underrun();
+      "dip": run_dip();
       default: error({"unknown test ", test_name});
     endcase
     finish_run();

@@ -7,3 +7,11 @@
 # same copy must pass, so a patch that breaks the bench fails the target too.
 check-bench-fail:
 	$(PYTHON) tb/check_bench_fail.py --work build/bench_fail --jobs 2
+
+.PHONY: dip-bench-fail
+
+# Build the bench on a copy of the RTL whose engines have four word slots, as
+# before run 25, and show the dip case failing on it. A video run on the same
+# build must pass.
+dip-bench-fail:
+	$(PYTHON) tb/check_bench_fail.py --set dip --work build/dip_fail --jobs 2

@@ -11,16 +11,28 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-PATCH = ROOT / "tests" / "cases" / "bad_video_timing.patch"
+CASES = ROOT / "tests" / "cases"
 
 # Each run: name, plusargs, whether the bench must fail, text that the failure must print
-RUNS = [
+VIDEO_RUNS = [
     ("video-unchanged", ["+test=video"], False, None),
     ("video-data-9.0ns-late", ["+test=video", "+late_data_ns=9.0"], False, None),
     ("video-data-9.5ns-late", ["+test=video", "+late_data_ns=9.5"], True,
      "before a rising vid_clk edge, inside the 7.5 ns window"),
     ("video-reset-40ns-late", ["+test=video", "+late_reset_ns=40"], True, "after rst_n fell"),
 ]
+
+# The dip case on an engine with four word slots, and a control run on the same build
+DIP_RUNS = [
+    ("dip-four-slots", ["+test=dip"], True, "flags while the dip prints"),
+    ("video-four-slots", ["+test=video"], False, None),
+]
+
+# Each set: patch of the bench copy, patch of the RTL copy, runs
+SETS = {
+    "video": (CASES / "bad_video_timing.patch", None, VIDEO_RUNS),
+    "dip": (None, CASES / "bad_word_slots_four.patch", DIP_RUNS),
+}
 
 PADS = """module sg13g2_IOPadIn (output p2c, input pad);
   assign p2c = pad;
@@ -76,30 +88,36 @@ def kit_models():
     return models
 
 
-def build(work, jobs, timeout):
+def copy_and_patch(work, folder, names, patch):
+    target = work / folder
+    shutil.rmtree(target, ignore_errors=True)
+    target.mkdir(parents=True)
+    for name in names:
+        shutil.copy(ROOT / name, target)
+    if patch is not None:
+        progress(f"patching the {folder} copy with {patch.relative_to(ROOT)}")
+        if run(["patch", "-s", "-p1", "-d", work, "-i", patch], work / f"patch_{folder}.log", 60) != 0:
+            fail(f"the patch does not apply, see {work / f'patch_{folder}.log'}")
+    return [target / Path(name).name for name in names]
+
+
+def build(work, jobs, timeout, bench_patch, rtl_patch):
     design = json.loads((ROOT / "design.json").read_text())
 
-    # Patch a copy of the bench
-    bench = work / "tb"
-    shutil.rmtree(bench, ignore_errors=True)
-    bench.mkdir(parents=True)
-    for name in design["bench"]["files"]:
-        shutil.copy(ROOT / name, bench)
-    progress(f"patching the bench copy with {PATCH.relative_to(ROOT)}")
-    if run(["patch", "-s", "-p1", "-d", work, "-i", PATCH], work / "patch.log", 60) != 0:
-        fail(f"the patch does not apply, see {work / 'patch.log'}")
+    # Patch copies of the bench and the RTL
+    bench = copy_and_patch(work, "tb", design["bench"]["files"], bench_patch)
+    design_files = copy_and_patch(work, "rtl", design["files"], rtl_patch)
 
     # Delay cells of the bench come first, so they replace the kit's
     pads = work / "pads.v"
     pads.write_text(PADS)
     sources = sorted((ROOT / "tb" / "models").glob("*.v")) + kit_models() + [pads]
-    sources += [ROOT / name for name in design["files"]]
-    sources += [bench / Path(name).name for name in design["bench"]["files"]]
+    sources += design_files + bench
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "-Wno-SPECIFYIGN", "-DFUNCTIONAL", "-O1", "-j", str(jobs), "--Mdir", work / "obj",
                "--top-module", design["bench"]["top"], "-o", "bench"] + sources
-    progress(f"building the patched bench with verilator -j {jobs}")
+    progress(f"building the bench with verilator -j {jobs}")
     status = run(command, work / "build.log", timeout)
     binary = work / "obj" / "bench"
     if status is None:
@@ -121,7 +139,8 @@ def judge(log, status):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="show the bench's video checks failing on bad inputs")
+    parser = argparse.ArgumentParser(description="show the bench's checks failing on bad inputs")
+    parser.add_argument("--set", choices=sorted(SETS), default="video")
     parser.add_argument("--work", default="build/bench_fail")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -129,14 +148,16 @@ def main():
 
     if shutil.which("verilator") is None:
         fail("verilator not found")
-    if not PATCH.is_file():
-        fail(f"missing {PATCH}")
+    bench_patch, rtl_patch, runs = SETS[args.set]
+    for patch in (bench_patch, rtl_patch):
+        if patch is not None and not patch.is_file():
+            fail(f"missing {patch}")
     work = (ROOT / args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    binary = build(work, args.jobs, args.timeout)
+    binary = build(work, args.jobs, args.timeout, bench_patch, rtl_patch)
 
     failed = []
-    for name, plusargs, must_fail, message in RUNS:
+    for name, plusargs, must_fail, message in runs:
         log = work / f"{name}.log"
         progress(f"== {name}: {' '.join(plusargs)}")
         started = time.time()

@@ -221,3 +221,21 @@ missing-pixel-check: pick-valid-sim-build
 # Show the check passing where no pixel is lost
 missing-pixel-check-good:
 	@$(MAKE) --no-print-directory missing-pixel-check PICK_PITCHES="$$(cat $(PICK_BAD_PITCHES))"
+
+# Word slots
+
+WORD_SLOTS_PATCH := tests/cases/bad_word_slots_four.patch
+
+.PHONY: pick-valid-sweep pick-valid-sweep-four
+
+# Sweep dips, word steps, pitches, refusals and random lines
+# Each run must send every pixel from the store with the underrun flag clear.
+pick-valid-sweep: pick-valid-sim-build
+	$(PYTHON) formal/pick_valid_sweep.py $(PICK_BUILD)/obj/pick_valid_tb
+
+# Run the same sweeps on a copy with four word slots, which must lose pixels
+pick-valid-sweep-four:
+	@if $(MAKE) --no-print-directory pick-valid-sweep PICK_PATCH=$(WORD_SLOTS_PATCH); then \
+	  echo "pick-valid-sweep-four: FAIL, the sweep passed with four word slots"; exit 1; \
+	fi; \
+	echo "pick-valid-sweep-four: PASS, the sweep lost pixels with four word slots"

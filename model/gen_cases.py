@@ -402,26 +402,33 @@ def underrun():
     return case
 
 
-# Sub-scan dip around a word step
+# Sub-scan dips around word steps
 
 def dip():
     case = Case("dip")
-    settings = model.Settings()
-    # The bow has its lowest point just under the nominal line between pixels 199 and 200, so
-    # every beam reads one line lower at those two pixels alone, and the pitch of 0.16 steps the
-    # source word at pixel 200. Pixels 199 to 201 then need five words from the line store.
-    settings.nominal = [0x0000004B, 0xFFFF3FFF, 0x00F70000, 0x0A3D70A4]
-    estimator = model.Estimator(settings)
     image_lines = 8
-    below, steps = dip_pixels(settings.nominal, 198, 202)
-    if below != [199, 200] or steps != [200]:
-        raise SystemExit("dip: pixels %s below the line and word steps %s, expected 199 and 200 and 200"
-                         % (below, steps))
     case.value("image_lines", image_lines)
-    case.value("nominal", *settings.nominal)
-    if print_facet(case, "dip.p0", estimator, 0, 2, image_lines):
-        raise SystemExit("dip: every line is complete, so no flag may be set")
     case.value("flags", 0)
+
+    # The short dip has its lowest point just under the nominal line between pixels 199 and
+    # 200, so every beam reads one line lower at those two pixels alone, and the pitch of 0.16
+    # steps the source word at pixel 200. Pixels 199 to 201 then need five words.
+    # The long dip lies under the line from pixel 200 to 209 at a pitch of 3.84, with word
+    # steps at pixels 201 and 209, so pixels 200 to 210 need seven words and the walker
+    # waits with a request in its stage while the word slots are full.
+    dips = [("short", [0x0000004B, 0xFFFF3FFF, 0x00F70000, 0x0A3D70A4], list(range(199, 201)), [200]),
+            ("long", [0x0000004F, 0xFFFF3AE0, 0x00F70000, 0xF5C28F5C], list(range(200, 210)), [201, 209])]
+    for name, nominal, pixels, word_steps in dips:
+        below, steps = dip_pixels(nominal, pixels[0] - 1, pixels[-1] + 2)
+        if below != pixels or steps != word_steps:
+            raise SystemExit("dip: %s dip below the line at %s with word steps at %s" % (name, below, steps))
+        settings = model.Settings()
+        settings.nominal = nominal
+        estimator = model.Estimator(settings)
+        case.comment("%s dip, pixels %d to %d below the line" % (name, pixels[0], pixels[-1]))
+        case.value(name + ".nominal", *nominal)
+        if print_facet(case, "dip." + name, estimator, 0, 2, image_lines):
+            raise SystemExit("dip: every line is complete, so no flag may be set")
     return case
 
 

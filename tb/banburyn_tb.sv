@@ -1630,18 +1630,13 @@ module banburyn_tb;
     expect_reg(BASE_LINE, 32'hFFFF, 4, "base line after the stop");
   endtask
 
-  // Sub-scan dip around a word step, every line complete
-  task automatic run_dip();
+  // Print one dip of the case from a datapath reset
+  task automatic print_dip(string name);
     longint b [3];
 
-    deadline = 1.0e6;
-    load_case("dip");
-    power_up();
     for (int i = 0; i < 4; i++)
-      write_reg(NOMINAL_R + 7'(i), get("nominal", i));
+      write_reg(NOMINAL_R + 7'(i), get({name, ".nominal"}, i));
     datapath_reset();
-
-    note("dip: image of 8 lines, every beam one line lower at pixels 199 and 200");
     write_reg(IMAGE_LINES, get("image_lines"));
     start_source(0, int'(get("image_lines")), 10);
     set_control(LINK_ENABLE);
@@ -1649,14 +1644,27 @@ module banburyn_tb;
     b[1] = cycle + 7200;
     b[2] = b[1] + BD_PERIOD;
     schedule_bd(b[1]);
-    schedule_bd(b[2], "dip.p0");
+    schedule_bd(b[2], {"dip.", name});
 
     // Read the flags after the dip and before base 4 is prepared
     wait_until_cycle(b[2] + 15000);
-    expect_reg(FLAGS, 32'hFFF, get("flags"), "flags while the dip prints");
-    wait_group("dip.p0", 4);
+    expect_reg(FLAGS, 32'hFFF, get("flags"), {"flags while the ", name, " dip prints"});
+    wait_group({"dip.", name}, 4);
     command(PRINT_STOP);
-    expect_reg(FLAGS, 32'hFFF, get("flags"), "flags after the dip lines");
+    expect_reg(FLAGS, 32'hFFF, get("flags"), {"flags after the ", name, " dip"});
+  endtask
+
+  // Sub-scan dips around word steps, every line complete
+  task automatic run_dip();
+    deadline = 2.0e6;
+    load_case("dip");
+    power_up();
+
+    note("dip: every beam one line lower at pixels 199 and 200, word step at 200");
+    print_dip("short");
+
+    note("dip: every beam one line lower at pixels 200 to 209, word steps at 201 and 209");
+    print_dip("long");
   endtask
 
   initial begin

@@ -22,16 +22,23 @@ VIDEO_RUNS = [
     ("video-reset-40ns-late", ["+test=video", "+late_reset_ns=40"], True, "after rst_n fell"),
 ]
 
-# The dip case on an engine with four word slots, and a control run on the same build
+# The dip case on engines with four word slots, and a control run on the same build
 DIP_RUNS = [
-    ("dip-four-slots", ["+test=dip"], True, "flags while the dip prints"),
+    ("dip-four-slots", ["+test=dip"], True, "flags while the short dip prints"),
     ("video-four-slots", ["+test=video"], False, None),
+]
+
+# The dip case on the sign-off's stage-free mutant of engine 3, and a control run
+STAGE_RUNS = [
+    ("dip-stage-free", ["+test=dip"], True, "beam 3 line of dip.long"),
+    ("video-stage-free", ["+test=video"], False, None),
 ]
 
 # Each set: patch of the bench copy, patch of the RTL copy, runs
 SETS = {
     "video": (CASES / "bad_video_timing.patch", None, VIDEO_RUNS),
     "dip": (None, CASES / "bad_word_slots_four.patch", DIP_RUNS),
+    "stage-free": (None, CASES / "bad_stage_free_engine3.patch", STAGE_RUNS),
 }
 
 PADS = """module sg13g2_IOPadIn (output p2c, input pad);

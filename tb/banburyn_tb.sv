@@ -1631,12 +1631,14 @@ module banburyn_tb;
   endtask
 
   // Print one dip of the case from a datapath reset
+  // The flags are cleared first, because a datapath reset keeps them.
   task automatic print_dip(string name);
     longint b [3];
 
     for (int i = 0; i < 4; i++)
       write_reg(NOMINAL_R + 7'(i), get({name, ".nominal"}, i));
     datapath_reset();
+    clear_flags();
     write_reg(IMAGE_LINES, get("image_lines"));
     start_source(0, int'(get("image_lines")), 10);
     set_control(LINK_ENABLE);

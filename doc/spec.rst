@@ -212,12 +212,13 @@ loaded is missing and goes out as 0 with the underrun flag.
 
 The number of slots is set by the largest burst that an allowed input can
 cause. The pixel select loads one pixel every 2 cycles and takes its words as
-it loads it. A slot freed in cycle t gets its next word in cycle t + 7 when
-the request is granted at once, and in cycle t + 10 when it is refused three
-times (see `Crossbar`_). That word can therefore serve a pixel at least 5
-places after the one that freed the slot, or 6 places for a line-B word, which
-is taken one cycle after the pixel's line-A word. With D slots a pixel can lose
-its word only if 6 consecutive pixels need more than D words.
+it loads it. When it takes a word in cycle t, the next word for that slot is
+in the queue in cycle t + 7 if the request is granted at once, and in cycle
+t + 10 if it is refused three times (see `Crossbar`_). That word can therefore
+serve a pixel at least 5 places after the one that took the old word, or 6
+places after it for a line-B word, which is taken one cycle after the pixel's
+line-A word. With D slots a pixel can lose its word only if 6 consecutive
+pixels need more than D words.
 
 Because S and B are 32-bit words, y moves by at most 2.5 x 10^-3 line per
 pixel, and at least 26 pixels are needed to move by 1/16 line. Within 25

@@ -42,9 +42,9 @@ module engine_prefetch #(
   // Size the queues
   // Sixteen descriptors put each request about 32 cycles ahead of its pixel,
   // enough for four words that each wait behind the three other engines. A
-  // slot is refilled at the earliest 10 cycles after its word is taken, and
-  // six pixels in a row need up to five words (a dip below a whole line with
-  // a word step inside it), so five slots are needed.
+  // slot is refilled 7 to 10 cycles after its word is taken, and six pixels
+  // in a row can need five words (a dip below a whole line with a word step
+  // inside it), so five slots are needed.
   localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
   localparam int WORD_DEPTH  = 5;

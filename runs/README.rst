@@ -34,6 +34,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    21     global route, tree E5    +0.053       0            +0.155    0          n/a       n/a         r21_tree_outliers_and_electrical.rst
    23     walk-done mutant killed  n/a          n/a          n/a       n/a        n/a       n/a         r23_walk_done_killed.rst
    24     missing pixel reached    n/a          n/a          n/a       n/a        n/a       n/a         r24_missing_pixel_branch.rst
+   25     RTL: five word slots     n/a          n/a          n/a       n/a        n/a       n/a         r25_word_slots.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
@@ -60,8 +61,8 @@ repair and antenna repair, as run 18's; its ECO stage stopped. (b) Three
 commands in one build, not one command from a clean checkout. Run 21's figures are tree
 attempt E5's at global route after repair and antenna repair, on run 18's
 placement; its record also gives the ECO's pin-side buffers on run 18's routed
-database. Runs 14, 15, 19, 23 and 24 are bench, proof and hand-off runs without a
-layout of their own.
+database. Runs 14, 15, 19, 23, 24 and 25 are bench, proof and hand-off runs
+without a layout of their own.
 Hold in runs 04 and 06 is at the fast corner; run 06 uses parasitics
 estimated from placement. Area is standard-cell area at synthesis
 and utilization of the core after placement.
@@ -71,4 +72,6 @@ RTL freeze
 
 The RTL is frozen at commit ``b953032``, the RTL that runs 04b, 08 and 09
 implement. From here on an RTL change needs a reason from a report, a review or
-a failing test, and its run record names it.
+a failing test, and its run record names it. Run 25 changed ``engine_prefetch``
+at commit ``5a66076`` for the failing ``make missing-pixel-check`` of run 24,
+and no flow run has implemented that change yet.

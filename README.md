@@ -18,7 +18,9 @@ from a clean checkout to a routed, filled and seal-ringed GDS and ran the full
 sign-off and the own checks on it. Its verdict is SIGNOFF FAIL, with setup at
 slow in func mode, the clock tree and the bench on the final netlist as the
 main misses. The RTL is frozen at
-commit `b953032`.
+commit `b953032`, and changed since only by commit `5a66076` (its comment
+corrected in `cec2e0b`), which gives each beam engine a fifth word slot (run
+25) and has not been through the flow.
 
 ## Targets
 
@@ -67,6 +69,7 @@ database or at global route, and none of them is a sign-off of the design:
 | hand-off checks on run 12's database | 27 of 36 pass: supplies as plain pins, no arcs from `core_clk` to `vid_clk`, `vid_lv` and `vid_data` | 45 of 45 pass: supplies as `pg_pin` groups, every output timed from `core_clk`, the video arcs within 0.05 ns of the netlist | runs/r19 |
 | walk-done mutant | analysis only | killed at the engine outputs by a directed case of the miter (pitch 0.804, two bank refusals), still invisible at the pads | runs/r23 |
 | missing pixel in `pixel_select` | unreachable by analysis (runs/r14) | reached by a directed case of engine 3 with every line complete: pixels 201 and 202 sent as 0 with the underrun flag, and the chip bench fails the same input at the pads | runs/r24 |
+| word slots of each beam engine | 4, too few for a dip around a word step | 5 (67 flops per engine, 268 for the chip): every pixel sent in 7,848 engine runs and in the bench's `test=dip`; RTL only, no flow run | runs/r25 |
 
 ## Tools
 
@@ -93,8 +96,11 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 | `make bd-latency`, `make bd-latency-fail` | the beam-detect to first-pixel bound at the pads from the final database at slow; shows it failing on bad inputs |
 | `make mutant-proof`, `make mutant-bmc`, `make mutant-sim` | the walk-done miter: unbounded proof (times out), bounded check, and random, fixed and directed lines (fails on the survivor) |
 | `make mutant-kill`, `make mutant-kill-fail` | the directed case that kills the walk-done survivor at the engine's `req`; shows the check failing on an equivalent copy |
-| `make pick-valid-case`, `make pick-valid-case-fail` | the directed case that sends missing pixels from engine 3 as 0 with the underrun flag; shows the check failing on a copy without the flag and on pitches that move the word step |
-| `make missing-pixel-check`, `make missing-pixel-check-good` | the same lines judged against the specification: fails on the frozen RTL (listed miss); passes where the word step moves and no pixel is lost |
+| `make pick-valid-case`, `make pick-valid-case-fail` | the directed case that sent missing pixels from engine 3 as 0 with the underrun flag with four word slots; fails on the RTL since run 25, which loses no pixel, and is kept as the record of run 24 |
+| `make missing-pixel-check`, `make missing-pixel-check-good` | the same lines judged against the specification: passes since run 25 (failed with four word slots); passes where the word step moves |
+| `make pick-valid-sweep`, `make pick-valid-sweep-four` | dips, word steps, pitches, refusals and random lines on engine 3; every pixel must be sent with the underrun flag clear; the second runs it with four word slots and must see pixels lost |
+| `make dip-bench-fail` | the chip bench's `test=dip` on a copy of the RTL with four word slots, which must fail, and `test=video` on the same build, which must pass |
+| `make stage-free-bench-fail` | the same on a copy with the stage-free mutant on engine 3, whose long dip must fail |
 | `make pick-valid-bmc` | bounded search from reset for a missing pixel (times out before the first line start); `PICK_BMC_TASK=unprepared` drops the ready rule and finds one at step 1, and `PICK_BMC_TASK=ready` finds a ready engine at step 56 |
 
 `ROUTE_GLOBAL_ONLY=1` stops the route stage after global routing and its
@@ -142,17 +148,18 @@ Known weaknesses, listed and not closed:
 - The one mutant survivor (engine 3's walk-done term) is killed by the engine
   miter, which sees one crossbar request move by a cycle, but the chip bench
   watches the pads, where by analysis it cannot show, so the sign-off's mutant run can be
-  expected to list it again (runs/r23).
-- The branch of `pixel_select` that sends a missing pixel as 0 with underrun is
-  reached by an input that the specification allows (runs/r24). When a beam's
-  position dips below a whole line for two or three pixels with a word step
-  inside the dip, three pixels in a row need five words and the engine has
-  four word slots. Pixels then go out as 0, the rest of the line moves by as
-  many places, and `FLAGS.underrun` is set with every line complete. No bank
-  refusal is needed. The engine testbench shows it, and so does the chip bench
-  with its underrun case rewritten from the reference model for that input.
-  The frozen RTL is unchanged, and the committed bench has no such case, so
-  coverage still lists the branch as missed.
+  expected to list it again (runs/r23). Run 25's mutant run listed it as the
+  only survivor, 19 of 20 in the control draw (runs/r25).
+- The branch of `pixel_select` that sends a missing pixel as 0 with underrun
+  was reached by an input that the specification allows (runs/r24): a dip of a
+  beam's position below a whole line for two or three pixels with a word step
+  inside it needs five words in three pixels, and the engine had four word
+  slots. The RTL is fixed at commit `5a66076` with a fifth slot (runs/r25), and
+  the bench's `test=dip` prints that input and a longer dip with two word
+  steps on all four beams. The change is not yet through the flow, so its
+  timing at slow and its placed area are not measured, and the sign-off's
+  coverage still lists the branch as missed, because no allowed input now
+  reaches it.
 - A datapath reset clears the video registers asynchronously. At slow the clear
   reaches the pads 11.1 to 13.0 ns after its `core_clk` edge, so a reset issued
   in the middle of a `vid_clk` cycle can change the outputs inside the 7.5 ns
@@ -167,8 +174,8 @@ Known weaknesses, listed and not closed:
   `core_clk` edge, so an integrator needs a multicycle to `vid_clk`
   (runs/r19). Only OpenSTA has read the views.
   The integration notes (section Hand-off views) give the constraints to use.
-- The bench's runs take 81 to 99 s under the sign-off command, over the 40 s
-  guide.
+- The bench's runs take 81 to 147 s under the sign-off command, over the 40 s
+  guide (131 and 147 s in run 25, of which 10 to 11 s is `test=dip`).
 
 The sign-off routing check's top_layer item counts the nets between each bond
 pad and its I/O cell, whose pins lie on TopMetal2 in the kit's pad cells, and

@@ -9,13 +9,12 @@ settled the start, reset and video clock rules, and those rules are now part of
 the specification.
 
 The status column gives the result of each cover and the run that gave it.
-Run 12 is the first ``make signoff`` from a clean checkout: it ran the bench on
-the RTL and on both netlists, the full timing and the project's own checks on
-the final layout. On its final netlist every bench run except ``test=spi`` fails
-on the bench's check that the video outputs change exactly at a rising
-``core_clk`` edge, because the ECO's delay cells in front of the video pads
-move them by 0.408 ns. The rows give that failure only where their cover names
-the final netlist.
+Run 12 was the first ``make signoff`` from a clean checkout, and most rows
+give its figures. Run 22 is the latest: one ``make signoff`` from a clean
+checkout in which setup and hold pass in every mode and corner, the clock
+targets and IR drop pass, and every bench run passes on the synthesized and
+the final netlist, ``test=mbist`` included. Where a row's cover is one of
+those checks, run 22's result stands over run 12's.
 
 .. list-table::
    :header-rows: 1

@@ -8,8 +8,11 @@ defined in the interface document (Banburyn-LVC interface). These notes add
 what you need to put the part on a board and on a tester.
 
 Positions and timing figures come from run 12, the first ``make signoff`` from
-a clean checkout, and its final database. The design is not signed off. The
-last section lists what is still open and what each open item means for you.
+a clean checkout, unless a table or section names run 22, the latest. Run 22
+was built from the same RTL, constraints and floorplan, so the pad positions
+are the same, while its timing at the pads differs by the new clock tree and
+ECO. The design is not signed off. The last section lists what is still open
+and what each open item means for you.
 
 
 Pads
@@ -191,13 +194,13 @@ simulated. The chip has no power-on reset of its own, so hold
 ``rst_n`` low until both supplies and the clocks are stable (see `Power-up and
 reset`_).
 
-Sign-off did not measure power in run 12 (see `Open items`_). Two estimates
-exist. Run 10's sign-off reported 93.5 mW on an earlier layout of the same RTL.
-Run 12's own IR-drop check found 71.1 mW for the core in the busiest 17 us window of the
-printing workload and 37.3 mW in shift, at the typical corner with switching
-taken from an RTL run, and without the output pads' own power. The power that
-the output pads draw from IOVDD into their 10 pF loads is not included in any
-of these.
+In run 22 the sign-off's power check passes on the printing workload's
+activity, and the project's IR-drop check finds 74.6 mW for the core in the
+busiest window of the printing workload and 67.8 mW in shift, at the typical
+corner with switching taken from an RTL run, and without the output pads' own
+power. Run 10's sign-off reported 93.5 mW on an earlier layout of the same RTL.
+The power that the output pads draw from IOVDD into their 10 pF loads is not
+included in any of these.
 
 Loads and drivers
 ~~~~~~~~~~~~~~~~~
@@ -375,38 +378,41 @@ testbench counts at most 7 core cycles (run 12, figure
 edge driven 0.2 ns after a ``core_clk`` edge, the worst phase for the
 synchronizer, to the change of ``vid_lv[b]``. That count has no pad delay.
 
-The delays at the pads are added from an OpenROAD timing session on run 12's
-final database, with the sign-off command's extraction at slow, its libraries
-and the func-mode constraints. Its slacks equal those of the sign-off reports
-(6.047 ns for ``bd`` falling at the synchronizer, 5.616 ns for ``vid_lv[0]``).
+The delays at the pads are added from an OpenROAD timing session on run 22's
+final database, with the flow's extraction at slow, the sign-off's libraries
+and the func-mode constraints.
 Only the slow corner was evaluated. ``make bd-latency`` produces this table and
 both bounds from any final database (``CHECKS_ODB``, with its slow SPEF in
 ``BD_LATENCY_SPEF``), and ``make bd-latency-fail`` shows it failing on bad
 inputs.
 
-.. table:: Latency bound at slow, run 12
+.. table:: Latency bound at slow, run 22
 
    ======================================================  ==========
    part                                                    ns
    ======================================================  ==========
    7 core cycles in the core (bench)                       58.31
-   ``bd`` pad to the first synchronizer stage, with its    1.66
+   ``bd`` pad to the first synchronizer stage, with its    1.54
    setup time (rising edge)
-   ``core_clk`` edge at its pad to ``vid_lv[0]`` at its    11.06
+   ``core_clk`` edge at its pad to ``vid_lv[0]`` at its    10.58
    pad, the latest of the four beams
-   total                                                   71.03
+   total                                                   70.44
    ======================================================  ==========
 
-71.03 ns is 8.53 core cycles, so the bound is 9 core cycles against the limit of
-12. It leaves out the synchronizer's own clock arrival (at least 3.08 ns after
-the ``core_clk`` edge at its pad), which only shortens the latency. If the count
+70.44 ns is 8.46 core cycles, so the bound is 9 core cycles against the limit of
+12. It leaves out the synchronizer's own clock arrival (2.663 ns after the
+``core_clk`` edge at its pad), which only shortens the latency. If the count
 is taken to the first rising edge of ``vid_clk`` at which the receiver samples
 ``vid_lv[b]`` high, that edge comes one ``vid_clk`` period after the launching
-edge and reaches its pad at most 8.54 ns after its ``core_clk`` edge. The bound
-is then 58.31 + 1.66 + 16.66 + 8.54 = 85.17 ns, or 11 core cycles, still within
-12. The gate-level runs
-of the final netlist in run 12 count 8 cycles for beam 0, whose ``vid_lv`` pad
-has a hold delay cell in front of it, and 7 for the others.
+edge and reaches its pad 8.08 ns after its ``core_clk`` edge. The bound
+is then 58.31 + 1.54 + 16.66 + 8.08 = 84.60 ns, or 10.16 cycles, so 11 core
+cycles, within 12. On run 12's database the same sums gave 71.03 ns and
+85.17 ns. The gate-level runs of ``test=workload`` on run 22's final netlist
+count 8 cycles (7 on the synthesized netlist), because the delay cells that
+the simulation models with their typical delay move the video outputs past a
+``core_clk`` edge. Those cells are also inside the 10.58 ns above, so the two
+cannot simply be added. Added all the same, 8 cycles and the pad delays give
+92.92 ns to the sampling edge of ``vid_clk``, 12 core cycles, exactly the limit.
 
 
 SPI port
@@ -787,46 +793,31 @@ These points were not cross-checked:
 Open items
 ----------
 
-Run 12 ended with SIGNOFF FAIL. The items below are open, each with its figure
-from run 12 unless stated.
+Run 22 is the latest ``make signoff`` from a clean checkout. The items below
+are open, each with its figure from that run.
 
 .. table::
 
    ==================  ================================================  ====================================
    item                figure                                            what it means for you
    ==================  ================================================  ====================================
-   setup, func         -3.490 ns at slow on 167 endpoints (115.2 ns in   At 1.08 V and 125 C the line
-                       all), line writer to the SRAM data inputs.        writer's writes into the store are
-                       +1.242 ns at typical, +3.877 ns at fast           not timed to 120 MHz.
-   slew and            166 slew and 49 capacitance misses at slow, SRAM  Misses remain at every corner. The
-   capacitance         data inputs (3.61 ns against 0.595 ns) and long   SRAM data inputs lie on the paths
-                       crossbar wires (418 fF against 300 fF)            of the setup miss.
-   clock tree          clock slew 327 ps at typical on 27 bank 9         Tester timing in capture is not
-                       register pins (limit 150 ps), capture-mode port   signed off for those 6 registers
-                       skew 1.556 ns at slow and 1.222 ns at typical on  at slow and typical.
-                       6 bank 9 registers (limit 1.2 ns)
-   clock targets       core skew 1.771 ns at slow (limit 0.6 ns),        The timing at the pads already
-   (own check)         insertion 4.928 ns at slow and 3.534 ns at        includes the tree as built, and
-                       typical (limit 3.5 ns), in-group skew G3 1.735    the stagger spacing passes.
-                       ns and G0 0.622 ns at slow
-   DRC                 5 markers: 4 of M3Fil.c near (231, 1905) um, 1    The layout is not yet clean for
-                       of TM2.bR at (2168.9, 1809.3) um                  manufacture.
+   slew and            7 SRAM input pins over their 0.595 ns slew limit  The write data of two bank columns
+   capacitance         at slow by 0.2 to 33 ps, and 3 crossbar drivers   and one address bit are slightly
+                       over 300 fF by 8 to 23 fF                         outside the macro's characterized
+                                                                         range at 1.08 V and 125 C. Setup
+                                                                         and hold pass on them.
    top routing layer   56 bond-pad nets counted on TopMetal2, held to    No change to the chip is expected.
                        be a fault of the check                           Every routed signal wire lies on
                                                                          Metal1 to Metal5 (own check
-                                                                         signal-layers, 76,071 nets).
-   bench on the        7 of 8 runs fail on the bench's check that the    The interface allows this delay.
-   final netlist       video outputs change exactly at a ``core_clk``    Whether the bench or the delay
-                       edge, and delay cells move them by 0.408 ns. One  cells change is open. The one
-                       sample of ``vid_clk`` high while ``rst_n`` was    sample is not analysed yet.
-                       low in ``test=reset`` seed 2
-   power and IR drop   not run by sign-off, because the workload run     Use the estimates under `Supplies
-                       fails on the final netlist for the same check     and corners`_.
+                                                                         signal-layers, 75,463 nets).
+   fifth word slot     the RTL after run 22 gives each beam engine a     Run 22 loses pixels after a short
+                       fifth word slot, because four lose pixels after   dip of the beam below a whole line
+                       a dip of the beam below a whole line (runs 24     with a word step inside it, and
+                       and 25); not yet through the flow                 reports ``FLAGS.underrun``. The
+                                                                         next run carries the fix.
    ==================  ================================================  ====================================
 
-Seven further checks (equivalence, the RTL checks, crossings, LVS, parasitics,
-the constraints and the record) and the opens item of the routing check passed
-their own items and failed only because their rows in the open-item list had
-nothing left to cover. Those rows have since been removed, but no sign-off run
-has been made without them. The lock check had no locked copy beside the clone
-and reported N/A.
+Setup and hold pass in every mode at every corner (least setup +0.339 ns in
+func at slow, least hold +0.051 ns at fast), the clock targets and IR drop
+pass, and the bench passes on the final netlist, MBIST included. The
+sign-off's power check passes on the workload's activity.

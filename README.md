@@ -8,68 +8,60 @@ two core cycles each. Every beam follows its own sub-scan correction
 (registration, skew, bow) and in-scan magnification (pitch), and a fixed-point
 recursive least-squares estimator keeps the 32 coefficient sets (4 beams by 8
 facets) up to date from four registration-mark sensors. The chip is flat on
-IHP SG13G2 at 120 MHz: a pad ring of 78 pads, 13 SRAM macros and about 60,000
-standard cells after synthesis.
+IHP SG13G2 at 120 MHz: a pad ring of 78 pads, 13 SRAM macros and about 76,000
+standard cells at the end of the flow.
 
-![Final layout, run 12](runs/images/final_r12.png)
+![Final layout, run 22](runs/images/final_r22.png)
 
-The design is **not signed off**. Run 12 is the first `make signoff` that went
-from a clean checkout to a routed, filled and seal-ringed GDS and ran the full
-sign-off and the own checks on it. Its verdict is SIGNOFF FAIL, with setup at
-slow in func mode, the clock tree and the bench on the final netlist as the
-main misses. The RTL is frozen at
-commit `b953032`, and changed since only by commit `5a66076` (its comment
-corrected in `cec2e0b`), which gives each beam engine a fifth word slot (run
-25) and has not been through the flow.
+The design is **not signed off**, and release 1.0 is not made. Run 22 is one
+`make signoff` from a clean checkout of commit `7937734`, in one command, to a
+routed, filled and seal-ringed GDS with the full sign-off and the own checks.
+Its sign-off DRC had not finished when this was written, so the run has no
+verdict line yet.
+Timing closes in every mode and corner, the clock targets, IR drop and the
+bench on the final netlist (MBIST included) pass, and every own check passes.
+Open are 7 SRAM input pins over their slew limit by at most 33 ps and 3
+drivers over 300 fF by at most 23 fF, and the sign-off's count of the bond-pad
+nets on TopMetal2, held to be a fault of the check.
+
+After run 22 an engine testbench found that an input the specification allows
+loses pixels (run 24), and the RTL was changed to give each beam engine a fifth
+word slot (commit `5a66076`, run 25). That change passes the bench, coverage and
+mutants but has not been through the flow, so the design on main is not the
+one that run 22 measured. The next `make signoff` from a clean checkout of main
+is the candidate for release 1.0.
 
 ## Targets
 
-| target | limit | measured | run |
+Every figure is from run 22 (runs/r22), on the RTL before the fifth word slot.
+
+| target | limit | run 22 | source |
 |---|---|---|---|
-| setup, every mode, slow corner with 5% OCV | slack >= 0 | **-3.490 ns** func (167 endpoints, TNS -115.2 ns, line writer to SRAM data inputs behind hold delay cells); shift and capture pass | runs/r12 (sign-off) |
-| hold, every mode, slow and fast | slack >= 0 | pass in every mode and corner, output ports included | runs/r12 (sign-off) |
-| skew, core domain and each shift group | <= 0.6 ns | **core 1.771 ns** slow, 1.437 typical, 1.254 fast; **G3 1.735 ns, G0 0.622 ns** slow; G1 and G2 pass | runs/r12 (own check) |
-| core insertion delay | <= 3.5 ns | **4.928 ns at slow**, **3.534 typical** | runs/r12 (own check) |
-| hold buffers | < 10% of cell area | 1.91% | runs/r12 (own check) |
-| static IR drop, printing and shift, 1.25 x peak | <= 2% per rail | printing 0.781% VDD, 0.604% VSS; shift 0.744% VDD, 0.603% VSS | runs/r12 (own check) |
-| shift stagger between group mean arrivals | 2.5 +/- 0.5 ns | 2.373 to 2.626 ns at every corner | runs/r12 (own check) |
-| shift groups | <= 30% of flops each | G0 27.2%, G1 27.6%, G2 22.4%, G3 22.7% | runs/r12 (own check) |
-| clock slew | <= 150 ps (sign-off limit) | **327 ps** at typical on 27 bank 9 register clock pins | runs/r12 (sign-off) |
-| DRC | clean | **5 markers**: M3Fil.c 4 (fill beside Metal3), TM2.bR 1 (grid near the north core edge); density passes | runs/r12 (sign-off) |
-| LVS | clean | pass (22 items) | runs/r12 (sign-off) |
-| MBIST and bench on the final netlist | pass | **fail**: 7 of 8 gate-level runs on the bench's exact launch-time check at the video pads; MBIST's own steps pass; spi passes | runs/r12 (sign-off) |
-| power | reported | **not measured**: the workload run fails on the final netlist (same check); 93.5 mW on run 10 | runs/r12, runs/r10 (sign-off) |
-| line time | <= 30,720 core cycles | 30,720 | runs/r12 (sign-off bench) |
-| beam detect to first pixel | <= 12 core cycles | 7 (simulation, no pad delay) | runs/r12 (sign-off bench) |
-| last mark to all 32 sets in effect | <= 30,000 core cycles | 1,817 | runs/r12 (sign-off bench) |
-| coverage | 90% lines and branches | 99.3% lines, 98.2% branches (`make coverage` on commit `8e1558c`); the sign-off coverage check passes | runs/r03, runs/r12 |
-| cells | 31,000 planned as placed | 65,195 synthesized (sign-off size check passes); 3,155,928 um2 of cells, 60% of the core, at the end | runs/r12 |
+| setup, every mode, slow with 5% OCV | slack >= 0 | +0.339 ns func, +2.431 ns capture, +5.594 ns shift | sign-off |
+| hold, every mode, slow, typical and fast | slack >= 0 | +0.051 ns (shift and capture, fast), func +0.073 ns fast | sign-off |
+| core skew | <= 0.6 ns | 0.555 ns slow, 0.387 typical, 0.299 fast | own check |
+| skew within each shift group | <= 0.6 ns | G0 0.381, G1 0.322, G2 0.178, G3 0.555 ns at slow | own check |
+| core insertion delay | <= 3.5 ns | 3.314 ns slow, 2.219 typical | own check |
+| clock slew, port skew, pulse widths | sign-off limits | pass (21 of 21 items) | sign-off |
+| hold buffers | < 10% of cell area | 0.64% (503 delay cells) | own check |
+| static IR drop at 1.25 x peak, per rail | <= 2% | printing VDD 0.681%, VSS 0.652%; shift VDD 0.895%, VSS 0.732% | own check |
+| shift stagger between group mean arrivals | 2.5 +/- 0.5 ns | 2.363 to 2.622 ns at every corner | own check |
+| shift groups | <= 30% of flops each | 27.2, 27.6, 22.4, 22.7% | own check |
+| slew and capacitance | sign-off limits | **open**: 7 SRAM inputs up to 0.628 ns against 0.595 ns, 3 drivers up to 323 fF against 300 fF, at slow | sign-off |
+| DRC | clean | not finished when this was written | sign-off |
+| LVS | clean | pass (22 of 22 items) | sign-off |
+| bench and MBIST on the final netlist | pass | pass (18 of 18 items) | sign-off |
+| power | reported | 74.6 mW printing, 67.8 mW shift (own check's activity); sign-off power check passes | own check, sign-off |
+| line time | <= 30,720 core cycles | 30,720 | sign-off bench |
+| beam detect to first pixel | <= 12 core cycles | 11 to the sampling edge of `vid_clk` at slow with pad delays and the bench's 7; 12 with the final netlist's count of 8 | `make bd-latency`, integration notes |
+| last mark to all 32 sets in effect | <= 30,000 core cycles | 1,817 | sign-off bench |
+| coverage | 90% lines and branches | pass (3 of 3 items) | sign-off |
+| mutants | sign-off bars | pass (2 of 2 items); one control survivor, killed at the engine by `make mutant-kill` | sign-off, runs/r23 |
+| hand-off views | read back | 45 of 45 items | `make handoff` |
+| cells | 31,000 planned as placed | 75,984 standard cells (1.28 mm2); 3.16 mm2 with the SRAMs, 60% of the core | own check hold-buffers, flow |
 
-Figures marked sign-off come from the sign-off command; those marked own check
-from `make own-checks` on the same final database with the finish stage's
-extraction, run by `make signoff` beside the sign-off run.
-
-## Since run 12
-
-No full run has been made since run 12, so the table above is still its
-result. These runs changed the flow, the bench and the checks, each on run 12's
-database or at global route, and none of them is a sign-off of the design:
-
-| item | run 12 | now | run |
-|---|---|---|---|
-| setup, func slow, after the ECO | -3.490 ns, 167 endpoints | -0.102 ns, 25 endpoints (bank 9 read paths, its SRAM clocked 1.31 ns late), sign-off `slack` on run 12's routed database with the new ECO | runs/r17 |
-| slew and capacitance pins, slow | 166 and 49 | 31 and 6 (sign-off `electrical`, same run) | runs/r17 |
-| core skew and insertion at global route, slow | 2.04 ns and 5.27 ns (run 11's tree) | 0.671 ns and 3.673 ns, register clock-pin slew 0.088 ns (estimated from global routes) | runs/r18 |
-| core skew and insertion after detailed routing, own check | 1.771 ns and 4.928 ns slow, 1.437 ns and 3.534 ns typical | 0.704 ns and 3.425 ns slow, 0.522 ns and 2.321 ns typical (run 18's tree routed in detail outside the flow, before any ECO) | runs/r18 |
-| func setup and hold after routing and the ECO, with run 18's tree | -3.490 ns setup at slow (sign-off) | setup +0.283 ns slow, hold +0.248 ns slow and +0.064 ns fast, on the flow's extraction with the sign-off's capacitance factors (not the sign-off) | runs/r18 |
-| core setup at global route after repair and antennas, slow | -0.586 ns, TNS -8.94 ns | -0.214 ns, one endpoint; hold +0.155 ns slow, +0.082 ns fast | runs/r18 |
-| gate-level bench on run 12's final netlist | 7 of 8 runs fail the old launch check | 32 of 32 pass with the interface's video window (outside the sign-off) | runs/r14 |
-| DRC markers of run 12 | 5 | 0 in the kit's deck on the refilled layout and rebuilt grid (trial, not the sign-off) | runs/r16 |
-| IR at 1.25 x peak, shift | 0.744% VDD, 0.603% VSS | 0.887% VDD, 0.734% VSS: the shift activity now toggles the clock trees | runs/r19 |
-| hand-off checks on run 12's database | 27 of 36 pass: supplies as plain pins, no arcs from `core_clk` to `vid_clk`, `vid_lv` and `vid_data` | 45 of 45 pass: supplies as `pg_pin` groups, every output timed from `core_clk`, the video arcs within 0.05 ns of the netlist | runs/r19 |
-| walk-done mutant | analysis only | killed at the engine outputs by a directed case of the miter (pitch 0.804, two bank refusals), still invisible at the pads | runs/r23 |
-| missing pixel in `pixel_select` | unreachable by analysis (runs/r14) | reached by a directed case of engine 3 with every line complete: pixels 201 and 202 sent as 0 with the underrun flag, and the chip bench fails the same input at the pads | runs/r24 |
-| word slots of each beam engine | 4, too few for a dip around a word step | 5 (67 flops per engine, 268 for the chip): every pixel sent in 7,848 engine runs and in the bench's `test=dip`; RTL only, no flow run | runs/r25 |
+The cell count is more than twice the plan's. Synthesis gave 65,195 cells in
+run 12, and the tree, repair and ECO add the rest.
 
 ## Tools
 
@@ -125,61 +117,41 @@ rerun only when the content of its inputs changes.
 
 ## Status
 
-Closed: full RTL at size, frozen at commit `b953032`; the reference model and
-an eight-run chip testbench that passes on the RTL (89 s of runs under the
-sign-off command in run 12); coverage (in CI); mutants (30 of 30 and 19 of
-20, runs/r03); constraints in three modes; scan stitching and a designed clock
-tree; a flow that routes, repairs, fills and streams out the chip; the
-project's own checks, each seen to fail on a bad input (`make
-check-scripts-fail`); and one `make signoff` from a clean checkout to the end
-(run 12). In that run LVS, equivalence, the RTL and crossing checks, routing
-opens, parasitics, the constraints and hold in every mode pass.
+Closed: full RTL at size; the reference model and a ten-run chip testbench;
+coverage and mutants; constraints in three modes; scan stitching and a
+designed clock tree that meets its skew and insertion targets; a flow from
+synthesis to a filled, seal-ringed GDS whose ECO predicts the sign-off's slack;
+hand-off views that are read back; the project's own checks, each seen to fail
+on a bad input; and one `make signoff` from a clean checkout to the end (run 22).
 
-Open, each with its figure in `signoff/pending`: setup at slow in func mode;
-slew and capacitance on the SRAM data inputs and crossbar wires; the clock tree
-(core and G3 skew, insertion delay, clock slew, capture-mode port skew); the
-DRC markers; and the gate-level bench, power and IR, which the sign-off has not
-run again since the bench was corrected. Runs 14 to 19 (above) moved each of
-these on run 12's database or at global route, and the next `make signoff` from
-a clean checkout measures them together.
+Open, each with its figure in `signoff/pending`: the slew and capacitance pins
+above, and the sign-off routing check's `top_layer` item. That item counts the
+nets between each bond pad and its I/O cell, whose pins lie on TopMetal2 in the
+kit's pad cells, and signoff 1.6d still does in run 22. It stands as a fault of
+the check (`tool:`), and the own check `signal-layers` (every routed signal wire
+on Metal1 to Metal5) stands in for it. The fifth word slot has to go through
+the flow.
 
 Known weaknesses, listed and not closed:
 
-- The one mutant survivor (engine 3's walk-done term) is killed by the engine
-  miter, which sees one crossbar request move by a cycle, but the chip bench
-  watches the pads, where by analysis it cannot show, so the sign-off's mutant run can be
-  expected to list it again (runs/r23). Run 25's mutant run listed it as the
-  only survivor, 19 of 20 in the control draw (runs/r25).
-- The branch of `pixel_select` that sends a missing pixel as 0 with underrun
-  was reached by an input that the specification allows (runs/r24): a dip of a
-  beam's position below a whole line for two or three pixels with a word step
-  inside it needs five words in three pixels, and the engine had four word
-  slots. The RTL is fixed at commit `5a66076` with a fifth slot (runs/r25), and
-  the bench's `test=dip` prints that input and a longer dip with two word
-  steps on all four beams. The change is not yet through the flow, so its
-  timing at slow and its placed area are not measured, and the sign-off's
-  coverage still lists the branch as missed, because no allowed input now
-  reaches it.
-- A datapath reset clears the video registers asynchronously. At slow the clear
-  reaches the pads 11.1 to 13.0 ns after its `core_clk` edge, so a reset issued
-  in the middle of a `vid_clk` cycle can change the outputs inside the 7.5 ns
-  window before the next rising `vid_clk` edge (static timing on run 12, runs/r14).
-  Simulation cannot show it, and the interface does not yet state it.
-- `FLAGS.underrun` is set when the next line is prepared, about 250 cycles
-  before its `bd`, which the interface does not state (runs/r14).
+- The one control mutant survivor (engine 3's walk-done term) is killed by the
+  engine miter, which sees one crossbar request move by a cycle, but the chip
+  bench watches the pads, where by analysis it cannot show, so the sign-off's
+  mutant run lists it again (runs/r23).
+- The 0 arm of `pixel_select` (a missing pixel) is reached by no bench run
+  since the fifth word slot, so coverage lists it as missed. The sweeps of run
+  25 lose no pixel, and no proof that the arm is unreachable was made.
+- A datapath reset clears the video registers asynchronously, so a reset in
+  the middle of a `vid_clk` cycle can change the outputs inside the 7.5 ns
+  window before the next rising `vid_clk` edge (runs/r14). The interface states
+  it in section Datapath reset at the video pads. Simulation cannot show it.
 - Each arc of the hand-off Liberty views holds the latest arrival alone,
-  without derates, as `write_timing_model` writes it. Through the views the
-  video outputs show 0.02 to 0.05 ns more slack than the netlist without
-  derates on run 12's database, and the views launch them at every rising
-  `core_clk` edge, so an integrator needs a multicycle to `vid_clk`
-  (runs/r19). Only OpenSTA has read the views.
-  The integration notes (section Hand-off views) give the constraints to use.
-- The bench's runs take 81 to 147 s under the sign-off command, over the 40 s
-  guide (131 and 147 s in run 25, of which 10 to 11 s is `test=dip`).
+  without derates, as `write_timing_model` writes it, and the views launch the
+  video outputs at every rising `core_clk` edge, so an integrator needs a
+  multicycle to `vid_clk` (integration notes, section Hand-off views). Only
+  OpenSTA has read the views.
+- The bench's runs take 131 to 147 s under the sign-off command, over the 40 s
+  guide.
+- `signoff run --release` has not been run on run 22's build.
 
-The sign-off routing check's top_layer item counts the nets between each bond
-pad and its I/O cell, whose pins lie on TopMetal2 in the kit's pad cells, and
-signoff 1.6d still does. It stands in `signoff/pending` as a fault of the check
-('tool:'), and the own check `signal-layers` (every routed signal wire on
-Metal1 to Metal5) stands in for it. This is a single flat level, so flat
-timing across a hierarchy does not apply.
+This is a single flat level, so flat timing across a hierarchy does not apply.

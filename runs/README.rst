@@ -32,7 +32,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    19     hand-off views (run 12)  n/a          n/a          n/a       n/a        n/a       n/a         r19_handoff_views.rst
    20     route, ECO stopped (b)   -0.214       -0.214       +0.155    0          n/a       60%         r20_full_run_eco_route.rst
    21     global route, tree E5    +0.053       0            +0.155    0          n/a       n/a         r21_tree_outliers_and_electrical.rst
-   22     make signoff, clean      +0.339       0            pass      0          n/f        60%         r22_release_run.rst
+   22     make signoff, clean      +0.339       0            pass      0          0          60%         r22_release_run.rst
    23     walk-done mutant killed  n/a          n/a          n/a       n/a        n/a       n/a         r23_walk_done_killed.rst
    24     missing pixel reached    n/a          n/a          n/a       n/a        n/a       n/a         r24_missing_pixel_branch.rst
    25     RTL: five word slots     n/a          n/a          n/a       n/a        n/a       n/a         r25_word_slots.rst
@@ -61,7 +61,7 @@ figure is at the fast corner loaded alone (f). Run 20's figures are at global ro
 repair and antenna repair, as run 18's; its ECO stage stopped. (b) Three
 commands in one build, not one command from a clean checkout. Run 22's figures are the sign-off command's on the final layout of one
 ``make signoff`` from a clean checkout; its hold passes in every mode and
-corner (least +0.051 ns, fast); n/f: its DRC had not finished. Run 21's figures are tree
+corner (least +0.051 ns, fast), and its verdict is SIGNOFF OPEN. Run 21's figures are tree
 attempt E5's at global route after repair and antenna repair, on run 18's
 placement; its record also gives the ECO's pin-side buffers on run 18's routed
 database. Runs 14, 15, 19, 23, 24 and 25 are bench, proof and hand-off runs

@@ -38,8 +38,7 @@ Flow
    ECO                   1 h 11 min  four rounds, each global route repeated at half the
                                      layer reserve after GRT-0116; 0 router violations
    finish and GDS        12 min      60% utilization, 3,161,349 um2 of cells
-   sign-off and checks   over 1 h    every check but DRC and four small ones by
-                                     then; DRC still running, see below
+   sign-off and checks   2 h 16 min  DRC alone 8,317 s; own checks beside it
    ====================  ==========  =====================================================
 
 Clock tree and global route
@@ -107,10 +106,16 @@ The ECO stage's own extraction, with the sign-off's capacitance factors:
 Sign-off
 --------
 
-The sign-off started at 17:37 and had reported every check but DRC, faults,
-levels, goals and record when this record was written (18:45, UTC); its
-verdict line and ``runs/signoff.csv`` come only at the end of the run and are
-not part of this record.
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8317 s
+   figures: ... die_area_um2=9.3788e+06 cell_area_um2=1.2804e+06 power_mw=100.62
+     setup_slack_ns=0.33885 hold_slack_ns=0.050532
+   SIGNOFF OPEN banburyn (not signed off): 26 passed; open: routing, electrical;
+     not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds this run's figures. The lock check had no locked
+copy beside the clone and reported N/A.
 
 .. code-block:: text
 
@@ -198,9 +203,8 @@ handoff-checks-fail`` saw every view's check fail on its damaged copy.
 Not run
 -------
 
-- ``signoff run --release`` was not run on this build. Its DRC alone takes about
-  two hours, which would have ended after the time this record was written,
-  and the open rows above fail it by definition.
+- ``signoff run --release`` was not run on this build. Its DRC alone takes
+  about two hours, and the open rows above fail it by definition.
 - The RTL of run 22 has the fault that run 24 found (pixels lost after a dip
   below a whole line). Its fix (run 25) came after this run and has not been
   through the flow.

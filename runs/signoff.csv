@@ -4,15 +4,16 @@ banburyn,bench_line_cycles,30720
 banburyn,bench_mark_to_coeff_cycles,1817
 banburyn,bench_power_from_ns,1.97135e+06
 banburyn,bench_power_to_ns,2.48742e+06
-banburyn,cell_area_um2,1.27498e+06
+banburyn,cell_area_um2,1.2804e+06
 banburyn,core_area_um2,5.26519e+06
 banburyn,die_area_um2,9.37876e+06
-banburyn,excepted_endpoints,13266
+banburyn,excepted_endpoints,13269
 banburyn,exceptions,20
-banburyn,hold_slack_ns,0.010127
+banburyn,hold_slack_ns,0.050532
 banburyn,max_delays_ns,48.33
 banburyn,period_ns,8.33
-banburyn,setup_slack_ns,-3.49023
+banburyn,power_mw,100.624
+banburyn,setup_slack_ns,0.338845
 banburyn,synth_cells,65195
-banburyn,timed_endpoints,88823
-banburyn,wire_length_um,6.14834e+06
+banburyn,timed_endpoints,88826
+banburyn,wire_length_um,6.09864e+06

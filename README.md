@@ -16,8 +16,8 @@ standard cells at the end of the flow.
 The design is **not signed off**, and release 1.0 is not made. Run 22 is one
 `make signoff` from a clean checkout of commit `7937734`, in one command, to a
 routed, filled and seal-ringed GDS with the full sign-off and the own checks.
-Its sign-off DRC had not finished when this was written, so the run has no
-verdict line yet.
+Its verdict is SIGNOFF OPEN: 26 checks pass, DRC included, and only the
+routing and electrical checks are open, each on a row of `signoff/pending`.
 Timing closes in every mode and corner, the clock targets, IR drop and the
 bench on the final netlist (MBIST included) pass, and every own check passes.
 Open are 7 SRAM input pins over their slew limit by at most 33 ps and 3
@@ -48,10 +48,10 @@ Every figure is from run 22 (runs/r22), on the RTL before the fifth word slot.
 | shift stagger between group mean arrivals | 2.5 +/- 0.5 ns | 2.363 to 2.622 ns at every corner | own check |
 | shift groups | <= 30% of flops each | 27.2, 27.6, 22.4, 22.7% | own check |
 | slew and capacitance | sign-off limits | **open**: 7 SRAM inputs up to 0.628 ns against 0.595 ns, 3 drivers up to 323 fF against 300 fF, at slow | sign-off |
-| DRC | clean | not finished when this was written | sign-off |
+| DRC | clean | pass (3 of 3 items, 8,317 s) | sign-off |
 | LVS | clean | pass (22 of 22 items) | sign-off |
 | bench and MBIST on the final netlist | pass | pass (18 of 18 items) | sign-off |
-| power | reported | 74.6 mW printing, 67.8 mW shift (own check's activity); sign-off power check passes | own check, sign-off |
+| power | reported | 100.6 mW (sign-off, workload activity); 74.6 mW printing and 67.8 mW shift in the own IR check's window | sign-off, own check |
 | line time | <= 30,720 core cycles | 30,720 | sign-off bench |
 | beam detect to first pixel | <= 12 core cycles | 11 to the sampling edge of `vid_clk` at slow with pad delays and the bench's 7; 12 with the final netlist's count of 8 | `make bd-latency`, integration notes |
 | last mark to all 32 sets in effect | <= 30,000 core cycles | 1,817 | sign-off bench |

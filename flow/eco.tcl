@@ -339,9 +339,18 @@ set strong_buffers 0
 # driver does not help a wire that long, and repair_design judges the net by
 # its placement estimate. Each such pin gets a buf_4 of its own two rows off
 # the macro's edge, and a tie cell that drives such a pin is moved there.
+# The pins are judged on global-route parasitics, and detailed routing later
+# added up to 33 ps to pins that were under their 0.595 ns limit at slow (run
+# 22: seven SRAM pins over by 0.2 to 33 ps). So a pin is taken when its slew
+# is over macro_pin_slew, 0.5 ns, which leaves 95 ps for detailed routing: the
+# design's slew limit is lowered to it for this report only and then put back
+# above every library limit, so that the libraries' limits apply again.
+set macro_pin_slew 0.5
 proc drive_macro_pins {} {
   set report $::reports_dir/eco_macro_pins.rpt
+  set_max_transition $::macro_pin_slew [current_design]
   report_check_types -max_slew -violators -digits 3 > $report
+  set_max_transition 100 [current_design]
   set file [open $report]
   set names {}
   foreach line [split [read $file] \n] {
@@ -393,7 +402,7 @@ proc drive_macro_pins {} {
       incr buffered
     }
   }
-  puts "ECO: macro pins over their slew limit: $buffered buffered, $tied tie cells moved beside them"
+  puts "ECO: macro pins over $::macro_pin_slew ns of slew: $buffered buffered, $tied tie cells moved beside them"
   estimate_parasitics -placement
   read_parasitics
   return [expr {$buffered + $tied}]

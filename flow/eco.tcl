@@ -258,6 +258,25 @@ proc stronger_cell {cell} {
   return ""
 }
 
+# Read each cell's capacitance limit at slow
+set cap_limits [dict create]
+set cap_fraction 0.9
+set cap_report_limit 0.27
+set file [open $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell_name]} {
+    set cell $cell_name
+  } elseif {[regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> limit] &&
+            [info exists cell] && ![dict exists $cap_limits $cell]} {
+    dict set cap_limits $cell $limit
+  }
+}
+close $file
+if {[dict size $cap_limits] < 50 || [dict get $cap_limits sg13g2_buf_1] != 0.3} {
+  error "ECO: read [dict size $cap_limits] capacitance limits from the slow library"
+}
+puts "ECO: capacitance limits of [dict size $cap_limits] cells"
+
 proc strengthen_drivers {} {
   set report $::reports_dir/eco_electrical_round.rpt
   report_check_types -max_slew -max_capacitance -violators -digits 3 > $report
@@ -269,6 +288,32 @@ proc strengthen_drivers {} {
     }
   }
   close $file
+
+  # Take drivers within 10% of their capacitance limit
+  # Detailed routing added up to 8% to wires that the global route estimate
+  # left under their limit (run 22: three buf_1 drivers of 300 fF loaded with
+  # 308 to 323 fF). The design limit is lowered below every cell's own for this
+  # report, and each driver is then judged against its cell's limit.
+  set report $::reports_dir/eco_capacitance_margin.rpt
+  set_max_capacitance $::cap_report_limit [current_design]
+  report_check_types -max_capacitance -violators -digits 3 > $report
+  set_max_capacitance 100 [current_design]
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+\S+\s+(\S+)\s+-\S+ \(VIOLATED\)} $line -> name load]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {[dict exists $::cap_limits $cell] &&
+          $load > $::cap_fraction * [dict get $::cap_limits $cell]} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $file
+
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
                   -endpoint_path_count 1 -slack_max 0] {
     foreach point [get_property $path points] {

@@ -666,10 +666,13 @@ out hold delay cells that slow setup needs, puts ``dlygate4sd3`` cells in front
 of each pin that still misses hold (in front of the pad's core-side input
 where the miss is at an output port), as many as the pin's fast hold needs and
 no more than its slow setup allows with 0.3 ns to spare, and repairs slew,
-capacitance and setup. An SRAM input still over its slew limit gets a
-``buf_4`` of its own two rows off the bank's edge, and a tie cell that drives
-such a pin is moved there, because a stronger driver cannot help a wire that
-goes round a bank. Unchanged cells are locked while the new ones are
+capacitance and setup. An SRAM input over 0.5 ns of slew gets a ``buf_4`` of
+its own two rows off the bank's edge, and a tie cell that drives such a pin is
+moved there, because a stronger driver cannot help a wire that goes round a
+bank. A driver loaded with more than 90% of its cell's capacitance limit is
+strengthened too. The rounds judge these on global routes, and in run 22
+detailed routing added up to 33 ps to SRAM pins under their 0.595 ns limit and
+up to 8% to wires under 300 fF, so the margins are 95 ps and 10%. Unchanged cells are locked while the new ones are
 legalized, only the changed nets are routed globally, and the round is timed on
 their routes before the next. Where the global route of the changed nets
 overflows, it is repeated with half of each layer's reserve and then with

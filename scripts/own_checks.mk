@@ -53,9 +53,23 @@ BD_CORE_CYCLES ?=
 BD_LATENCY_ENV = ODB=$(CHECKS_ODB) SPEF=$(BD_LATENCY_SPEF) FIGURES=$(BD_LATENCY_FIGURES) \
   CORE_CYCLES=$(BD_CORE_CYCLES)
 
+# Timing at the pads for the integration notes
+# Both corners are timed from the final database, each in a session of its
+# own, and the tables go to doc/pad_timing.rst under the name of RUN. The flow
+# writes the corner copies of the parasitics at the ECO stage only, and the
+# finish stage adds fill cells alone, so those copies serve the final database.
+PAD_TIMING_ODB ?= $(FLOW_RESULTS)/final.odb
+PAD_TIMING_SPEF ?= $(FLOW_RESULTS)/5_3_eco_{corner}.spef
+PAD_TIMING_SDC ?= constraints/func.sdc
+PAD_TIMING_BUILD ?= $(CHECKS_BUILD)/pad_timing
+PAD_TIMING_DOC ?= doc/pad_timing.rst
+RUN ?=
+PAD_TIMING_ENV = CORNER=$(1) ODB=$(PAD_TIMING_ODB) SPEF=$(subst {corner},$(1),$(PAD_TIMING_SPEF)) \
+  SDC=$(PAD_TIMING_SDC) OUT=$(PAD_TIMING_BUILD)/$(1).tsv
+
 OWN_CHECKS := signal-layers four-state four-state-netlist scan-shift clock-targets shift-groups hold-buffers ir-drop
 
-.PHONY: own-checks check-scripts-fail bd-latency bd-latency-fail $(OWN_CHECKS)
+.PHONY: own-checks check-scripts-fail bd-latency bd-latency-fail pad-timing $(OWN_CHECKS)
 
 $(OWN_CHECKS):
 	$(CHECK_$@)
@@ -126,3 +140,10 @@ bd-latency-fail:
 	expect_fail bd-latency-no-spef "cannot read $(CHECKS_BAD)/missing.spef" SPEF=$(CHECKS_BAD)/missing.spef; \
 	if [ -n "$$failed" ]; then echo "bd-latency-fail: FAIL ($$failed )"; exit 1; fi; \
 	echo "bd-latency-fail: PASS, the report failed on every bad input"
+
+pad-timing:
+	@if [ -z "$(RUN)" ]; then echo "ERROR: name the run that built $(PAD_TIMING_ODB), as RUN=<number>"; exit 1; fi
+	@mkdir -p $(PAD_TIMING_BUILD)
+	env $(call PAD_TIMING_ENV,slow) $(CHECKS_OPENROAD) scripts/pad_timing.tcl
+	env $(call PAD_TIMING_ENV,fast) $(CHECKS_OPENROAD) scripts/pad_timing.tcl
+	$(PYTHON) scripts/pad_timing.py --run $(RUN) --figures $(PAD_TIMING_BUILD) --out $(PAD_TIMING_DOC)

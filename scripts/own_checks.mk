@@ -69,7 +69,7 @@ PAD_TIMING_ENV = CORNER=$(1) ODB=$(PAD_TIMING_ODB) SPEF=$(subst {corner},$(1),$(
 
 OWN_CHECKS := signal-layers four-state four-state-netlist scan-shift clock-targets shift-groups hold-buffers ir-drop
 
-.PHONY: own-checks check-scripts-fail bd-latency bd-latency-fail pad-timing $(OWN_CHECKS)
+.PHONY: own-checks check-scripts-fail bd-latency bd-latency-fail pad-timing pad-timing-fail $(OWN_CHECKS)
 
 $(OWN_CHECKS):
 	$(CHECK_$@)
@@ -147,3 +147,53 @@ pad-timing:
 	env $(call PAD_TIMING_ENV,slow) $(CHECKS_OPENROAD) scripts/pad_timing.tcl
 	env $(call PAD_TIMING_ENV,fast) $(CHECKS_OPENROAD) scripts/pad_timing.tcl
 	$(PYTHON) scripts/pad_timing.py --run $(RUN) --figures $(PAD_TIMING_BUILD) --out $(PAD_TIMING_DOC)
+
+# Show the pad timing failing on bad inputs
+# The timing runs read a missing SPEF, the header of the slow SPEF unscaled,
+# and the func constraints without the video output delays, which leaves no
+# path to time at the video pads. The table runs read copies of the figures
+# of the last make pad-timing with the fast corner gone, a line broken, a
+# figure dropped or a slack made infinite, and write only into the bad folder.
+PAD_TIMING_BAD := $(CHECKS_BAD)/pad_timing
+PAD_TIMING_TABLES = $(PYTHON) scripts/pad_timing.py --run 1 --out $(PAD_TIMING_BAD)/pad_timing.rst --figures
+
+pad-timing-fail:
+	@rm -rf $(PAD_TIMING_BAD) && mkdir -p $(PAD_TIMING_BAD)/one_corner $(PAD_TIMING_BAD)/unparsed \
+	  $(PAD_TIMING_BAD)/dropped $(PAD_TIMING_BAD)/infinite
+	@head -n 30 $(subst {corner},slow,$(PAD_TIMING_SPEF)) | sed 's/^\*C_UNIT .*/*C_UNIT 1 PF/' \
+	  > $(PAD_TIMING_BAD)/unscaled.spef
+	@grep -v 'set_output_delay -clock vid_clk' $(PAD_TIMING_SDC) > $(PAD_TIMING_BAD)/no_video_delay.sdc
+	@cp $(PAD_TIMING_BUILD)/slow.tsv $(PAD_TIMING_BAD)/one_corner/
+	@sed 's/^video_setup\t/video_setup /' $(PAD_TIMING_BUILD)/slow.tsv > $(PAD_TIMING_BAD)/unparsed/slow.tsv
+	@cp $(PAD_TIMING_BUILD)/fast.tsv $(PAD_TIMING_BAD)/unparsed/
+	@cp $(PAD_TIMING_BUILD)/slow.tsv $(PAD_TIMING_BAD)/dropped/
+	@grep -v '^video_hold' $(PAD_TIMING_BUILD)/fast.tsv > $(PAD_TIMING_BAD)/dropped/fast.tsv
+	@cp $(PAD_TIMING_BUILD)/slow.tsv $(PAD_TIMING_BAD)/infinite/
+	@sed 's/^link_hold\t[^\t]*/link_hold\tINF/' $(PAD_TIMING_BUILD)/fast.tsv > $(PAD_TIMING_BAD)/infinite/fast.tsv
+	@failed=""; \
+	expect_fail() { \
+	  name=$$1; message=$$2; shift 2; echo "== $$name"; \
+	  if "$$@" > $(PAD_TIMING_BAD)/$$name.log 2>&1; then \
+	    echo "$$name: passed on a bad input"; failed="$$failed $$name"; \
+	  elif ! grep -qF "$$message" $(PAD_TIMING_BAD)/$$name.log; then \
+	    echo "$$name: failed without '$$message'"; failed="$$failed $$name"; \
+	  else echo "$$name: failed as expected"; fi; \
+	  grep -E "^(ERROR|pad_timing)" $(PAD_TIMING_BAD)/$$name.log; \
+	}; \
+	expect_fail pad-timing-no-spef "ERROR: cannot read $(PAD_TIMING_BAD)/missing.spef" \
+	  env $(call PAD_TIMING_ENV,slow) SPEF=$(PAD_TIMING_BAD)/missing.spef OUT=$(PAD_TIMING_BAD)/slow.tsv \
+	  $(CHECKS_OPENROAD) scripts/pad_timing.tcl; \
+	expect_fail pad-timing-unscaled-spef "C_UNIT 1 PF, the slow corner needs 1.12 PF" \
+	  env $(call PAD_TIMING_ENV,slow) SPEF=$(PAD_TIMING_BAD)/unscaled.spef OUT=$(PAD_TIMING_BAD)/slow.tsv \
+	  $(CHECKS_OPENROAD) scripts/pad_timing.tcl; \
+	expect_fail pad-timing-no-video-path "ERROR: no setup check to vid_data[0]" \
+	  env $(call PAD_TIMING_ENV,slow) SDC=$(PAD_TIMING_BAD)/no_video_delay.sdc OUT=$(PAD_TIMING_BAD)/slow.tsv \
+	  $(CHECKS_OPENROAD) scripts/pad_timing.tcl; \
+	expect_fail pad-timing-no-run "run '' is not a positive whole number" \
+	  $(PYTHON) scripts/pad_timing.py --run '' --figures $(PAD_TIMING_BUILD) --out $(PAD_TIMING_BAD)/pad_timing.rst; \
+	expect_fail pad-timing-one-corner "ERROR: no fast figures" $(PAD_TIMING_TABLES) $(PAD_TIMING_BAD)/one_corner; \
+	expect_fail pad-timing-unparsed "cannot parse 'video_setup " $(PAD_TIMING_TABLES) $(PAD_TIMING_BAD)/unparsed; \
+	expect_fail pad-timing-dropped "lacks video_hold" $(PAD_TIMING_TABLES) $(PAD_TIMING_BAD)/dropped; \
+	expect_fail pad-timing-infinite "value of link_hold is not finite" $(PAD_TIMING_TABLES) $(PAD_TIMING_BAD)/infinite; \
+	if [ -n "$$failed" ]; then echo "pad-timing-fail: FAIL ($$failed )"; exit 1; fi; \
+	echo "pad-timing-fail: PASS, every bad input failed"

@@ -86,7 +86,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 | `make shift-group-report` | the shift-group timing report from the final database |
 | `make check-bench-fail` | shows the bench's video window and reset checks failing on a patched bench |
 | `make bd-latency`, `make bd-latency-fail` | the beam-detect to first-pixel bound at the pads from the final database at slow; shows it failing on bad inputs |
-| `make pad-timing RUN=<n>` | the timing tables at the pads for the integration notes, written to `doc/pad_timing.rst` from run n's final database at slow and fast |
+| `make pad-timing RUN=<n>`, `make pad-timing-fail` | the timing tables at the pads for the integration notes, written to `doc/pad_timing.rst` from run n's final database at slow and fast; shows the timing script and the table writer failing on bad inputs, from the figures of the last `make pad-timing` |
 | `make mutant-proof`, `make mutant-bmc`, `make mutant-sim` | the walk-done miter: unbounded proof (times out), bounded check, and random, fixed and directed lines (fails on the survivor) |
 | `make mutant-kill`, `make mutant-kill-fail` | the directed case that kills the walk-done survivor at the engine's `req`; shows the check failing on an equivalent copy |
 | `make pick-valid-case`, `make pick-valid-case-fail` | the directed case that sent missing pixels from engine 3 as 0 with the underrun flag with four word slots; fails on the RTL since run 25, which loses no pixel, and is kept as the record of run 24 |

@@ -189,6 +189,14 @@ the same corner. Nothing outside them was checked.
    fast     1.32     3.6        -40 C
    =======  =======  =========  ===========
 
+The timing tables at the pads are written by ``make pad-timing RUN=<n>`` from
+the final database of a finished run, with the func constraints and their 5%
+derates and with the flow's extraction scaled as in the sign-off (1.12 times
+the capacitance at slow, 0.88 times at fast). Setup slacks, delays and the
+latest times are given at slow and hold slacks at fast, with the port of each
+worst slack. In run 22 the slacks agree with the sign-off's own timing of the same
+checks within 1 ps. The same command renews the tables after each full run.
+
 No order is specified in which VDD and IOVDD come up, and power-up was not
 simulated. The chip has no power-on reset of its own, so hold
 ``rst_n`` low until both supplies and the clocks are stable (see `Power-up and
@@ -208,18 +216,14 @@ Loads and drivers
 The constraints of every mode model the board in the same way. Each input is
 driven by a kit ``sg13g2_buf_4`` cell, and each output drives 10 pF.
 
-.. table:: Board model and the resulting edges at the pads, run 12
+.. include:: pad_timing.rst
+   :start-after: .. begin board
+   :end-before: .. end board
 
-   ===================  ========================  ===================================
-   pads                 board model               at the pad
-   ===================  ========================  ===================================
-   every input          ``sg13g2_buf_4`` driver   edges of 0.31 to 0.40 ns at slow,
-                                                  0.14 to 0.16 ns at fast
-   30 mA outputs        10 pF                     4.0 to 4.7 ns delay through the
-                                                  pad, 2.4 ns transition, at slow
-   16 mA outputs        10 pF                     4.7 to 4.8 ns delay through the
-                                                  pad, 3.7 ns transition, at slow
-   ===================  ========================  ===================================
+Transitions are measured on the pad pins between 10 and 90% of the swing, the
+thresholds of the pad library, over rising and falling edges. The delay through
+an output pad is its late delay with the derate, from the pad's core-side input
+to the port, over both edges and every pad of the kind.
 
 The 10 pF load lies above the 2.6 pF limit in the output pads' Liberty but
 within their delay tables, which reach 30 pF. The sign-off configuration lists
@@ -250,10 +254,16 @@ Clocks
 
 The hold uncertainty is 50 ps on every clock. The constraints carry no separate
 allowance for the jitter of a board clock, so it must fit within these
-uncertainties. At
-slow, a rising edge of ``vid_clk`` reaches its pad 7.6 to 8.5 ns after the
-``core_clk`` edge that made it reaches the ``core_clk`` pad (early and late
-figures of run 12's sign-off timing).
+uncertainties.
+
+Times after a clock edge count from the edge that the constraints define, which
+is at the input of the board driver in front of the clock pad, so they include
+that driver's delay. The input and output delays of the constraints count from
+the same edge.
+
+.. include:: pad_timing.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
 
 ``test_mode`` must be held low in the system. ``scan_en`` is ignored while
 ``test_mode`` is low, and ``test_clk`` is then not used.
@@ -321,22 +331,13 @@ and must then hold until the next rising edge, and ``img_ready`` is stable from
 11 ns after each rising edge. A source at the full 50 MHz delivers a line in
 38.4 us, and printing takes 4 lines in each line time of 256 us.
 
-.. table:: Link timing at the pads, run 12
+.. include:: pad_timing.rst
+   :start-after: .. begin link
+   :end-before: .. end link
 
-   ====================================  ======================  ==========================
-   check                                 requirement             result
-   ====================================  ======================  ==========================
-   ``img_data``, ``img_valid`` setup     valid from 9 ns         slack at least 7.118 ns,
-                                         after the edge          slow
-   ``img_data``, ``img_valid`` hold      0 ns                    slack at least 0.180 ns,
-                                                                 fast
-   ``img_ready`` valid                   11 ns after the edge    at 8.00 ns, slow (slack
-                                                                 2.395 ns)
-   ``img_ready`` hold                    no change before the    slack 2.511 ns, fast
-                                         edge
-   ====================================  ======================  ==========================
-
-In the test modes ``img_data[0..7]`` carry the scan inputs.
+The setup figure leaves out the scan chain heads that ``img_data[0..7]`` also
+reach, which the func constraints bound by ``set_max_delay`` alone. The hold
+figure covers them. In the test modes ``img_data[0..7]`` carry the scan inputs.
 
 
 Video output
@@ -349,19 +350,12 @@ are in the interface document (section Video output): the outputs change no
 earlier than the rising edge of ``vid_clk`` and are stable at least 7.5 ns
 before the next one.
 
-.. table:: Video timing at the pads, run 12
+.. include:: pad_timing.rst
+   :start-after: .. begin video
+   :end-before: .. end video
 
-   ===================================  ===================================
-   item                                 result
-   ===================================  ===================================
-   setup against the next ``vid_clk``   slack at least 5.240 ns at slow
-   edge, 7.5 ns required                (``vid_data[4]``)
-   hold at the launching ``vid_clk``    slack at least 0.063 ns at fast
-   edge, 0 ns required                  (``vid_data[7]``)
-   data at the pads after the           at most 11.44 ns at slow
-   ``core_clk`` edge at its pad
-   skew of the 20 output registers      0.013 ns at slow
-   ===================================  ===================================
+The skew is the spread of the late clock arrivals at the 20 registers that
+launch the video outputs.
 
 The chip gives the receiver no hold time beyond the 0 ns at its pads. Any hold
 time that the laser driver needs must come from the board, for example by
@@ -380,7 +374,9 @@ synchronizer, to the change of ``vid_lv[b]``. That count has no pad delay.
 
 The delays at the pads are added from an OpenROAD timing session on run 22's
 final database, with the flow's extraction at slow, the sign-off's libraries
-and the func-mode constraints.
+and the func-mode constraints. That extraction is read without the capacitance
+scaling of the tables at the pads, so the ``vid_clk`` time below can differ
+from the late figure under `Clocks`_ by a few tens of ps.
 Only the slow corner was evaluated. ``make bd-latency`` produces this table and
 both bounds from any final database (``CHECKS_ODB``, with its slow SPEF in
 ``BD_LATENCY_SPEF``), and ``make bd-latency-fail`` shows it failing on bad
@@ -423,16 +419,21 @@ through two-stage synchronizers. Its frame and timing at the pads are in the
 interface document (sections SPI port, Frame and SPI timing), and its behaviour
 after ``rst_n`` in section After reset.
 
-``spi_miso`` leaves a 16 mA pad. In run 12 the path from its register to the
-pad takes 5.47 ns at slow, inside the one core period that the constraints
-allow. The interface document states ``spi_miso`` valid within 40 ns after a
-falling edge of ``spi_sclk``. Counting 3 core cycles from the pad edge to the
-register's clock edge (1 for the asynchronous sample, 2 for the synchronizer and
-the edge detect), plus 1.65 ns from the ``spi_sclk`` pad to the synchronizer
-with its setup time, 3.50 ns of clock arrival at the register and the 5.47 ns to
-the pad, gives at most 35.6 ns at slow. The testbench drives the port at 10 MHz
-and samples ``spi_miso`` 50 ns after the falling edge, so the 40 ns figure
-itself is not measured.
+``spi_miso`` leaves a 16 mA pad. The constraints allow one core period from its
+register's clock pin to the pad. The interface document states ``spi_miso``
+valid within 40 ns after a falling edge of ``spi_sclk``, and the table adds up
+that time at slow. The ``spi_sclk`` edge must reach the first synchronizer
+stage with its setup time. Then 3 core cycles pass to the ``core_clk`` edge
+that loads the ``spi_miso`` register (1 for the asynchronous sample, 2 for the
+synchronizer and the edge detect), and the clock tree and the register's path
+to the pad add their delays.
+
+.. include:: pad_timing.rst
+   :start-after: .. begin spi
+   :end-before: .. end spi
+
+The testbench drives the port at 10 MHz and samples ``spi_miso`` 50 ns after
+the falling edge, so the 40 ns figure itself is not measured.
 
 ``irq`` is a level, also on a 16 mA pad, and follows the masked flags within 3
 core cycles.
@@ -740,8 +741,9 @@ every arc, so the views have no early values and no derates. In run 19 the
 video outputs show 0.018 to 0.049 ns more slack through the model than on the
 netlist with the same SPEF and no derates. Run 12's sign-off applies 5% derates
 and its own extraction, and against it the model shows 0.22 to 0.81 ns more
-setup slack and 0.27 to 0.53 ns more hold slack. The bounds at the pads in `Video output`_ come from the sign-off
-timing, and the board must be designed to them rather than to the model's
+setup slack and 0.27 to 0.53 ns more hold slack. The bounds at the pads in
+`Video output`_ come from timing with the derates and corner extraction of the
+sign-off, and the board must be designed to them rather than to the model's
 slacks.
 
 .. table:: Video outputs in the Liberty views at 10 pF, run 19 on run 12's database (ns)

@@ -25,11 +25,14 @@ route: cts
 
 # Timing ECO on the routed database, then its extracted timing
 # The video session lists the video clocks' hold at the fast corner alone; the
-# repair session loads both corners.
+# repair session loads both corners. The electrical session then repairs what
+# detailed routing put over a limit, on the extracted wires.
 eco: route
-	@$(STAGE) eco $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/route flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) -- \
+	@$(STAGE) eco $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_electrical.tcl \
+	  flow/extract.tcl $(FLOW_COMMON) -- \
 	  sh -c 'EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && ECO_SESSION=video $(OPENROAD) flow/eco.tcl && \
 	  ECO_SESSION=repair $(OPENROAD) flow/eco.tcl && EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl && \
+	  $(OPENROAD) flow/eco_electrical.tcl && EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl && \
 	  for mode in func shift capture; do for corner in slow fast; do \
 	  EXTRACT_STAGE=5_3_eco EXTRACT_MODE=$$mode EXTRACT_CORNER=$$corner $(OPENROAD) flow/extract.tcl || exit 1; done; done'
 

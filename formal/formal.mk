@@ -239,3 +239,62 @@ pick-valid-sweep-four:
 	  echo "pick-valid-sweep-four: FAIL, the sweep passed with four word slots"; exit 1; \
 	fi; \
 	echo "pick-valid-sweep-four: PASS, the sweep lost pixels with four word slots"
+
+# Missing pixel proof
+
+MISSING_BUILD := $(FORMAL_BUILD)/missing_pixel
+MISSING_MODULES := beam_engine engine_position engine_prefetch pixel_select
+
+.PHONY: missing-pixel-copy missing-pixel-proof missing-pixel-proof-fail
+
+# Copy the engine with five and with four word slots
+# read_slang takes no implication in a concurrent assertion, so each copy
+# drops the engine's two own assertions.
+missing-pixel-copy:
+	@rm -rf $(MISSING_BUILD)/five $(MISSING_BUILD)/four
+	@mkdir -p $(MISSING_BUILD)/five $(MISSING_BUILD)/four/rtl
+	@cp $(FORMAL_RTL) $(MISSING_BUILD)/four/rtl/
+	@patch -s -d $(MISSING_BUILD)/four -p1 < $(WORD_SLOTS_PATCH)
+	@for module in $(MISSING_MODULES); do \
+	  sed '/^  assert property/d' rtl/$$module.sv > $(MISSING_BUILD)/five/$$module.sv; \
+	  sed '/^  assert property/d' $(MISSING_BUILD)/four/rtl/$$module.sv > $(MISSING_BUILD)/four/$$module.sv; \
+	done
+	@grep -q 'WORD_DEPTH  = 5;' $(MISSING_BUILD)/five/engine_prefetch.sv && \
+	  grep -q 'WORD_DEPTH  = 4;' $(MISSING_BUILD)/four/engine_prefetch.sv || \
+	  { echo "missing-pixel-copy: FAIL, the copies do not hold five and four word slots"; exit 1; }
+	@echo "missing-pixel-copy: five slots in $(MISSING_BUILD)/five, four slots ($(WORD_SLOTS_PATCH)) in $(MISSING_BUILD)/four"
+
+# Prove that no emit finds the pick stage empty
+# Only a pass of abc pdr counts. A time-out, an unknown or a missing log
+# leaves the proof undecided, and the target fails.
+missing-pixel-proof: missing-pixel-copy
+	-sby -f -d $(MISSING_BUILD)/prove formal/missing_pixel.sby prove
+	@log=$(MISSING_BUILD)/prove/logfile.txt; \
+	[ -f $$log ] || { echo "missing-pixel-proof: FAIL, sby wrote no log"; exit 1; }; \
+	grep -h -E 'summary: +(engine|failed)|Reached TIMEOUT|DONE' $$log; \
+	frame=$$(grep -h -o -E 'engine_0: +[0-9]+ :' $$log | tail -n 1 | grep -o -E '[0-9]+ :' | cut -d' ' -f1); \
+	if grep -q 'DONE (PASS, rc=0)' $$log && grep -q '(abc pdr) returned PASS' $$log; then \
+	  echo "missing-pixel-proof: PASS, abc pdr proved that no emit finds the pick stage empty"; exit 0; \
+	fi; \
+	if grep -q 'DONE (FAIL' $$log; then \
+	  echo "missing-pixel-proof: FAIL, abc pdr found a counterexample"; exit 1; \
+	fi; \
+	if grep -q 'DONE (TIMEOUT' $$log; then \
+	  echo "missing-pixel-proof: FAIL, undecided, abc pdr reached frame $${frame:-unknown} within the time limit"; exit 1; \
+	fi; \
+	echo "missing-pixel-proof: FAIL, no pass from abc pdr"; exit 1
+
+# Show the proof's assertion failing with four word slots
+# The case pins a dip that the rules allow, so a bounded search finds the
+# missing pixel in about a minute, where the unbounded engine would need some
+# 70 frames.
+missing-pixel-proof-fail: missing-pixel-copy
+	-sby -f -d $(MISSING_BUILD)/dip_four formal/missing_pixel.sby dip_four
+	@log=$(MISSING_BUILD)/dip_four/logfile.txt; \
+	[ -f $$log ] || { echo "missing-pixel-proof-fail: FAIL, sby wrote no log"; exit 1; }; \
+	grep -h -E 'summary: +(engine|failed)|Reached TIMEOUT|DONE' $$log; \
+	line=$$(grep -n 'assert (!(engine.emit && !engine.select.pick_valid));' formal/missing_pixel_harness.sv | cut -d: -f1); \
+	if grep -q 'DONE (FAIL, rc=2)' $$log && grep -q "failed assertion .*missing_pixel_harness.sv:$$line\." $$log; then \
+	  echo "missing-pixel-proof-fail: PASS, the four-slot engine sends a missing pixel (missing_pixel_harness.sv:$$line)"; exit 0; \
+	fi; \
+	echo "missing-pixel-proof-fail: FAIL, no counterexample to missing_pixel_harness.sv:$$line with four word slots"; exit 1

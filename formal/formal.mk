@@ -272,7 +272,8 @@ missing-pixel-proof: missing-pixel-copy
 	@log=$(MISSING_BUILD)/prove/logfile.txt; \
 	[ -f $$log ] || { echo "missing-pixel-proof: FAIL, sby wrote no log"; exit 1; }; \
 	grep -h -E 'summary: +(engine|failed)|Reached TIMEOUT|DONE' $$log; \
-	frame=$$(grep -h -o -E 'engine_0: +[0-9]+ :' $$log | tail -n 1 | grep -o -E '[0-9]+ :' | cut -d' ' -f1); \
+	frame=$$(grep -h -o -E 'engine_0: +[0-9]+ :' $$log | grep -o -E '[0-9]+ :' | cut -d' ' -f1 | sort -n | tail -n 1); \
+	passes=$$(grep -c 'Starting new anytime pass' $$log); \
 	if grep -q 'DONE (PASS, rc=0)' $$log && grep -q '(abc pdr) returned PASS' $$log; then \
 	  echo "missing-pixel-proof: PASS, abc pdr proved that no emit finds the pick stage empty"; exit 0; \
 	fi; \
@@ -280,7 +281,7 @@ missing-pixel-proof: missing-pixel-copy
 	  echo "missing-pixel-proof: FAIL, abc pdr found a counterexample"; exit 1; \
 	fi; \
 	if grep -q 'DONE (TIMEOUT' $$log; then \
-	  echo "missing-pixel-proof: FAIL, undecided, abc pdr reached frame $${frame:-unknown} within the time limit"; exit 1; \
+	  echo "missing-pixel-proof: FAIL, undecided, abc pdr timed out with frame $${frame:-unknown} as its deepest in $$((passes + 1)) passes"; exit 1; \
 	fi; \
 	echo "missing-pixel-proof: FAIL, no pass from abc pdr"; exit 1
 

@@ -319,25 +319,71 @@ module missing_pixel_harness (
 
 `endif
   // Count the words owed to the word queue
-  // These hold by construction of the queue and are proved with the main
-  // assertion, which they strengthen.
   logic [2:0] in_flight;
+  logic       slots_kept;
 
   assign in_flight = 3'(engine.prefetch.issue_real | engine.prefetch.issue_blank)
                    + 3'(engine.prefetch.flight_valid[0]) + 3'(engine.prefetch.flight_valid[1])
                    + 3'(engine.prefetch.flight_valid[2]) + 3'(engine.prefetch.flight_valid[3]);
 
+  assign slots_kept = (engine.prefetch.reserved == engine.prefetch.word_count + in_flight)
+                    && (engine.prefetch.reserved <= 3'd5);
+
+  // Match the owed words to the walked descriptors
+  // Every word that the walker has placed in the stage or beyond belongs to
+  // a walked descriptor that the pixel select has not yet popped, to the
+  // line-A word of the descriptor under the walker, or to a pending line-B
+  // word.
+  logic [4:0] queued;
+  logic [4:0] walked;
+  logic [3:0] index;
+  logic [5:0] owed;
+  logic       pointers_kept;
+  logic       words_kept;
+
+  assign queued = engine.prefetch.write_ptr - engine.prefetch.read_ptr;
+  assign walked = engine.prefetch.walk_ptr - engine.prefetch.read_ptr;
+
   always_comb begin
-    if (rst_n) begin
-      assert (engine.prefetch.reserved == engine.prefetch.word_count + in_flight);
-      assert (engine.prefetch.reserved <= 3'd5);
+    owed  = 6'(engine.prefetch.a_sent) + 6'(engine.select.pending_b);
+    index = '0;
+    for (int i = 0; i < 16; i++) begin
+      index = 4'(engine.prefetch.read_ptr) + 4'(i);
+      if (5'(i) < walked) begin
+        owed = owed + 6'(engine.prefetch.queue_load_a[index]) + 6'(engine.prefetch.queue_load_b[index]);
+      end
     end
   end
 
+  assign pointers_kept = (walked <= queued) && (queued <= 5'd16);
+  assign words_kept    = owed == 6'(engine.prefetch.reserved) + 6'(engine.prefetch.stage_valid);
+
+  // Match the pushed pixels to the emitted ones
+  // Outside idle, every descriptor pushed in this line is in the queue, in
+  // the load or pick stage, or already emitted. The position count steps in
+  // the cycle after each push.
+  logic [14:0] pushed;
+  logic [14:0] accounted;
+  logic        pixels_kept;
+
+  assign pushed    = 15'(engine.position.count) + 15'(engine.position.high_half);
+  assign accounted = 15'(engine.pixel_count) + 15'(queued)
+                   + 15'(engine.select.load_valid) + 15'(engine.select.pick_valid);
+
+  assign pixels_kept = (2'(engine.state) == 2'd0 || pushed == accounted)
+                    && (engine.position.count <= 14'd15360)
+                    && (!engine.busy || engine.last_sent == (engine.pixel_count == 14'd15360));
+
   // Never send a missing pixel
+  // The proof asserts the invariants above together with it, so that they
+  // strengthen the property that abc pdr must make inductive.
   always_comb begin
     if (rst_n) begin
+`ifdef DIP_CASE
       assert (!(engine.emit && !engine.select.pick_valid));
+`else
+      assert (!(engine.emit && !engine.select.pick_valid) && slots_kept && pointers_kept && words_kept && pixels_kept);
+`endif
     end
   end
 

@@ -36,6 +36,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    23     walk-done mutant killed  n/a          n/a          n/a       n/a        n/a       n/a         r23_walk_done_killed.rst
    24     missing pixel reached    n/a          n/a          n/a       n/a        n/a       n/a         r24_missing_pixel_branch.rst
    25     RTL: five word slots     n/a          n/a          n/a       n/a        n/a       n/a         r25_word_slots.rst
+   27     missing-pixel proof      n/a          n/a          n/a       n/a        n/a       n/a         r27_missing_pixel_proof.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
@@ -64,7 +65,7 @@ commands in one build, not one command from a clean checkout. Run 22's figures a
 corner (least +0.051 ns, fast), and its verdict is SIGNOFF OPEN. Run 21's figures are tree
 attempt E5's at global route after repair and antenna repair, on run 18's
 placement; its record also gives the ECO's pin-side buffers on run 18's routed
-database. Runs 14, 15, 19, 23, 24 and 25 are bench, proof and hand-off runs
+database. Runs 14, 15, 19, 23, 24, 25 and 27 are bench, proof and hand-off runs
 without a layout of their own.
 Hold in runs 04 and 06 is at the fast corner; run 06 uses parasitics
 estimated from placement. Area is standard-cell area at synthesis

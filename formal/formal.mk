@@ -268,6 +268,7 @@ missing-pixel-copy:
 # Only a pass of abc pdr counts. A time-out, an unknown or a missing log
 # leaves the proof undecided, and the target fails.
 missing-pixel-proof: missing-pixel-copy
+	@rm -rf $(MISSING_BUILD)/prove
 	-sby -f -d $(MISSING_BUILD)/prove formal/missing_pixel.sby prove
 	@log=$(MISSING_BUILD)/prove/logfile.txt; \
 	[ -f $$log ] || { echo "missing-pixel-proof: FAIL, sby wrote no log"; exit 1; }; \
@@ -290,6 +291,7 @@ missing-pixel-proof: missing-pixel-copy
 # missing pixel in about a minute, where the unbounded engine would need some
 # 70 frames.
 missing-pixel-proof-fail: missing-pixel-copy
+	@rm -rf $(MISSING_BUILD)/dip_four
 	-sby -f -d $(MISSING_BUILD)/dip_four formal/missing_pixel.sby dip_four
 	@log=$(MISSING_BUILD)/dip_four/logfile.txt; \
 	[ -f $$log ] || { echo "missing-pixel-proof-fail: FAIL, sby wrote no log"; exit 1; }; \

@@ -14,7 +14,11 @@ set_case_analysis 1 [get_ports scan_en]
 # (the delay cells change by a factor of 2.2 from slow to fast), so each corner
 # holds its own calibrated code: the first code whose ten-segment replica misses
 # three core periods. The flow, which has no corner variable, times the slow one.
-set stagger_codes {slow 1 typical 8 fast 15}
+# The codes are those that calibration reaches on run 26's final database. The
+# replica's timing includes its wires and the clock arrivals at its launch and
+# sample flops, so the codes move with the layout (1 and 8 in run 22), and the
+# shift-group check compares them with every new layout.
+set stagger_codes {slow 2 typical 9 fast 15}
 set stagger_role slow
 if {[info exists ::env(SIGNOFF_ROLE)]} { set stagger_role $::env(SIGNOFF_ROLE) }
 if {[info exists ::SIGNOFF_ROLE]} { set stagger_role $::SIGNOFF_ROLE }

@@ -8,10 +8,10 @@ defined in the interface document (Banburyn-LVC interface). These notes add
 what you need to put the part on a board and on a tester.
 
 Positions and timing figures come from run 12, the first ``make signoff`` from
-a clean checkout, unless a table or section names run 22, the latest. Run 22
-was built from the same RTL, constraints and floorplan, so the pad positions
-are the same, while its timing at the pads differs by the new clock tree and
-ECO. The design is not signed off. The last section lists what is still open
+a clean checkout, unless a table or section names a later run. Run 26 is the
+latest, with the fifth word slot in each beam engine. The floorplan and pad
+ring have not changed since run 12, so the pad positions are the same. The
+design is not signed off. The last section lists what is still open
 and what each open item means for you.
 
 
@@ -202,9 +202,9 @@ simulated. The chip has no power-on reset of its own, so hold
 ``rst_n`` low until both supplies and the clocks are stable (see `Power-up and
 reset`_).
 
-In run 22 the sign-off's power check passes on the printing workload's
-activity, and the project's IR-drop check finds 74.6 mW for the core in the
-busiest window of the printing workload and 67.8 mW in shift, at the typical
+In run 26 the sign-off's power check passes on the printing workload's
+activity, and the project's IR-drop check finds 75.4 mW for the core in the
+busiest window of the printing workload and 68.5 mW in shift, at the typical
 corner with switching taken from an RTL run, and without the output pads' own
 power. Run 10's sign-off reported 93.5 mW on an earlier layout of the same RTL.
 The power that the output pads draw from IOVDD into their 10 pF loads is not
@@ -372,7 +372,7 @@ testbench counts at most 7 core cycles (run 12, figure
 edge driven 0.2 ns after a ``core_clk`` edge, the worst phase for the
 synchronizer, to the change of ``vid_lv[b]``. That count has no pad delay.
 
-The delays at the pads are added from an OpenROAD timing session on run 22's
+The delays at the pads are added from an OpenROAD timing session on run 26's
 final database, with the flow's extraction at slow, the sign-off's libraries
 and the func-mode constraints. That extraction is read without the capacitance
 scaling of the tables at the pads, so the ``vid_clk`` time below can differ
@@ -382,33 +382,35 @@ both bounds from any final database (``CHECKS_ODB``, with its slow SPEF in
 ``BD_LATENCY_SPEF``), and ``make bd-latency-fail`` shows it failing on bad
 inputs.
 
-.. table:: Latency bound at slow, run 22
+.. table:: Latency bound at slow, run 26
 
    ======================================================  ==========
    part                                                    ns
    ======================================================  ==========
    7 core cycles in the core (bench)                       58.31
-   ``bd`` pad to the first synchronizer stage, with its    1.54
+   ``bd`` pad to the first synchronizer stage, with its    1.70
    setup time (rising edge)
-   ``core_clk`` edge at its pad to ``vid_lv[0]`` at its    10.58
+   ``core_clk`` edge at its pad to ``vid_lv[2]`` at its    10.64
    pad, the latest of the four beams
-   total                                                   70.44
+   total                                                   70.65
    ======================================================  ==========
 
-70.44 ns is 8.46 core cycles, so the bound is 9 core cycles against the limit of
-12. It leaves out the synchronizer's own clock arrival (2.663 ns after the
+70.65 ns is 8.48 core cycles, so the bound is 9 core cycles against the limit of
+12. It leaves out the synchronizer's own clock arrival (2.846 ns after the
 ``core_clk`` edge at its pad), which only shortens the latency. If the count
 is taken to the first rising edge of ``vid_clk`` at which the receiver samples
 ``vid_lv[b]`` high, that edge comes one ``vid_clk`` period after the launching
-edge and reaches its pad 8.08 ns after its ``core_clk`` edge. The bound
-is then 58.31 + 1.54 + 16.66 + 8.08 = 84.60 ns, or 10.16 cycles, so 11 core
+edge and reaches its pad 8.01 ns after its ``core_clk`` edge. The bound
+is then 58.31 + 1.70 + 16.66 + 8.01 = 84.69 ns, or 10.17 cycles, so 11 core
 cycles, within 12. On run 12's database the same sums gave 71.03 ns and
-85.17 ns. The gate-level runs of ``test=workload`` on run 22's final netlist
-count 8 cycles (7 on the synthesized netlist), because the delay cells that
-the simulation models with their typical delay move the video outputs past a
-``core_clk`` edge. Those cells are also inside the 10.58 ns above, so the two
-cannot simply be added. Added all the same, 8 cycles and the pad delays give
-92.92 ns to the sampling edge of ``vid_clk``, 12 core cycles, exactly the limit.
+85.17 ns, and on run 22's 70.44 ns and 84.60 ns. The gate-level runs of
+``test=workload`` on run 22's final netlist count 8 cycles (7 on the
+synthesized netlist), because the delay cells that the simulation models with
+their typical delay move the video outputs past a ``core_clk`` edge. Those
+cells are also inside the 10.64 ns above, so the two cannot simply be added.
+Added all the same, 8 cycles and run 26's pad delays give 93.01 ns to the
+sampling edge of ``vid_clk``, 12 core cycles, exactly the limit. That count was
+not read again on run 26's netlist.
 
 
 SPI port
@@ -528,13 +530,14 @@ and the segment length is set by a trim code that the chip calibrates against
 1. With ``test_mode`` and ``scan_en`` low and ``core_clk`` at 8.33 ns, pulse
    ``rst_n``.
 2. Poll ``STATUS.cal_done`` over SPI until it is 1, or wait 400 core cycles.
-   Read ``CAL_CODE`` for the record. The layout of run 12 calibrates to code 1
-   at slow, 8 at typical and 15 at fast (own check shift-groups), and the
-   shift constraints are timed with those codes.
+   Read ``CAL_CODE`` for the record. The layout of run 26 calibrates to code 2
+   at slow, 9 at typical and 15 at fast (own check shift-groups), and the
+   shift constraints hold those codes since run 28. Run 12's and run 22's
+   layouts calibrated to 1, 8 and 15.
 3. Stop ``core_clk`` low and hold ``test_clk`` low, then raise ``test_mode``.
    Keep it high to the end of the test.
-4. Shift with ``scan_en`` = 1 for 1,204 ``test_clk`` cycles (the longest
-   chain), capture with ``scan_en`` = 0, and shift again.
+4. Shift with ``scan_en`` = 1 for 1,238 ``test_clk`` cycles (the longest
+   chain of run 26), capture with ``scan_en`` = 0, and shift again.
 5. To leave test mode, stop ``test_clk`` low, lower ``test_mode``, restart
    ``core_clk`` and pulse ``rst_n``.
 
@@ -562,7 +565,11 @@ into 8 chains that each pass the groups in the order G3, G2, G1, G0.
    7      ``img_data[7]``    ``vid_data[7]``    1,203   273  270  333  327
    =====  =================  =================  ======  ===  ===  ===  ===
 
-A full load or unload takes 1,204 ``test_clk`` cycles (48.2 us).
+A full load or unload took 1,204 ``test_clk`` cycles (48.2 us) in run 12. The
+fifth word slot added 268 flops, and run 26 has 9,898 scan flops in two chains
+of 1,238 and six of 1,237 (own check scan-shift), so a load or unload takes
+1,238 cycles (49.5 us). The groups of run 26 hold 2,624, 2,795, 2,295 and 2,188
+flops, and its shift-group report is kept with the run records.
 
 Shift groups
 ~~~~~~~~~~~~
@@ -795,7 +802,7 @@ These points were not cross-checked:
 Open items
 ----------
 
-Run 22 is the latest ``make signoff`` from a clean checkout. The items below
+Run 26 is the latest ``make signoff`` from a clean checkout. The items below
 are open, each with its figure from that run.
 
 .. table::
@@ -803,23 +810,26 @@ are open, each with its figure from that run.
    ==================  ================================================  ====================================
    item                figure                                            what it means for you
    ==================  ================================================  ====================================
-   slew and            7 SRAM input pins over their 0.595 ns slew limit  The write data of two bank columns
-   capacitance         at slow by 0.2 to 33 ps, and 3 crossbar drivers   and one address bit are slightly
-                       over 300 fF by 8 to 23 fF                         outside the macro's characterized
-                                                                         range at 1.08 V and 125 C. Setup
-                                                                         and hold pass on them.
+   capacitance         2 pins over their limit at slow: bank 2's         Both outputs are slightly outside
+                       ``A_DOUT[8]`` at 81.1 fF against 64 fF, and a     their characterized load at 1.08 V
+                       register in bank 9 at 302.9 fF against 300 fF     and 125 C. Setup and hold pass on
+                                                                         them.
+   LVS short           1 short between two nets of the estimator's       No change to the chip is expected.
+                       update unit, which the extraction makes from two  The two nets are apart in the drawn
+                       Via1 cuts at the minimum spacing of 0.22 um,      layers.
+                       held to be a fault of the check
    top routing layer   56 bond-pad nets counted on TopMetal2, held to    No change to the chip is expected.
                        be a fault of the check                           Every routed signal wire lies on
                                                                          Metal1 to Metal5 (own check
-                                                                         signal-layers, 75,463 nets).
-   fifth word slot     the RTL after run 22 gives each beam engine a     Run 22 loses pixels after a short
-                       fifth word slot, because four lose pixels after   dip of the beam below a whole line
-                       a dip of the beam below a whole line (runs 24     with a word step inside it, and
-                       and 25); not yet through the flow                 reports ``FLAGS.underrun``. The
-                                                                         next run carries the fix.
+                                                                         signal-layers, 77,893 nets).
+   stagger code        the shift constraints of run 26 held codes 1 and  Shift mode was signed off with a
+                       8 at slow and typical, while calibration on its   stagger one code shorter than the
+                       layout reaches 2 and 9                            chip calibrates to. With 2 and 9
+                                                                         the spacing is 2.70 to 2.82 ns and
+                                                                         timing passes (run 28).
    ==================  ================================================  ====================================
 
-Setup and hold pass in every mode at every corner (least setup +0.339 ns in
-func at slow, least hold +0.051 ns at fast), the clock targets and IR drop
+Setup and hold pass in every mode at every corner (least setup +0.055 ns in
+func at slow, least hold +0.072 ns at fast), the clock targets and IR drop
 pass, and the bench passes on the final netlist, MBIST included. The
 sign-off's power check passes on the workload's activity.

@@ -183,6 +183,16 @@ set core_width [expr {$die_width - 2 * $margin}]
 set utilization 0.53
 set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
 set die_height [expr {2.0 * ceil(($core_height + 2 * $margin) / 2.0)}]
+
+# Hold the die within its area goal
+# The goal is 9,380,000 um2, run 12's outline of 4,338 by 2,162 um. The fifth
+# word slot's cells made the die 2,174 um high in run 26, so the height is
+# capped and the starting utilization rises a little above 53% instead.
+set die_height_limit 2162.0
+if {$die_height > $die_height_limit} {
+  puts [format "die height %.0f um capped at %.0f um" $die_height $die_height_limit]
+  set die_height $die_height_limit
+}
 set core_height [expr {$die_height - 2 * $margin}]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 

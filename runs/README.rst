@@ -36,7 +36,9 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    23     walk-done mutant killed  n/a          n/a          n/a       n/a        n/a       n/a         r23_walk_done_killed.rst
    24     missing pixel reached    n/a          n/a          n/a       n/a        n/a       n/a         r24_missing_pixel_branch.rst
    25     RTL: five word slots     n/a          n/a          n/a       n/a        n/a       n/a         r25_word_slots.rst
+   26     make signoff, clean      +0.055       0            pass      0          0          60%         r26_release_run.rst
    27     missing-pixel proof      n/a          n/a          n/a       n/a        n/a       n/a         r27_missing_pixel_proof.rst
+   28     ECO on run 26's routes   +0.043       0            +0.072 f  n/a        n/a       60%         r28_routed_electrical_and_stagger_codes.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
@@ -62,7 +64,12 @@ figure is at the fast corner loaded alone (f). Run 20's figures are at global ro
 repair and antenna repair, as run 18's; its ECO stage stopped. (b) Three
 commands in one build, not one command from a clean checkout. Run 22's figures are the sign-off command's on the final layout of one
 ``make signoff`` from a clean checkout; its hold passes in every mode and
-corner (least +0.051 ns, fast), and its verdict is SIGNOFF OPEN. Run 21's figures are tree
+corner (least +0.051 ns, fast), and its verdict is SIGNOFF OPEN. Run 26's figures are the sign-off command's on the final layout of one
+``make signoff`` from a clean checkout, the first with the fifth word slot;
+its verdict is SIGNOFF FAIL on the die area goal (2,174 um high) and on one
+LVS short that the extraction makes from two Via1 cuts at minimum spacing. Run 28's figures are the flow's extraction
+of run 26's ECO database after the electrical session, with the sign-off's
+capacitance factors. Run 21's figures are tree
 attempt E5's at global route after repair and antenna repair, on run 18's
 placement; its record also gives the ECO's pin-side buffers on run 18's routed
 database. Runs 14, 15, 19, 23, 24, 25 and 27 are bench, proof and hand-off runs

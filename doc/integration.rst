@@ -9,9 +9,11 @@ what you need to put the part on a board and on a tester.
 
 Positions and timing figures come from run 12, the first ``make signoff`` from
 a clean checkout, unless a table or section names a later run. Run 26 is the
-latest, with the fifth word slot in each beam engine. The floorplan and pad
-ring have not changed since run 12, so the pad positions are the same. The
-design is not signed off. The last section lists what is still open
+latest, with the fifth word slot in each beam engine. Its die grew to 2,174 um
+in height, over the area goal, and the floorplan now holds run 12's outline
+of 4,338 by 2,162 um again, so the pad positions below, which are run 12's, are
+those of the next run. Run 26's north pads sit 12 um higher, and its east and
+west pads are spaced over the taller edge. The design is not signed off. The last section lists what is still open
 and what each open item means for you.
 
 

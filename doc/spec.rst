@@ -937,7 +937,10 @@ lands far from 31,000 cells, the planned size is corrected, never padded or cut.
 
 The first synthesis gave 60,040 cells and 0.907 mm2 of cell area (run 01 in
 runs/), so the floorplan uses a core of 3,628 by 1,452 um (5.27 mm2) and a die
-of 4,338 by 2,162 um (9.38 mm2).
+of 4,338 by 2,162 um (9.38 mm2). That outline is also the die area goal, so
+the floorplan script never makes the die taller than 2,162 um. The fifth word
+slot's cells would have made it 2,174 um (run 26), and the starting
+utilization rises a little above 53% instead.
 
 SRAM read
 ~~~~~~~~~

@@ -75,10 +75,10 @@ picosecond, because no path that sets a worst figure crosses a group boundary.
 passes all four checks with the new codes (21, 31, 26 and 3 items), and
 ``make shift-group-report`` wrote ``r26_shift_groups.rst`` with them.
 
-The flow's stages up to the GDS do not read the shift constraints, so a new
-full run rebuilds run 26's layout up to the ECO, where the calibration reaches
-the same codes. A layout that moves them again fails the own check
-``shift-groups``.
+The flow's stages up to the GDS do not read the shift constraints, but the
+floorplan now caps the die at 2,162 um (run 26's record, Sign-off), so the next
+full run builds a new layout, and calibration may reach other codes there. A
+layout that moves them fails the own check ``shift-groups``.
 
 Not run
 -------

@@ -11,57 +11,64 @@ facets) up to date from four registration-mark sensors. The chip is flat on
 IHP SG13G2 at 120 MHz: a pad ring of 78 pads, 13 SRAM macros and about 76,000
 standard cells at the end of the flow.
 
-![Final layout, run 22](runs/images/final_r22.png)
+![Final layout, run 26](runs/images/final_r26.png)
 
-The design is **not signed off**, and release 1.0 is not made. Run 22 is one
-`make signoff` from a clean checkout of commit `7937734`, in one command, to a
+The design is **not signed off**, and release 1.0 is not made. Run 26 is one
+`make signoff` from a clean checkout of commit `be7c9d5`, in one command, to a
 routed, filled and seal-ringed GDS with the full sign-off and the own checks.
-Its verdict is SIGNOFF OPEN: 26 checks pass, DRC included, and only the
-routing and electrical checks are open, each on a row of `signoff/pending`.
-Timing closes in every mode and corner, the clock targets, IR drop and the
-bench on the final netlist (MBIST included) pass, and every own check passes.
-Open are 7 SRAM input pins over their slew limit by at most 33 ps and 3
-drivers over 300 fF by at most 23 fF, and the sign-off's count of the bond-pad
-nets on TopMetal2, held to be a fault of the check.
+It is the first full run of the RTL with the fifth word slot. Its verdict is
+SIGNOFF FAIL on two checks. The die grew to 4,338 by 2,174 um with the new
+cells, over the locked area goal of 9,380,000 um2, and LVS reports one short
+between two local nets of the estimator, which the extraction makes from two
+Via1 cuts at minimum spacing (a fault of the check). The electrical check (2
+pins over their capacitance limit) and the routing check's `top_layer` item
+stay open. Timing closes in every mode and corner, and DRC, the bench on the
+final netlist (MBIST included), IR drop and the clock targets pass. Of the own
+checks, only the shift-group check failed: calibration on this layout reaches
+stagger codes 2 and 9 at slow and typical, and the shift constraints held 1
+and 8.
 
-After run 22 an engine testbench found that an input the specification allows
-loses pixels (run 24), and the RTL was changed to give each beam engine a fifth
-word slot (commit `5a66076`, run 25). That change passes the bench, coverage and
-mutants but has not been through the flow, so the design on main is not the
-one that run 22 measured. The next `make signoff` from a clean checkout of main
-is the candidate for release 1.0.
+Three fixes are on main and have not yet been through a full run. The
+floorplan caps the die at run 12's height of 2,162 um. On run 26's databases
+(run 28), the constraints now hold the codes that calibration reaches there,
+and a session after the ECO repairs slew and capacitance on the extracted
+wires, which cleared both capacitance pins. The capped floorplan moves every
+stage, so the calibrated codes have to be checked again on the next layout.
+The next `make signoff` from a clean checkout of main is the candidate for
+release 1.0.
 
 ## Targets
 
-Every figure is from run 22 (runs/r22), on the RTL before the fifth word slot.
+Every figure is from run 26 (runs/r26) unless it names another run.
 
-| target | limit | run 22 | source |
+| target | limit | run 26 | source |
 |---|---|---|---|
-| setup, every mode, slow with 5% OCV | slack >= 0 | +0.339 ns func, +2.431 ns capture, +5.594 ns shift | sign-off |
-| hold, every mode, slow, typical and fast | slack >= 0 | +0.051 ns (shift and capture, fast), func +0.073 ns fast | sign-off |
-| core skew | <= 0.6 ns | 0.555 ns slow, 0.387 typical, 0.299 fast | own check |
-| skew within each shift group | <= 0.6 ns | G0 0.381, G1 0.322, G2 0.178, G3 0.555 ns at slow | own check |
-| core insertion delay | <= 3.5 ns | 3.314 ns slow, 2.219 typical | own check |
+| setup, every mode, slow with 5% OCV | slack >= 0 | +0.055 ns func, +3.179 ns capture, +5.687 ns shift | sign-off |
+| hold, every mode, slow, typical and fast | slack >= 0 | +0.072 ns (every mode, fast) | sign-off |
+| core skew | <= 0.6 ns | 0.560 ns slow, 0.458 typical, 0.385 fast | own check |
+| skew within each shift group | <= 0.6 ns | G0 0.372, G1 0.229, G2 0.333, G3 0.431 ns at slow | own check |
+| core insertion delay | <= 3.5 ns | 3.369 ns slow, 2.279 typical | own check |
 | clock slew, port skew, pulse widths | sign-off limits | pass (21 of 21 items) | sign-off |
-| hold buffers | < 10% of cell area | 0.64% (503 delay cells) | own check |
-| static IR drop at 1.25 x peak, per rail | <= 2% | printing VDD 0.681%, VSS 0.652%; shift VDD 0.895%, VSS 0.732% | own check |
-| shift stagger between group mean arrivals | 2.5 +/- 0.5 ns | 2.363 to 2.622 ns at every corner | own check |
-| shift groups | <= 30% of flops each | 27.2, 27.6, 22.4, 22.7% | own check |
-| slew and capacitance | sign-off limits | **open**: 7 SRAM inputs up to 0.628 ns against 0.595 ns, 3 drivers up to 323 fF against 300 fF, at slow | sign-off |
-| DRC | clean | pass (3 of 3 items, 8,317 s) | sign-off |
-| LVS | clean | pass (22 of 22 items) | sign-off |
-| bench and MBIST on the final netlist | pass | pass (18 of 18 items) | sign-off |
-| power | reported | 100.6 mW (sign-off, workload activity); 74.6 mW printing and 67.8 mW shift in the own IR check's window | sign-off, own check |
+| hold buffers | < 10% of cell area | 0.66% (533 delay cells) | own check |
+| static IR drop at 1.25 x peak, per rail | <= 2% | printing VDD 0.708%, VSS 0.679%; shift VDD 0.814%, VSS 0.685% | own check |
+| shift stagger between group mean arrivals | 2.5 +/- 0.5 ns | 2.363 to 2.822 ns at the calibrated codes; **failed**: the constraints held codes 1 and 8 where calibration reaches 2 and 9 (passes with 2 and 9 on the same database, run 28) | own check |
+| shift groups | <= 30% of flops each | 26.5, 28.2, 23.2, 22.1% | own check |
+| slew and capacitance | sign-off limits | **open**: slew passes; 2 pins over capacitance at slow, an SRAM output at 81.1 fF against 64 fF and a flop at 302.9 fF against 300 fF (cleared on the same database by the session of run 28) | sign-off |
+| DRC | clean | pass (3 of 3 items, 7,886 s) | sign-off |
+| die area | <= 9,380,000 um2 | **fail**: 9,430,800 um2 (4,338 by 2,174 um); the floorplan caps the height at 2,162 um since commit `cd478cb` | sign-off goals |
+| LVS | clean | **fail**: 21 of 22 items, one short between two nets of `u_rls_estimator/u_update` that the extraction makes from two Via1 cuts at minimum spacing (`tool:` row) | sign-off |
+| bench and MBIST on the final netlist | pass | pass (20 of 20 items) | sign-off |
+| power | reported | 102.0 mW (sign-off, workload activity); 75.4 mW printing and 68.5 mW shift in the own IR check's window | sign-off, own check |
 | line time | <= 30,720 core cycles | 30,720 | sign-off bench |
-| beam detect to first pixel | <= 12 core cycles | 11 to the sampling edge of `vid_clk` at slow with pad delays and the bench's 7; 12 with the final netlist's count of 8 | `make bd-latency`, integration notes |
+| beam detect to first pixel | <= 12 core cycles | 11 to the sampling edge of `vid_clk` at slow with pad delays and the bench's 7 | `make bd-latency`, integration notes |
 | last mark to all 32 sets in effect | <= 30,000 core cycles | 1,817 | sign-off bench |
 | coverage | 90% lines and branches | pass (3 of 3 items) | sign-off |
 | mutants | sign-off bars | pass (2 of 2 items); one control survivor, killed at the engine by `make mutant-kill` | sign-off, runs/r23 |
 | hand-off views | read back | 45 of 45 items | `make handoff` |
-| cells | 31,000 planned as placed | 75,984 standard cells (1.28 mm2); 3.16 mm2 with the SRAMs, 60% of the core | own check hold-buffers, flow |
+| cells | 31,000 planned as placed | 78,457 standard cells (1.31 mm2); 3.19 mm2 with the SRAMs, 60% of the core | flow |
 
-The cell count is more than twice the plan's. Synthesis gave 65,195 cells in
-run 12, and the tree, repair and ECO add the rest.
+The cell count is more than twice the plan's. Synthesis gave 67,272 cells in
+run 26, and the tree, repair and ECO add the rest.
 
 ## Tools
 
@@ -122,17 +129,30 @@ rerun only when the content of its inputs changes.
 Closed: full RTL at size; the reference model and a ten-run chip testbench;
 coverage and mutants; constraints in three modes; scan stitching and a
 designed clock tree that meets its skew and insertion targets; a flow from
-synthesis to a filled, seal-ringed GDS whose ECO predicts the sign-off's slack;
-hand-off views that are read back; the project's own checks, each seen to fail
-on a bad input; and one `make signoff` from a clean checkout to the end (run 22).
+synthesis to a filled, seal-ringed GDS; hand-off views that are read back; the
+project's own checks, each seen to fail on a bad input; and `make signoff`
+from a clean checkout to the end (runs 22 and 26).
 
-Open, each with its figure in `signoff/pending`: the slew and capacitance pins
-above, and the sign-off routing check's `top_layer` item. That item counts the
-nets between each bond pad and its I/O cell, whose pins lie on TopMetal2 in the
-kit's pad cells, and signoff 1.6d still does in run 22. It stands as a fault of
-the check (`tool:`), and the own check `signal-layers` (every routed signal wire
-on Metal1 to Metal5) stands in for it. The fifth word slot has to go through
-the flow.
+Open, each with its figure in `signoff/pending`:
+
+- Die area goal: 9,430,800 um2 in run 26 against 9,380,000 um2, because the
+  floorplan sized the core from the larger synthesized area. The floorplan now
+  caps the height at 2,162 um, and no full run has used it yet.
+- LVS, `shorts`: one short in run 26 between two nets of the estimator's
+  update unit, which are apart in the drawn layers. The kit's Magic input
+  rules, which the sign-off's extraction uses, join two Via1 cuts at the
+  minimum spacing of 0.22 um into one contact; with one cut moved 5 nm the
+  clip extracts the nets apart (runs/r26). It stands as a fault of the check
+  (`tool:`), and no own check stands in for it yet.
+- Electrical: 2 pins over their capacitance limit in run 26, on nets that
+  detailed routing lengthened after the ECO had judged them on global routes.
+  The session of run 28 repairs them on the extracted wires and has not been
+  through a full run.
+- Routing, `top_layer`: the item counts the nets between each bond pad and its
+  I/O cell, whose pins lie on TopMetal2 in the kit's pad cells, and signoff
+  1.6d still does in run 26. It stands as a fault of the check (`tool:`), and
+  the own check `signal-layers` (every routed signal wire on Metal1 to Metal5)
+  stands in for it.
 
 Known weaknesses, listed and not closed:
 
@@ -156,6 +176,7 @@ Known weaknesses, listed and not closed:
   OpenSTA has read the views.
 - The bench's runs take 131 to 147 s under the sign-off command, over the 40 s
   guide.
-- `signoff run --release` has not been run on run 22's build.
+- `signoff run --release` has not been run on any build; its DRC alone takes
+  about two hours, and run 26 has open and failing checks.
 
 This is a single flat level, so flat timing across a hierarchy does not apply.

@@ -176,6 +176,11 @@ Known weaknesses, listed and not closed:
   OpenSTA has read the views.
 - The bench's runs take 131 to 147 s under the sign-off command, over the 40 s
   guide.
+- The shift constraints hold the stagger codes that calibration reached on one
+  layout (run 26). The replica's timing includes its wires and clock
+  arrivals, so a new layout can move the codes, and only the own check
+  `shift-groups` catches that, beside the sign-off that timed shift mode with
+  the held codes.
 - `signoff run --release` has not been run on any build; its DRC alone takes
   about two hours, and run 26 has open and failing checks.
 

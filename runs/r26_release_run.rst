@@ -116,7 +116,8 @@ word slot's cells (67,272 cells at synthesis against 65,195) added 12 um to
 the height, past the locked goal of 9,380,000 um2. The floorplan script now
 caps the die at run 12's height of 2,162 um (commit ``cd478cb``), which starts
 placement at about 53.4% utilization; a trial of the floorplan
-stage on main gives 4,338 by 2,162 um again. That change moves every stage of
+and placement stages on main gives 4,338 by 2,162 um again and places at 58%
+utilization (3,046,624 um2 of cells). That change moves every stage of
 the next run.
 
 

@@ -54,8 +54,9 @@ check:
 # Full sign-off from a clean checkout, and the project's own checks
 # Both always run, side by side, since the sign-off's DRC alone takes about
 # two hours on one core. The own checks read the final extraction at every
-# corner and print their log when the sign-off ends. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# corner and print their log when the sign-off ends. The LVS stand-in reads
+# the sign-off's report and runs last. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 signoff: cases final
 	@mkdir -p $(CHECKS_BUILD); \
 	$(MAKE) own-checks CHECKS_SPEF=build/flow/results/final.spef > $(CHECKS_BUILD)/own-checks.log 2>&1 & \
@@ -64,6 +65,7 @@ signoff: cases final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || status=1; \
 	cat $(CHECKS_BUILD)/own-checks.log; \
+	$(MAKE) --no-print-directory lvs-shorts || status=1; \
 	exit $$status
 
 clean:

@@ -67,9 +67,49 @@ RUN ?=
 PAD_TIMING_ENV = CORNER=$(1) ODB=$(PAD_TIMING_ODB) SPEF=$(subst {corner},$(1),$(PAD_TIMING_SPEF)) \
   SDC=$(PAD_TIMING_SDC) OUT=$(PAD_TIMING_BUILD)/$(1).tsv
 
+# Shorts of the sign-off's LVS in the drawn layers
+# The sign-off's extraction joins two nets wherever their Via1 to Via4 cuts
+# stand 0.22 um apart, the kit's minimum spacing. This check stands in for
+# its shorts item. It reads the sign-off's report, so make signoff runs it
+# after the sign-off rather than beside it, and it stays out of OWN_CHECKS.
+CHECKS_GDS ?= $(dir $(CHECKS_ODB))final.gds
+LVS_SHORTS_REPORT ?= build/signoff/banburyn/report.json
+LVS_SHORTS = $(PYTHON) scripts/lvs_shorts.py --odb $(CHECKS_ODB)
+
+lvs-shorts:
+	$(LVS_SHORTS) --report $(LVS_SHORTS_REPORT) --gds $(CHECKS_GDS) --work $(CHECKS_BUILD)/lvs_shorts
+
+# Show the LVS stand-in failing on bad inputs
+# The first report claims a short between two far nets with no cuts near each
+# other, and the second run reads a GDS in which a Metal2 bridge joins them.
+# The last two read a short that the list leaves out and a missing report.
+LVS_SHORTS_BAD = $(CHECKS_BAD)/lvs_shorts
+
+lvs-shorts-fail:
+	@rm -rf $(LVS_SHORTS_BAD) && mkdir -p $(LVS_SHORTS_BAD)
+	@failed=""; \
+	expect_fail() { \
+	  name=$$1; message=$$2; shift 2; echo "== $$name"; \
+	  if $(LVS_SHORTS) --work $(LVS_SHORTS_BAD)/$$name "$$@" > $(LVS_SHORTS_BAD)/$$name.log 2>&1; then \
+	    echo "$$name: passed on a bad input"; failed="$$failed $$name"; \
+	  elif ! grep -q "$$message" $(LVS_SHORTS_BAD)/$$name.log; then \
+	    echo "$$name: failed without '$$message'"; failed="$$failed $$name"; \
+	  else echo "$$name: failed as expected"; fi; \
+	  grep -E "FAIL" $(LVS_SHORTS_BAD)/$$name.log; \
+	}; \
+	expect_fail unexplained "do not explain the short" --report tests/cases/bad_lvs_unexplained.json --gds $(CHECKS_GDS); \
+	$(PYTHON) tests/cases/bad_lvs_bridge.py --gds $(CHECKS_GDS) --pins $(LVS_SHORTS_BAD)/unexplained/pins.tsv \
+	  --out $(LVS_SHORTS_BAD)/bridge.gds || failed="$$failed bridge-layout"; \
+	expect_fail bridge "reaches" --report tests/cases/bad_lvs_unexplained.json --gds $(LVS_SHORTS_BAD)/bridge.gds; \
+	expect_fail unparsed "cannot read every short" --report tests/cases/bad_lvs_unparsed.json --gds $(CHECKS_GDS); \
+	expect_fail no-report "no sign-off report" --report $(LVS_SHORTS_BAD)/missing.json --gds $(CHECKS_GDS); \
+	if [ -n "$$failed" ]; then echo "lvs-shorts-fail: FAIL ($$failed )"; exit 1; fi; \
+	echo "lvs-shorts-fail: PASS, the check failed on every bad input"
+
 OWN_CHECKS := signal-layers four-state four-state-netlist scan-shift clock-targets shift-groups hold-buffers ir-drop
 
-.PHONY: own-checks check-scripts-fail bd-latency bd-latency-fail pad-timing pad-timing-fail $(OWN_CHECKS)
+.PHONY: own-checks check-scripts-fail bd-latency bd-latency-fail pad-timing pad-timing-fail \
+  lvs-shorts lvs-shorts-fail $(OWN_CHECKS)
 
 $(OWN_CHECKS):
 	$(CHECK_$@)

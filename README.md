@@ -87,7 +87,8 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 | `make place` | synthesis, floorplan, macros, scan replacement, power grid, placement (`build/flow/results/`) |
 | `make final` | every flow stage to the filled, seal-ringed GDS (`build/flow/results/final.gds`) |
 | `make handoff` | the hand-off views in `build/flow/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
-| `make signoff` | rebuilds everything, runs the full sign-off and, beside it, the project's own checks (`make own-checks`) |
+| `make signoff` | rebuilds everything, runs the full sign-off and, beside it, the project's own checks (`make own-checks`), then `make lvs-shorts` on the sign-off's report |
+| `make lvs-shorts`, `make lvs-shorts-fail` | traces both nets of each short that the sign-off's LVS reports in the drawn layers of the final GDS, and passes only where they are apart and have cuts 0.22 um or closer, which the sign-off's extraction merges; shows it failing on an unexplained short, a drawn bridge, an unread list and a missing report |
 | `make clock-picture` | draws the clock nets over the floorplan from the tree stage's database |
 | `make handoff-check`, `make handoff-checks-fail` | reads every hand-off view back; shows each check failing on a damaged view |
 | `make shift-group-report` | the shift-group timing report from the final database |

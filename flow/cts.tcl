@@ -245,6 +245,62 @@ foreach inst [$block getInsts] {
 }
 puts "disconnected [llength $sram_clocks] SRAM clock pins"
 
+# Bank rows and the corridors between the bank columns
+# Registers strung through a corridor beside the banks joined the regions of
+# the channel above or the logic below, with no 100 um stretch to cut at, and
+# those regions' trees ran through the corridor up to 0.45 ns late at global
+# route (run 29). A group is therefore cut by zone before anything else: below
+# the banks, each corridor over the span of the bank rows, the channel between
+# the rows, and above the banks. Rows less than 100 um apart count as one span.
+proc merge_spans {spans gap} {
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {[llength $merged] > 0 && $low - [lindex $merged end 1] <= $gap} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  return $merged
+}
+
+set bank_row_spans {}
+set bank_column_spans {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend bank_row_spans [list [$box yMin] [$box yMax]]
+    lappend bank_column_spans [list [$box xMin] [$box xMax]]
+  }
+}
+set bank_rows [merge_spans $bank_row_spans [expr {100 * $dbu}]]
+set bank_columns [merge_spans $bank_column_spans 0]
+puts "bank rows [llength $bank_rows], bank columns [llength $bank_columns]"
+
+proc register_zone {x y} {
+  set band 0
+  foreach span $::bank_rows {
+    lassign $span low high
+    if {$y < $low} {
+      return "band $band"
+    }
+    incr band
+    if {$y <= $high} {
+      set corridor 0
+      foreach column $::bank_columns {
+        if {$x < [lindex $column 0]} {
+          break
+        }
+        incr corridor
+      }
+      return "band $band corridor $corridor"
+    }
+    incr band
+  }
+  return "band $band"
+}
+
 # Split each group into compact regions
 # One H-tree over a wide region wanders between its clusters. Cut by columns
 # of equal count, G1 left two regions 2.7 mm wide whose trees took 1.4 to 1.8 ns
@@ -252,10 +308,11 @@ puts "disconnected [llength $sram_clocks] SRAM clock pins"
 # A region is first cut at any stretch over 100 um without registers, on
 # either axis, so that no region tree crosses a bank row (190 um). Trees that
 # did took up to 0.36 ns per net at global route. A region is then halved at
-# its median along its longer side until that side is at most 600 um. Every
-# region keeps at least 32 registers, four leaf clusters, and gets a branch
-# buffer of its own at the middle of its registers. G0 is split too, since its
-# one register tree took 2.2 ns below its root.
+# its median along its longer side until that side is at most 600 um. Both
+# parts of a cut keep at least 32 registers, four leaf clusters, though a zone
+# can hold fewer. Every region gets a branch buffer of its own at the middle of
+# its registers. G0 is split too, since its one register tree took 2.2 ns
+# below its root.
 proc split_group {group} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -272,8 +329,12 @@ proc split_group {group} {
     }
   }
 
-  # Cut the regions at empty stretches, then halve them along their longer side
-  set pending [list $sinks]
+  # Cut the regions by zone, at empty stretches, then halve them along their longer side
+  set zones [dict create]
+  foreach sink $sinks {
+    dict lappend zones [register_zone [lindex $sink 1] [lindex $sink 2]] $sink
+  }
+  set pending [dict values $zones]
   set regions {}
   while {[llength $pending] > 0} {
     set members [lindex $pending 0]

@@ -603,11 +603,16 @@ tree builder's defaults:
 - The seven clock multiplexers (root, four groups, image and video) are sized
   up to ``mux2_2`` and held in place while the tree is built, because the tree
   builder moves each tree's driver to the middle of its sinks.
-- Each group's registers are cut into compact regions. A region is first cut
-  at any stretch of more than 100 um without registers, such as a bank row,
-  and then halved along its longer side until that side is at most 600 um.
-  Every region keeps at least 32 registers and gets a ``buf_16`` branch buffer
-  at the middle of its registers.
+- Each group's registers are cut into compact regions. They are first sorted
+  by zone: below the banks, each corridor between bank columns over the span
+  of the bank rows, the channel between rows A and B, and above the banks.
+  Registers strung through a corridor otherwise joined a region in the channel
+  or below the banks, and that region's tree ran through the corridor (run
+  29). Within a zone, a region is cut at any stretch of more than 100 um
+  without registers and then halved along its longer side until that side is
+  at most 600 um. Both parts of a cut keep at least 32 registers, although a
+  zone can hold fewer. Every region gets a ``buf_16`` branch buffer at the
+  middle of its registers.
 - Each branch buffer, each clock gate over 32 registers and each test-mode
   multiplexer input is fed by a leg of its own. A fan buffer takes up to eight
   legs from the group multiplexer and stands up to 150 um out toward them, and

@@ -549,29 +549,27 @@ keeps the trim code, although ``cal_done`` then reads 0.
 Scan chains
 ~~~~~~~~~~~
 
-Every flop except the 4 trim-code flops is a scan flop, 9,630 in all, stitched
+Every flop except the 4 trim-code flops is a scan flop, 9,898 in all, stitched
 into 8 chains that each pass the groups in the order G3, G2, G1, G0.
 
-.. table:: Scan chains of the final netlist, run 12
+.. table:: Scan chains of the final netlist, run 29
 
    =====  =================  =================  ======  ===  ===  ===  ===
    chain  scan-in            scan-out           length  G3   G2   G1   G0
    =====  =================  =================  ======  ===  ===  ===  ===
-   0      ``img_data[0]``    ``vid_data[0]``    1,204   274  270  333  327
-   1      ``img_data[1]``    ``vid_data[1]``    1,204   274  270  333  327
-   2      ``img_data[2]``    ``vid_data[2]``    1,204   274  270  332  328
-   3      ``img_data[3]``    ``vid_data[3]``    1,204   274  270  332  328
-   4      ``img_data[4]``    ``vid_data[4]``    1,204   273  271  332  328
-   5      ``img_data[5]``    ``vid_data[5]``    1,204   273  270  333  328
-   6      ``img_data[6]``    ``vid_data[6]``    1,203   273  270  333  327
-   7      ``img_data[7]``    ``vid_data[7]``    1,203   273  270  333  327
+   0      ``img_data[0]``    ``vid_data[0]``    1,238   274  287  349  328
+   1      ``img_data[1]``    ``vid_data[1]``    1,238   274  287  349  328
+   2      ``img_data[2]``    ``vid_data[2]``    1,237   274  287  349  327
+   3      ``img_data[3]``    ``vid_data[3]``    1,237   274  286  350  327
+   4      ``img_data[4]``    ``vid_data[4]``    1,237   273  287  350  327
+   5      ``img_data[5]``    ``vid_data[5]``    1,237   273  287  350  327
+   6      ``img_data[6]``    ``vid_data[6]``    1,237   273  287  349  328
+   7      ``img_data[7]``    ``vid_data[7]``    1,237   273  287  349  328
    =====  =================  =================  ======  ===  ===  ===  ===
 
-A full load or unload took 1,204 ``test_clk`` cycles (48.2 us) in run 12. The
-fifth word slot added 268 flops, and run 26 has 9,898 scan flops in two chains
-of 1,238 and six of 1,237 (own check scan-shift), so a load or unload takes
-1,238 cycles (49.5 us). The groups of run 26 hold 2,624, 2,795, 2,295 and 2,188
-flops, and its shift-group report is kept with the run records.
+A full load or unload takes 1,238 ``test_clk`` cycles (49.5 us). The chains
+are stitched before the clock tree is built, so they do not depend on it, and
+run 26 had the same lengths. Run 12, before the fifth word slot, had 1,204.
 
 Shift groups
 ~~~~~~~~~~~~

@@ -265,26 +265,43 @@ missing-pixel-copy:
 	@echo "missing-pixel-copy: five slots in $(MISSING_BUILD)/five, four slots ($(WORD_SLOTS_PATCH)) in $(MISSING_BUILD)/four"
 
 # Prove that no emit finds the pick stage empty
-# Only a pass of abc pdr counts. A time-out, an unknown or a missing log
-# leaves the proof undecided, and the target fails.
+# sby checks the base case and writes the model. ABC then unrolls two frames
+# with free registers, and each assertion gets a miter that holds when all of
+# them hold in the first frame, the ones before it in MISSING_ORDER hold in the
+# second and it fails there. Only a pass of the base case and an unsatisfiable
+# miter for every assertion count. A time-out or a satisfiable miter leaves
+# the proof open, and the target fails.
+MISSING_ASSERTIONS := missing-pixel slots pointers owed-words history stretches pixels cleared primed \
+  timing-0 timing-1 timing-2 timing-3 timing-4 timing-5 timing-6 timing-7 timing-8 timing-9 \
+  timing-10 timing-11 timing-12 timing-13 timing-14 timing-15 next-pixels
+MISSING_ORDER := 0,1,2,3,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20,21,22,23,24,25,4
+MISSING_STEP_LIMIT ?= 300
+
 missing-pixel-proof: missing-pixel-copy
-	@rm -rf $(MISSING_BUILD)/prove
-	-sby -f -d $(MISSING_BUILD)/prove formal/missing_pixel.sby prove
-	@log=$(MISSING_BUILD)/prove/logfile.txt; \
+	@rm -rf $(MISSING_BUILD)/induct
+	-sby -f -d $(MISSING_BUILD)/induct formal/missing_pixel.sby induct
+	@dir=$(MISSING_BUILD)/induct; log=$$dir/logfile.txt; \
 	[ -f $$log ] || { echo "missing-pixel-proof: FAIL, sby wrote no log"; exit 1; }; \
 	grep -h -E 'summary: +(engine|failed)|Reached TIMEOUT|DONE' $$log; \
-	frame=$$(grep -h -o -E 'engine_0: +[0-9]+ :' $$log | grep -o -E '[0-9]+ :' | cut -d' ' -f1 | sort -n | tail -n 1); \
-	passes=$$(grep -c 'Starting new anytime pass' $$log); \
-	if grep -q 'DONE (PASS, rc=0)' $$log && grep -q '(abc pdr) returned PASS' $$log; then \
-	  echo "missing-pixel-proof: PASS, abc pdr proved that no emit finds the pick stage empty"; exit 0; \
-	fi; \
-	if grep -q 'DONE (FAIL' $$log; then \
-	  echo "missing-pixel-proof: FAIL, abc pdr found a counterexample"; exit 1; \
-	fi; \
-	if grep -q 'DONE (TIMEOUT' $$log; then \
-	  echo "missing-pixel-proof: FAIL, undecided, abc pdr timed out with frame $${frame:-unknown} as its deepest in $$((passes + 1)) passes"; exit 1; \
-	fi; \
-	echo "missing-pixel-proof: FAIL, no pass from abc pdr"; exit 1
+	grep -q 'DONE (PASS, rc=0)' $$log || { echo "missing-pixel-proof: FAIL, the base case did not pass"; exit 1; }; \
+	count=$$(python3 -c "import json; print(len(json.load(open('$$dir/model/design_aiger.ywa'))['asserts']))"); \
+	[ "$$count" = "$(words $(MISSING_ASSERTIONS))" ] || \
+	  { echo "missing-pixel-proof: FAIL, the model has $$count assertions, not $(words $(MISSING_ASSERTIONS))"; exit 1; }; \
+	yosys-abc -c "read_aiger $$dir/model/design_aiger.aig; fold; strash; frames -F 2; comb; write_aiger -s $$dir/two_frames.aig" \
+	  > $$dir/two_frames.log 2>&1 || { echo "missing-pixel-proof: FAIL, ABC did not unroll the model"; exit 1; }; \
+	$(PYTHON) formal/induction_miter.py $$dir/two_frames.aig $$dir/step $$count $(MISSING_ORDER) | tail -n 1 || exit 1; \
+	echo "missing-pixel-proof: solving $$count miters, two at a time, $(MISSING_STEP_LIMIT) s each"; \
+	echo "$(MISSING_ORDER)" | tr ',' '\n' | xargs -P 2 -I{} sh -c \
+	  'timeout $(MISSING_STEP_LIMIT) nice -n 10 yosys-abc -c "read_aiger '$$dir'/step{}.aig; strash; dsat" > '$$dir'/step{}.log 2>&1; \
+	   result=$$(grep -o -E "UNSATISFIABLE|SATISFIABLE" '$$dir'/step{}.log | head -n 1); \
+	   echo "missing-pixel-proof: assertion {} $${result:-undecided} $$(grep -o -E "Time = +[0-9.]+ sec" '$$dir'/step{}.log | head -n 1)"'; \
+	open=""; index=0; \
+	for name in $(MISSING_ASSERTIONS); do \
+	  grep -q UNSATISFIABLE $$dir/step$$index.log || open="$$open $$name"; \
+	  index=$$((index + 1)); \
+	done; \
+	if [ -n "$$open" ]; then echo "missing-pixel-proof: FAIL, undecided, one induction step leaves open:$$open"; exit 1; fi; \
+	echo "missing-pixel-proof: PASS, base case and one induction step for all $$count assertions, so no emit finds the pick stage empty"
 
 # Show the proof's assertion failing with four word slots
 # The case pins a dip that the rules allow, so a bounded search finds the

@@ -318,16 +318,30 @@ module missing_pixel_harness (
   end
 
 `endif
+
+  // Name the engine states
+  logic idle;
+  logic loading;
+  logic filling;
+  logic printing;
+
+  assign idle     = 2'(engine.state) == 2'd0;
+  assign loading  = 2'(engine.state) == 2'd1;
+  assign filling  = 2'(engine.state) == 2'd2;
+  assign printing = 2'(engine.state) == 2'd3;
+
   // Count the words owed to the word queue
-  logic [2:0] in_flight;
+  logic [3:0] in_flight;
   logic       slots_kept;
 
-  assign in_flight = 3'(engine.prefetch.issue_real | engine.prefetch.issue_blank)
-                   + 3'(engine.prefetch.flight_valid[0]) + 3'(engine.prefetch.flight_valid[1])
-                   + 3'(engine.prefetch.flight_valid[2]) + 3'(engine.prefetch.flight_valid[3]);
+  assign in_flight = 4'(engine.prefetch.issue_real | engine.prefetch.issue_blank)
+                   + 4'(engine.prefetch.flight_valid[0]) + 4'(engine.prefetch.flight_valid[1])
+                   + 4'(engine.prefetch.flight_valid[2]) + 4'(engine.prefetch.flight_valid[3]);
 
-  assign slots_kept = (engine.prefetch.reserved == engine.prefetch.word_count + in_flight)
-                    && (engine.prefetch.reserved <= 3'd5);
+  assign slots_kept = (4'(engine.prefetch.reserved) == 4'(engine.prefetch.word_count) + in_flight)
+                    && (engine.prefetch.reserved <= 3'd5)
+                    && !(engine.prefetch.issue_real && engine.prefetch.issue_blank)
+                    && (waited == 2'd0 || engine.prefetch.issue_real || loading);
 
   // Match the owed words to the walked descriptors
   // Every word that the walker has placed in the stage or beyond belongs to
@@ -336,13 +350,15 @@ module missing_pixel_harness (
   // word.
   logic [4:0] queued;
   logic [4:0] walked;
+  logic [4:0] unwalked;
   logic [3:0] index;
   logic [5:0] owed;
   logic       pointers_kept;
   logic       words_kept;
 
-  assign queued = engine.prefetch.write_ptr - engine.prefetch.read_ptr;
-  assign walked = engine.prefetch.walk_ptr - engine.prefetch.read_ptr;
+  assign queued   = engine.prefetch.write_ptr - engine.prefetch.read_ptr;
+  assign walked   = engine.prefetch.walk_ptr - engine.prefetch.read_ptr;
+  assign unwalked = engine.prefetch.write_ptr - engine.prefetch.walk_ptr;
 
   always_comb begin
     owed  = 6'(engine.prefetch.a_sent) + 6'(engine.select.pending_b);
@@ -356,7 +372,109 @@ module missing_pixel_harness (
   end
 
   assign pointers_kept = (walked <= queued) && (queued <= 5'd16);
-  assign words_kept    = owed == 6'(engine.prefetch.reserved) + 6'(engine.prefetch.stage_valid);
+  assign words_kept    = (owed == 6'(engine.prefetch.reserved) + 6'(engine.prefetch.stage_valid))
+                      && (!engine.prefetch.a_sent
+                          || (engine.prefetch.walk_valid && engine.prefetch.need_a && engine.prefetch.need_b))
+                      && (!engine.select.pending_b || (!last_phase && engine.prefetch.word_count != 3'd0));
+
+  // Match the history to the queued descriptors
+  // Each queued descriptor has its word count in the history, the newest at
+  // index 0. The walker's tags, carried over the descriptors it has not yet
+  // walked, give the same counts and end on the tags kept by the harness.
+  logic [3:0] entry;
+  logic [1:0] loads;
+  logic [1:0] needs;
+  logic [2:0] carry_a;
+  logic [2:0] carry_b;
+  logic       carry_a_valid;
+  logic       carry_b_valid;
+  logic [2:0] entry_offset;
+  logic       entry_step;
+  logic       entry_weighted;
+  logic       carry_new_a;
+  logic       carry_new_b;
+  logic       history_kept;
+
+  always_comb begin
+    history_kept  = 1'b1;
+    entry         = '0;
+    loads         = '0;
+    needs         = '0;
+    carry_a       = engine.prefetch.tag_a;
+    carry_b       = engine.prefetch.tag_b;
+    carry_a_valid = engine.prefetch.tag_a_valid;
+    carry_b_valid = engine.prefetch.tag_b_valid;
+    entry_offset  = '0;
+    entry_step    = 1'b0;
+    entry_weighted = 1'b0;
+    carry_new_a    = 1'b0;
+    carry_new_b    = 1'b0;
+
+    for (int i = 0; i < 16; i++) begin
+      entry = 4'(engine.prefetch.read_ptr) + 4'(i);
+      if (5'(i) < walked) begin
+        loads = 2'(engine.prefetch.queue_load_a[entry]) + 2'(engine.prefetch.queue_load_b[entry]);
+        if (loads != past_words[5'(queued - 5'd1 - 5'(i))]) begin
+          history_kept = 1'b0;
+        end
+      end
+    end
+
+    for (int i = 0; i < 16; i++) begin
+      entry = 4'(engine.prefetch.walk_ptr) + 4'(i);
+      if (5'(i) < unwalked) begin
+        entry_offset   = engine.prefetch.queue_offset[entry];
+        entry_step     = engine.prefetch.queue_step[entry];
+        entry_weighted = engine.prefetch.queue_weight[entry] != 4'd0;
+        carry_new_a    = !(carry_a_valid && !entry_step && carry_a == entry_offset);
+        carry_new_b    = entry_weighted && !(carry_b_valid && !entry_step && carry_b == entry_offset + 3'd1);
+        needs          = 2'(carry_new_a) + 2'(carry_new_b);
+        if (needs != past_words[5'(unwalked - 5'd1 - 5'(i))]) begin
+          history_kept = 1'b0;
+        end
+        carry_a       = entry_offset;
+        carry_a_valid = 1'b1;
+        if (entry_weighted) begin
+          carry_b       = entry_offset + 3'd1;
+          carry_b_valid = 1'b1;
+        end else if (entry_step) begin
+          carry_b_valid = 1'b0;
+        end
+      end
+    end
+
+    if (carry_a_valid != kept_a_valid || (kept_a_valid && carry_a != kept_a)
+        || carry_b_valid != kept_b_valid || (kept_b_valid && carry_b != kept_b)) begin
+      history_kept = 1'b0;
+    end
+
+    for (int i = 0; i < 7; i++) begin
+      entry = 4'(engine.prefetch.write_ptr) - 4'd1 - 4'(i);
+      if (5'(i) < queued && engine.prefetch.queue_step[entry] != past_steps[i]) begin
+        history_kept = 1'b0;
+      end
+    end
+  end
+
+  // Bound every stretch of the history
+  // Each push was checked against the stretches that end on it, so every
+  // stretch of the last 17 pixels keeps the word table.
+  logic [5:0] stretch;
+  logic       stretches_kept;
+
+  always_comb begin
+    stretches_kept = $countones(past_steps) <= 1;
+    stretch        = '0;
+    for (int first_index = 0; first_index < HISTORY; first_index++) begin
+      stretch = '0;
+      for (int n = first_index; n < HISTORY; n++) begin
+        stretch = stretch + 6'(past_words[n]);
+        if (stretch > most_words(n - first_index + 1)) begin
+          stretches_kept = 1'b0;
+        end
+      end
+    end
+  end
 
   // Match the pushed pixels to the emitted ones
   // Outside idle, every descriptor pushed in this line is in the queue, in
@@ -370,19 +488,317 @@ module missing_pixel_harness (
   assign accounted = 15'(engine.pixel_count) + 15'(queued)
                    + 15'(engine.select.load_valid) + 15'(engine.select.pick_valid);
 
-  assign pixels_kept = (2'(engine.state) == 2'd0 || pushed == accounted)
-                    && (engine.position.count <= 14'd15360)
-                    && (!engine.busy || engine.last_sent == (engine.pixel_count == 14'd15360));
+  assign pixels_kept = (idle || pushed == accounted)
+                    && (pushed <= 15'd15360)
+                    && (printing || (engine.pixel_count == 14'd0 && !engine.last_sent))
+                    && (!printing || engine.last_sent == (engine.pixel_count == 14'd15360))
+                    && (!printing || pushed == 15'd15360
+                        || (last_phase ? queued == 5'd16 : (queued == 5'd15 && !engine.position.high_half)))
+                    && (!(loading || filling || printing) || first == (pushed == 15'd0));
+
+  // Start each line from an empty engine
+  logic cleared_kept;
+
+  assign cleared_kept = (!(filling || printing) || engine.loaded)
+                     && (!engine.window_ready || engine.mod_count == 5'd0)
+                     && (!loading
+                     || (engine.prefetch.write_ptr == 5'd0 && engine.prefetch.walk_ptr == 5'd0
+                         && engine.prefetch.read_ptr == 5'd0 && !engine.prefetch.stage_valid
+                         && engine.prefetch.reserved == 3'd0 && !engine.prefetch.a_sent
+                         && !engine.prefetch.tag_a_valid && !engine.prefetch.tag_b_valid
+                         && !engine.select.load_valid && !engine.select.pick_valid
+                         && !engine.select.pending_b && engine.position.count == 14'd0
+                         && !engine.position.high_half && past_words == '0 && past_steps == '0
+                         && !kept_a_valid && !kept_b_valid));
+
+  // Keep the pixel select full while printing
+  // A line starts only from a primed, full engine, and each emit before the
+  // last two pixels loads the next descriptor.
+  logic primed_kept;
+
+  assign primed_kept = (!(reported || engine.ready)
+                        || (filling && engine.select.load_valid && engine.select.pick_valid
+                            && engine.prefetch.full))
+                    && (!printing || engine.last_sent || engine.select.pick_valid)
+                    && (!printing || engine.pixel_count >= 14'd15359 || engine.select.load_valid);
+
+  // Find the loads of each queued descriptor
+  // Walked descriptors hold their loads. For the others, carry the walker's
+  // tags over the queue as the walker will.
+  logic [15:0] load_a_at;
+  logic [15:0] load_b_at;
+  logic [3:0]  load_entry;
+  logic [2:0]  load_carry_a;
+  logic [2:0]  load_carry_b;
+  logic        load_carry_a_valid;
+  logic        load_carry_b_valid;
+  logic [2:0]  load_offset;
+  logic        load_step;
+  logic        load_weighted;
+
+  always_comb begin
+    load_a_at          = '0;
+    load_b_at          = '0;
+    load_entry         = '0;
+    load_carry_a       = engine.prefetch.tag_a;
+    load_carry_b       = engine.prefetch.tag_b;
+    load_carry_a_valid = engine.prefetch.tag_a_valid;
+    load_carry_b_valid = engine.prefetch.tag_b_valid;
+    load_offset        = '0;
+    load_step          = 1'b0;
+    load_weighted      = 1'b0;
+
+    for (int d = 0; d < 16; d++) begin
+      load_entry = 4'(engine.prefetch.read_ptr) + 4'(d);
+      if (5'(d) < walked) begin
+        load_a_at[d] = engine.prefetch.queue_load_a[load_entry];
+        load_b_at[d] = engine.prefetch.queue_load_b[load_entry];
+      end else if (5'(d) < queued) begin
+        load_offset   = engine.prefetch.queue_offset[load_entry];
+        load_step     = engine.prefetch.queue_step[load_entry];
+        load_weighted = engine.prefetch.queue_weight[load_entry] != 4'd0;
+        load_a_at[d]  = !(load_carry_a_valid && !load_step && load_carry_a == load_offset);
+        load_b_at[d]  = load_weighted && !(load_carry_b_valid && !load_step && load_carry_b == load_offset + 3'd1);
+        load_carry_a       = load_offset;
+        load_carry_a_valid = 1'b1;
+        if (load_weighted) begin
+          load_carry_b       = load_offset + 3'd1;
+          load_carry_b_valid = 1'b1;
+        end else if (load_step) begin
+          load_carry_b_valid = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Bound the words of the next pixels
+  // No more than future_words[n] words can be pushed with the next n pixels,
+  // by the word table over the stretches that reach back into the history.
+  logic [18:0][5:0] history_sum;
+  logic [18:0][5:0] future_words;
+
+  always_comb begin
+    history_sum[0] = '0;
+    for (int n = 1; n <= 18; n++) begin
+      history_sum[n] = history_sum[n-1] + ((n <= HISTORY) ? 6'(past_words[n-1]) : 6'd0);
+    end
+
+    future_words[0] = '0;
+    for (int n = 1; n <= 18; n++) begin
+      future_words[n] = most_words(n);
+      for (int stretch_length = n + 1; stretch_length <= 18; stretch_length++) begin
+        if (most_words(stretch_length) < history_sum[stretch_length - n]) begin
+          future_words[n] = '0;
+        end else if (most_words(stretch_length) - history_sum[stretch_length - n] < future_words[n]) begin
+          future_words[n] = most_words(stretch_length) - history_sum[stretch_length - n];
+        end
+      end
+    end
+  end
+
+  // Time the words owed to the queued descriptors
+  // Times count cycles from the current one. A word has arrived in the first
+  // cycle in which word_count includes it, and a descriptor needs all its
+  // words and its walk done in the cycle that pops it. Each word still to be
+  // issued waits for its slot, for the grant before it and for the walker,
+  // and is then refused three times.
+  function automatic logic [7:0] edge_from(input logic [7:0] time_value, input logic phase);
+    return time_value + 8'(!(time_value[0] ^ phase));
+  endfunction
+
+  function automatic logic [7:0] later(input logic [7:0] first_time, input logic [7:0] second_time);
+    return (first_time > second_time) ? first_time : second_time;
+  endfunction
+
+  logic [4:0][7:0] flight_arrival;
+  logic [2:0]      flight_words;
+
+  always_comb begin
+    flight_arrival = '0;
+    flight_words   = '0;
+    for (int stage = 3; stage >= 0; stage--) begin
+      if (engine.prefetch.flight_valid[stage]) begin
+        flight_arrival[flight_words] = 8'(4 - stage);
+        flight_words                 = flight_words + 3'd1;
+      end
+    end
+    if (engine.prefetch.issue_real) begin
+      flight_arrival[flight_words] = 8'd8 - 8'(waited);
+    end else if (engine.prefetch.issue_blank) begin
+      flight_arrival[flight_words] = 8'd5;
+    end
+  end
+
+  logic [7:0]      earliest_start;
+  logic [7:0]      first_pop;
+  logic [1:0]      fill_left;
+  logic [4:0][7:0] pop_ring;
+  logic [5:0]      placed;
+  logic [7:0]      chain_free;
+  logic [7:0]      walker_at;
+  logic [7:0]      stage_free_at;
+  logic [7:0]      fill_next;
+  logic [7:0]      word_slot;
+  logic [7:0]      word_stage;
+  logic [7:0]      word_issue;
+  logic [7:0]      word_arrival;
+  logic [7:0]      ready_at;
+  logic [7:0]      pop_at;
+  logic [7:0]      future_due;
+  logic [7:0]      future_issue;
+  logic            word_here;
+  logic            walker_words;
+  logic [15:0]     due_kept;
+  logic            future_kept;
+
+  always_comb begin
+    // Find the earliest line start and the pops still made by the fill
+    fill_left = printing ? 2'd0 : 2'd2 - 2'(engine.select.load_valid) - 2'(engine.select.pick_valid);
+    if (printing || reported || engine.ready) begin
+      earliest_start = '0;
+    end else if (queued == 5'd16 && fill_left == 2'd0) begin
+      earliest_start = 8'd1;
+    end else begin
+      earliest_start = 8'(engine.position.high_half) + 8'(2 * (16 + 32'(fill_left) - 32'(queued)));
+    end
+    first_pop = edge_from(earliest_start, last_phase);
+
+    due_kept      = '1;
+    future_kept   = 1'b1;
+    pop_ring      = '0;
+    placed        = '0;
+    chain_free    = engine.prefetch.issue_real ? 8'd3 - 8'(waited) : 8'd0;
+    walker_at     = '0;
+    stage_free_at = '0;
+    fill_next     = '0;
+    word_slot     = '0;
+    word_stage    = '0;
+    word_issue    = '0;
+    word_arrival  = '0;
+    ready_at      = '0;
+    pop_at        = '0;
+    future_due    = '0;
+    future_issue  = '0;
+    word_here     = 1'b0;
+    walker_words  = 1'b0;
+
+    // Take the pending line-B word in this cycle
+    if (engine.select.pending_b) begin
+      placed   = 6'd1;
+      pop_ring = {pop_ring[3:0], 8'd0};
+    end
+
+    for (int d = 0; d < 16; d++) begin
+      if (5'(d) < queued) begin
+        ready_at     = '0;
+        walker_words = 1'b0;
+
+        for (int line = 0; line < 2; line++) begin
+          word_here = (line == 0) ? load_a_at[d] : load_b_at[d];
+          if (word_here) begin
+            word_slot = (placed >= 6'd5) ? pop_ring[4] + 8'd1 : 8'd0;
+            if (placed < 6'(engine.prefetch.reserved)) begin
+              if (placed < 6'(engine.prefetch.word_count)) begin
+                word_arrival = '0;
+              end else begin
+                word_arrival = flight_arrival[3'(placed - 6'(engine.prefetch.word_count))];
+              end
+            end else if (placed == 6'(engine.prefetch.reserved) && engine.prefetch.stage_valid) begin
+              word_issue    = later(chain_free, word_slot);
+              chain_free    = word_issue + 8'd4;
+              word_arrival  = word_issue + 8'd9;
+              stage_free_at = word_issue;
+            end else begin
+              word_stage    = later(walker_at, stage_free_at);
+              word_issue    = later(later(chain_free, word_slot), word_stage + 8'd1);
+              chain_free    = word_issue + 8'd4;
+              word_arrival  = word_issue + 8'd9;
+              stage_free_at = word_issue;
+              walker_at     = word_stage + 8'd1;
+              walker_words  = 1'b1;
+            end
+            ready_at = later(ready_at, word_arrival);
+            placed   = placed + 6'd1;
+          end
+        end
+
+        // Pass a descriptor without words
+        if (5'(d) >= walked && !walker_words && !(5'(d) == walked && engine.prefetch.a_sent)) begin
+          ready_at  = later(ready_at, walker_at + 8'd1);
+          walker_at = walker_at + 8'd1;
+        end
+
+        // Pop at the fill or at the descriptor's emit
+        if (d < 32'(fill_left)) begin
+          pop_at    = edge_from(later(ready_at, fill_next), last_phase);
+          fill_next = pop_at + 8'd2;
+        end else begin
+          pop_at = first_pop + 8'(2 * (d - 32'(fill_left)));
+          if (ready_at > pop_at) begin
+            due_kept[d] = 1'b0;
+          end
+        end
+
+        if (load_a_at[d]) begin
+          pop_ring = {pop_ring[3:0], pop_at};
+        end
+        if (load_b_at[d]) begin
+          pop_ring = {pop_ring[3:0], pop_at + 8'd1};
+        end
+      end
+    end
+
+    // Leave room for the words of the next pixels
+    // The first of them waits for the walker to pass the queue, and each
+    // further word for the grant before it.
+    future_issue = later(chain_free, later(walker_at, stage_free_at) + 8'd1);
+    for (int n = 1; n <= 18; n++) begin
+      if (32'(pushed) + n <= 15360 && 32'(queued) + n - 1 >= 32'(fill_left) && future_words[n] != 6'd0) begin
+        future_due = first_pop + 8'(2 * (32'(queued) + n - 1 - 32'(fill_left)));
+        if (future_issue + 8'd4 * 8'(future_words[n] - 6'd1) + 8'd9 > future_due) begin
+          future_kept = 1'b0;
+        end
+      end
+    end
+
+    if (!(filling || printing)) begin
+      due_kept    = '1;
+      future_kept = 1'b1;
+    end
+  end
 
   // Never send a missing pixel
-  // The proof asserts the invariants above together with it, so that they
-  // strengthen the property that abc pdr must make inductive.
+  // Each invariant is a separate assertion, so that the induction can take
+  // them one at a time.
   always_comb begin
     if (rst_n) begin
-`ifdef DIP_CASE
       assert (!(engine.emit && !engine.select.pick_valid));
-`else
-      assert (!(engine.emit && !engine.select.pick_valid) && slots_kept && pointers_kept && words_kept && pixels_kept);
+`ifndef DIP_CASE
+      assert (slots_kept);
+      assert (pointers_kept);
+      assert (words_kept);
+      assert (history_kept);
+      assert (stretches_kept);
+      assert (pixels_kept);
+      assert (cleared_kept);
+      assert (primed_kept);
+      assert (due_kept[0]);
+      assert (due_kept[1]);
+      assert (due_kept[2]);
+      assert (due_kept[3]);
+      assert (due_kept[4]);
+      assert (due_kept[5]);
+      assert (due_kept[6]);
+      assert (due_kept[7]);
+      assert (due_kept[8]);
+      assert (due_kept[9]);
+      assert (due_kept[10]);
+      assert (due_kept[11]);
+      assert (due_kept[12]);
+      assert (due_kept[13]);
+      assert (due_kept[14]);
+      assert (due_kept[15]);
+      assert (future_kept);
 `endif
     end
   end

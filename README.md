@@ -103,7 +103,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 | `make dip-bench-fail` | the chip bench's `test=dip` on a copy of the RTL with four word slots, which must fail, and `test=video` on the same build, which must pass |
 | `make stage-free-bench-fail` | the same on a copy with the stage-free mutant on engine 3, whose long dip must fail |
 | `make pick-valid-bmc` | bounded search from reset for a missing pixel (times out before the first line start); `PICK_BMC_TASK=unprepared` drops the ready rule and finds one at step 1, and `PICK_BMC_TASK=ready` finds a ready engine at step 56 |
-| `make missing-pixel-proof`, `make missing-pixel-proof-fail` | unbounded proof (`abc pdr`) that engine 3 sends no missing pixel under the specification's input rules, cut at the position generator's descriptors; undecided at its 2,400 s limit, so it fails. The second shows the same assertion failing with four word slots on a pinned dip |
+| `make missing-pixel-proof`, `make missing-pixel-proof-fail` | unbounded proof that engine 3 sends no missing pixel under the specification's input rules, cut at the position generator's descriptors, as a base case and one induction step for each of its 26 assertions (about 42 minutes); 14 invariants stay undecided, so it fails (runs/r30). The second shows the same assertion failing with four word slots on a pinned dip |
 
 `ROUTE_GLOBAL_ONLY=1` stops the route stage after global routing and its
 repair, with the tree and timing figures in its log, to judge a change there.

@@ -8,13 +8,11 @@ defined in the interface document (Banburyn-LVC interface). These notes add
 what you need to put the part on a board and on a tester.
 
 Positions and timing figures come from run 12, the first ``make signoff`` from
-a clean checkout, unless a table or section names a later run. Run 26 is the
-latest, with the fifth word slot in each beam engine. Its die grew to 2,174 um
-in height, over the area goal, and the floorplan now holds run 12's outline
-of 4,338 by 2,162 um again, so the pad positions below, which are run 12's, are
-those of the next run. Run 26's north pads sit 12 um higher, and its east and
-west pads are spaced over the taller edge. The design is not signed off. The last section lists what is still open
-and what each open item means for you.
+a clean checkout, unless a table or section names a later run. Run 29 is the
+latest. It has the fifth word slot in each beam engine and run 12's outline of
+4,338 by 2,162 um, so the pad positions below are those of run 29 as well.
+The design is not signed off. The last section lists what is still open and
+what each open item means for you.
 
 
 Pads
@@ -374,7 +372,7 @@ testbench counts at most 7 core cycles (run 12, figure
 edge driven 0.2 ns after a ``core_clk`` edge, the worst phase for the
 synchronizer, to the change of ``vid_lv[b]``. That count has no pad delay.
 
-The delays at the pads are added from an OpenROAD timing session on run 26's
+The delays at the pads are added from an OpenROAD timing session on run 29's
 final database, with the flow's extraction at slow, the sign-off's libraries
 and the func-mode constraints. That extraction is read without the capacitance
 scaling of the tables at the pads, so the ``vid_clk`` time below can differ
@@ -384,35 +382,35 @@ both bounds from any final database (``CHECKS_ODB``, with its slow SPEF in
 ``BD_LATENCY_SPEF``), and ``make bd-latency-fail`` shows it failing on bad
 inputs.
 
-.. table:: Latency bound at slow, run 26
+.. table:: Latency bound at slow, run 29
 
    ======================================================  ==========
    part                                                    ns
    ======================================================  ==========
    7 core cycles in the core (bench)                       58.31
-   ``bd`` pad to the first synchronizer stage, with its    1.70
+   ``bd`` pad to the first synchronizer stage, with its    1.44
    setup time (rising edge)
-   ``core_clk`` edge at its pad to ``vid_lv[2]`` at its    10.64
+   ``core_clk`` edge at its pad to ``vid_lv[2]`` at its    10.77
    pad, the latest of the four beams
-   total                                                   70.65
+   total                                                   70.53
    ======================================================  ==========
 
-70.65 ns is 8.48 core cycles, so the bound is 9 core cycles against the limit of
-12. It leaves out the synchronizer's own clock arrival (2.846 ns after the
+70.53 ns is 8.47 core cycles, so the bound is 9 core cycles against the limit of
+12. It leaves out the synchronizer's own clock arrival (2.672 ns after the
 ``core_clk`` edge at its pad), which only shortens the latency. If the count
 is taken to the first rising edge of ``vid_clk`` at which the receiver samples
 ``vid_lv[b]`` high, that edge comes one ``vid_clk`` period after the launching
-edge and reaches its pad 8.01 ns after its ``core_clk`` edge. The bound
-is then 58.31 + 1.70 + 16.66 + 8.01 = 84.69 ns, or 10.17 cycles, so 11 core
+edge and reaches its pad 8.21 ns after its ``core_clk`` edge. The bound
+is then 58.31 + 1.44 + 16.66 + 8.21 = 84.62 ns, or 10.16 cycles, so 11 core
 cycles, within 12. On run 12's database the same sums gave 71.03 ns and
-85.17 ns, and on run 22's 70.44 ns and 84.60 ns. The gate-level runs of
+85.17 ns, on run 22's 70.44 ns and 84.60 ns, and on run 26's 70.65 ns and 84.69 ns. The gate-level runs of
 ``test=workload`` on run 22's final netlist count 8 cycles (7 on the
 synthesized netlist), because the delay cells that the simulation models with
 their typical delay move the video outputs past a ``core_clk`` edge. Those
-cells are also inside the 10.64 ns above, so the two cannot simply be added.
-Added all the same, 8 cycles and run 26's pad delays give 93.01 ns to the
+cells are also inside the 10.77 ns above, so the two cannot simply be added.
+Added all the same, 8 cycles and run 29's pad delays give 92.95 ns to the
 sampling edge of ``vid_clk``, 12 core cycles, exactly the limit. That count was
-not read again on run 26's netlist.
+not read again on the netlists of runs 26 and 29.
 
 
 SPI port
@@ -802,7 +800,7 @@ These points were not cross-checked:
 Open items
 ----------
 
-Run 26 is the latest ``make signoff`` from a clean checkout. The items below
+Run 29 is the latest ``make signoff`` from a clean checkout. The items below
 are open, each with its figure from that run.
 
 .. table::
@@ -810,26 +808,20 @@ are open, each with its figure from that run.
    ==================  ================================================  ====================================
    item                figure                                            what it means for you
    ==================  ================================================  ====================================
-   capacitance         2 pins over their limit at slow: bank 2's         Both outputs are slightly outside
-                       ``A_DOUT[8]`` at 81.1 fF against 64 fF, and a     their characterized load at 1.08 V
-                       register in bank 9 at 302.9 fF against 300 fF     and 125 C. Setup and hold pass on
-                                                                         them.
-   LVS short           1 short between two nets of the estimator's       No change to the chip is expected.
-                       update unit, which the extraction makes from two  The two nets are apart in the drawn
-                       Via1 cuts at the minimum spacing of 0.22 um,      layers.
-                       held to be a fault of the check
+   hold in test modes  shift and capture miss hold by up to 0.248 ns at  Scan shift and capture would fail
+                       every corner, on 21 to 36 paths from G3           at those registers. The layout is
+                       registers of the core clock into the image        not usable for test until this is
+                       link's registers                                  repaired.
+   clock skew          core skew 0.616 ns at slow and G3 skew in shift   Setup passes in func with +0.132 ns
+                       0.700 ns at slow, against 0.6 ns                  at slow, so printing is not
+                                                                         affected at 120 MHz.
    top routing layer   56 bond-pad nets counted on TopMetal2, held to    No change to the chip is expected.
                        be a fault of the check                           Every routed signal wire lies on
                                                                          Metal1 to Metal5 (own check
-                                                                         signal-layers, 77,893 nets).
-   stagger code        the shift constraints of run 26 held codes 1 and  Shift mode was signed off with a
-                       8 at slow and typical, while calibration on its   stagger one code shorter than the
-                       layout reaches 2 and 9                            chip calibrates to. With 2 and 9
-                                                                         the spacing is 2.70 to 2.82 ns and
-                                                                         timing passes (run 28).
+                                                                         signal-layers, 77,929 nets).
    ==================  ================================================  ====================================
 
-Setup and hold pass in every mode at every corner (least setup +0.055 ns in
-func at slow, least hold +0.072 ns at fast), the clock targets and IR drop
-pass, and the bench passes on the final netlist, MBIST included. The
+Setup passes in every mode at every corner (least +0.132 ns in func at slow),
+hold passes in func (least +0.005 ns at fast), slew and capacitance pass, IR
+drop passes, and the bench passes on the final netlist, MBIST included. The
 sign-off's power check passes on the workload's activity.

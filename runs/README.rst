@@ -39,6 +39,9 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    26     make signoff, clean      +0.055       0            pass      0          0          60%         r26_release_run.rst
    27     missing-pixel proof      n/a          n/a          n/a       n/a        n/a       n/a         r27_missing_pixel_proof.rst
    28     ECO on run 26's routes   +0.043       0            +0.072 f  n/a        n/a       60%         r28_routed_electrical_and_stagger_codes.rst
+   29     make signoff, clean      +0.132       0            -0.248    0          DRC29      60%         r29_release_candidate.rst
+   30     missing-pixel induction  n/a          n/a          n/a       n/a        n/a       n/a         r30_missing_pixel_induction.rst
+   31     global route, zone cut   +0.121       0            +0.100 f  0          n/a       61%         r31_clock_zones_at_global_route.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
@@ -69,10 +72,14 @@ corner (least +0.051 ns, fast), and its verdict is SIGNOFF OPEN. Run 26's figure
 its verdict is SIGNOFF FAIL on the die area goal (2,174 um high) and on one
 LVS short that the extraction makes from two Via1 cuts at minimum spacing. Run 28's figures are the flow's extraction
 of run 26's ECO database after the electrical session, with the sign-off's
-capacitance factors. Run 21's figures are tree
+capacitance factors. Run 29's figures are the sign-off command's on the final
+layout of one ``make signoff`` from a clean checkout; its hold misses in shift
+and capture (worst -0.248 ns, capture fast), and its func hold is +0.005 ns at
+fast. Run 31's figures are at global route after repair, before the antenna
+repair, on run 29's placement with the zone-cut tree. Run 21's figures are tree
 attempt E5's at global route after repair and antenna repair, on run 18's
 placement; its record also gives the ECO's pin-side buffers on run 18's routed
-database. Runs 14, 15, 19, 23, 24, 25 and 27 are bench, proof and hand-off runs
+database. Runs 14, 15, 19, 23, 24, 25, 27 and 30 are bench, proof and hand-off runs
 without a layout of their own.
 Hold in runs 04 and 06 is at the fast corner; run 06 uses parasitics
 estimated from placement. Area is standard-cell area at synthesis
@@ -85,4 +92,4 @@ The RTL is frozen at commit ``b953032``, the RTL that runs 04b, 08 and 09
 implement. From here on an RTL change needs a reason from a report, a review or
 a failing test, and its run record names it. Run 25 changed ``engine_prefetch``
 at commit ``5a66076`` for the failing ``make missing-pixel-check`` of run 24,
-and no flow run has implemented that change yet.
+and runs 26 and 29 implement it.

@@ -11,61 +11,55 @@ facets) up to date from four registration-mark sensors. The chip is flat on
 IHP SG13G2 at 120 MHz: a pad ring of 78 pads, 13 SRAM macros and about 76,000
 standard cells at the end of the flow.
 
-![Final layout, run 26](runs/images/final_r26.png)
+![Final layout, run 29](runs/images/final_r29.png)
 
-The design is **not signed off**, and release 1.0 is not made. Run 26 is one
-`make signoff` from a clean checkout of commit `be7c9d5`, in one command, to a
+The design is **not signed off**, and release 1.0 is not made. Run 29 is one
+`make signoff` from a clean checkout of commit `51b364b`, in one command, to a
 routed, filled and seal-ringed GDS with the full sign-off and the own checks.
-It is the first full run of the RTL with the fifth word slot. Its verdict is
-SIGNOFF FAIL on two checks. The die grew to 4,338 by 2,174 um with the new
-cells, over the locked area goal of 9,380,000 um2, and LVS reports one short
-between two local nets of the estimator, which the extraction makes from two
-Via1 cuts at minimum spacing (a fault of the check). The electrical check (2
-pins over their capacitance limit) and the routing check's `top_layer` item
-stay open. Timing closes in every mode and corner, and DRC, the bench on the
-final netlist (MBIST included), IR drop and the clock targets pass. Of the own
-checks, only the shift-group check failed: calibration on this layout reaches
-stagger codes 2 and 9 at slow and typical, and the shift constraints held 1
-and 8.
+It is the first full run with the die capped at run 12's outline, and the die
+area goal and the electrical check now pass. Its sign-off was still in DRC when this was written, with slack failed and routing open (runs/r29).
+Two G3 regions of the clock tree ran down the corridors between the bank
+columns, so core skew at slow is 0.616 ns and G3 skew in shift 0.700 ns,
+both over 0.6 ns, and hold misses by up to 0.248 ns in shift and capture on
+paths into the image link, whose tree arrives later in test mode. Setup
+passes in every mode, and LVS, the bench on the final netlist (MBIST
+included), IR drop and the electrical check pass.
 
-Three fixes are on main and have not yet been through a full run. The
-floorplan caps the die at run 12's height of 2,162 um. On run 26's databases
-(run 28), the constraints now hold the codes that calibration reaches there,
-and a session after the ECO repairs slew and capacitance on the extracted
-wires, which cleared both capacitance pins. The capped floorplan moves every
-stage, so the calibrated codes have to be checked again on the next layout.
-The next `make signoff` from a clean checkout of main is the candidate for
-release 1.0.
+Two fixes are on main and have not been through a full run. The tree stage
+now cuts each group by zone before its regions, which on run 29's placement
+takes the routed tree from 0.789 to 0.375 ns at global route (run 31), and
+the route stage's gate now reads the repair's slack before the antenna repair (run 31). The next `make signoff` from a clean checkout of main is
+the candidate for release 1.0.
 
 ## Targets
 
-Every figure is from run 26 (runs/r26) unless it names another run.
+Every figure is from run 29 (runs/r29) unless it names another run.
 
-| target | limit | run 26 | source |
+| target | limit | run 29 | source |
 |---|---|---|---|
-| setup, every mode, slow with 5% OCV | slack >= 0 | +0.055 ns func, +3.179 ns capture, +5.687 ns shift | sign-off |
-| hold, every mode, slow, typical and fast | slack >= 0 | +0.072 ns (every mode, fast) | sign-off |
-| core skew | <= 0.6 ns | 0.560 ns slow, 0.458 typical, 0.385 fast | own check |
-| skew within each shift group | <= 0.6 ns | G0 0.372, G1 0.229, G2 0.333, G3 0.431 ns at slow | own check |
-| core insertion delay | <= 3.5 ns | 3.369 ns slow, 2.279 typical | own check |
+| setup, every mode, slow with 5% OCV | slack >= 0 | +0.132 ns func, +2.981 ns capture, +6.498 ns shift | sign-off |
+| hold, every mode, slow, typical and fast | slack >= 0 | **fail** in shift and capture: -0.248 ns capture fast, -0.186 ns shift fast (21 to 36 endpoints at each corner, into the image link); func +0.005 ns at fast | sign-off |
+| core skew | <= 0.6 ns | **fail**: 0.616 ns slow; 0.517 typical, 0.464 fast (0.375 ns at global route with the zone cut, run 31) | own check |
+| skew within each shift group | <= 0.6 ns | **fail**: G3 0.700 ns at slow; G0 0.391, G1 0.357, G2 0.357 ns | own check |
+| core insertion delay | <= 3.5 ns | 3.388 ns slow, 2.332 typical | own check |
 | clock slew, port skew, pulse widths | sign-off limits | pass (21 of 21 items) | sign-off |
-| hold buffers | < 10% of cell area | 0.66% (533 delay cells) | own check |
-| static IR drop at 1.25 x peak, per rail | <= 2% | printing VDD 0.708%, VSS 0.679%; shift VDD 0.814%, VSS 0.685% | own check |
-| shift stagger between group mean arrivals | 2.5 +/- 0.5 ns | 2.363 to 2.822 ns at the calibrated codes; **failed**: the constraints held codes 1 and 8 where calibration reaches 2 and 9 (passes with 2 and 9 on the same database, run 28) | own check |
+| hold buffers | < 10% of cell area | 0.69% (551 delay cells) | own check |
+| static IR drop at 1.25 x peak, per rail | <= 2% | printing VDD 0.823%, VSS 0.699%; shift VDD 0.711%, VSS 0.719% | own check |
+| shift stagger between group mean arrivals | 2.5 +/- 0.5 ns | 2.368 to 2.954 ns at codes 2, 9 and 15, which calibration reaches on this layout | own check |
 | shift groups | <= 30% of flops each | 26.5, 28.2, 23.2, 22.1% | own check |
-| slew and capacitance | sign-off limits | **open**: slew passes; 2 pins over capacitance at slow, an SRAM output at 81.1 fF against 64 fF and a flop at 302.9 fF against 300 fF (cleared on the same database by the session of run 28) | sign-off |
-| DRC | clean | pass (3 of 3 items, 7,886 s) | sign-off |
-| die area | <= 9,380,000 um2 | **fail**: 9,430,800 um2 (4,338 by 2,174 um); the floorplan caps the height at 2,162 um since commit `cd478cb` | sign-off goals |
-| LVS | clean | **fail**: 21 of 22 items, one short between two nets of `u_rls_estimator/u_update` that the extraction makes from two Via1 cuts at minimum spacing (`tool:` row) | sign-off |
+| slew and capacitance | sign-off limits | pass; the electrical session repaired 16 pins on the extracted wires | sign-off |
+| DRC | clean | not finished when this was written; the sign-off's DRC takes about two hours | sign-off |
+| die area | <= 9,380,000 um2 | pass: 9,378,756 um2 (4,338 by 2,162 um) | sign-off goals |
+| LVS | clean | pass (22 of 22 items); run 26's short, which the extraction made from two Via1 cuts at minimum spacing, did not recur (`tool:` row kept, `make lvs-shorts` stands in) | sign-off |
 | bench and MBIST on the final netlist | pass | pass (20 of 20 items) | sign-off |
-| power | reported | 102.0 mW (sign-off, workload activity); 75.4 mW printing and 68.5 mW shift in the own IR check's window | sign-off, own check |
+| power | reported | 75.1 mW printing and 68.4 mW shift in the own IR check's window (sign-off figure not yet written) | sign-off, own check |
 | line time | <= 30,720 core cycles | 30,720 | sign-off bench |
-| beam detect to first pixel | <= 12 core cycles | 11 to the sampling edge of `vid_clk` at slow with pad delays and the bench's 7 | `make bd-latency`, integration notes |
+| beam detect to first pixel | <= 12 core cycles | 11 to the sampling edge of `vid_clk` at slow with pad delays and the bench's 7 (84.62 ns); 9 to the change of `vid_lv` (70.53 ns) | `make bd-latency`, integration notes |
 | last mark to all 32 sets in effect | <= 30,000 core cycles | 1,817 | sign-off bench |
 | coverage | 90% lines and branches | pass (3 of 3 items) | sign-off |
 | mutants | sign-off bars | pass (2 of 2 items); one control survivor, killed at the engine by `make mutant-kill` | sign-off, runs/r23 |
 | hand-off views | read back | 45 of 45 items | `make handoff` |
-| cells | 31,000 planned as placed | 78,457 standard cells (1.31 mm2); 3.19 mm2 with the SRAMs, 60% of the core | flow |
+| cells | 31,000 planned as placed | 78,439 standard cells (1.31 mm2) | flow |
 
 The cell count is more than twice the plan's. Synthesis gave 67,272 cells in
 run 26, and the tree, repair and ECO add the rest.
@@ -129,31 +123,36 @@ rerun only when the content of its inputs changes.
 
 Closed: full RTL at size; the reference model and a ten-run chip testbench;
 coverage and mutants; constraints in three modes; scan stitching and a
-designed clock tree that meets its skew and insertion targets; a flow from
-synthesis to a filled, seal-ringed GDS; hand-off views that are read back; the
-project's own checks, each seen to fail on a bad input; and `make signoff`
-from a clean checkout to the end (runs 22 and 26).
+designed clock tree; a flow from synthesis to a filled, seal-ringed GDS;
+hand-off views that are read back; the project's own checks, each seen to
+fail on a bad input; and `make signoff` from a clean checkout to the end
+(runs 22, 26 and 29). The die area goal (run 29, with the capped floorplan),
+the electrical check (run 29, third attempt, with the session on extracted
+wires) and LVS pass.
 
 Open, each with its figure in `signoff/pending`:
 
-- Die area goal: 9,430,800 um2 in run 26 against 9,380,000 um2, because the
-  floorplan sized the core from the larger synthesized area. The floorplan now
-  caps the height at 2,162 um, and no full run has used it yet.
-- LVS, `shorts`: one short in run 26 between two nets of the estimator's
-  update unit, which are apart in the drawn layers. The kit's Magic input
-  rules, which the sign-off's extraction uses, join two Via1 cuts at the
-  minimum spacing of 0.22 um into one contact; with one cut moved 5 nm the
-  clip extracts the nets apart (runs/r26). It stands as a fault of the check
-  (`tool:`), and no own check stands in for it yet.
-- Electrical: 2 pins over their capacitance limit in run 26, on nets that
-  detailed routing lengthened after the ECO had judged them on global routes.
-  The session of run 28 repairs them on the extracted wires and has not been
+- Clock targets (own check): core skew 0.616 ns and G3 skew in shift 0.700 ns
+  at slow in run 29, against 0.6 ns. Two G3 regions mixed registers that the
+  placer strung through the corridors between the bank columns with those of
+  the channel or the logic below. The tree stage now cuts each group by zone,
+  which gives 0.375 ns at global route on run 29's placement (run 31), not yet
   through a full run.
+- Slack, hold in shift and capture: up to -0.248 ns in run 29, at every
+  corner, from G3 registers of the core clock into the image link, whose tree
+  arrives later in test mode. The ECO repairs hold in func mode alone, where
+  these paths are asynchronous or scan paths. No repair of test-mode hold is in the flow yet.
 - Routing, `top_layer`: the item counts the nets between each bond pad and its
   I/O cell, whose pins lie on TopMetal2 in the kit's pad cells, and signoff
-  1.6d still does in run 26. It stands as a fault of the check (`tool:`), and
+  1.6d still does in run 29. It stands as a fault of the check (`tool:`), and
   the own check `signal-layers` (every routed signal wire on Metal1 to Metal5)
   stands in for it.
+- LVS, `shorts` (`tool:`): the sign-off's extraction, with the kit's Magic
+  input rules, joins two Via1 to Via4 cuts of different nets at the minimum
+  spacing of 0.22 um into one contact. Run 26 had one such short between two
+  nets that are apart in the drawn layers (runs/r26); run 29 has none and
+  passes. The own check `make lvs-shorts` traces each reported short in the
+  drawn layers and stands in for the item when it fails.
 
 Known weaknesses, listed and not closed:
 
@@ -163,9 +162,10 @@ Known weaknesses, listed and not closed:
   mutant run lists it again (runs/r23).
 - The 0 arm of `pixel_select` (a missing pixel) is reached by no bench run
   since the fifth word slot, so coverage lists it as missed. The sweeps of run
-  25 lose no pixel. The unbounded proof of run 27 is undecided, and it assumes
-  the specification's word table rather than proving it from the position
-  generator (runs/r27).
+  25 lose no pixel. The induction step of run 30 proves the property and 11 of
+  its 25 invariants, and 14 stay undecided; the induction form was never run on
+  the four-slot copy, and the proof assumes the specification's word table
+  rather than proving it from the position generator (runs/r27, runs/r30).
 - A datapath reset clears the video registers asynchronously, so a reset in
   the middle of a `vid_clk` cycle can change the outputs inside the 7.5 ns
   window before the next rising `vid_clk` edge (runs/r14). The interface states
@@ -175,14 +175,19 @@ Known weaknesses, listed and not closed:
   video outputs at every rising `core_clk` edge, so an integrator needs a
   multicycle to `vid_clk` (integration notes, section Hand-off views). Only
   OpenSTA has read the views.
-- The bench's runs take 131 to 147 s under the sign-off command, over the 40 s
-  guide.
-- The shift constraints hold the stagger codes that calibration reached on one
-  layout (run 26). The replica's timing includes its wires and clock
-  arrivals, so a new layout can move the codes, and only the own check
+- The bench's RTL runs take 111 s in all under the sign-off command in run 29
+  (94 s in run 26), over the 40 s guide.
+- The shift constraints hold the stagger codes that calibration reached on
+  runs 26 and 29 (2, 9 and 15). The replica's timing includes its wires and
+  clock arrivals, so a new layout can move the codes, and only the own check
   `shift-groups` catches that, beside the sign-off that timed shift mode with
   the held codes.
+- Func hold at fast is +0.005 ns in run 29, against +0.072 ns in run 26; the
+  late G3 branches took most of the margin.
+- The route stage's gate reads the slack of the repair at global route, before
+  the antenna repair, whose new routes can detour a crossbar net by several
+  nanoseconds (run 31); the ECO is relied on to repair such a net.
 - `signoff run --release` has not been run on any build; its DRC alone takes
-  about two hours, and run 26 has open and failing checks.
+  about two hours, and runs 26 and 29 have open and failing checks.
 
 This is a single flat level, so flat timing across a hierarchy does not apply.

@@ -10,12 +10,13 @@ the specification.
 
 The status column gives the result of each cover and the run that gave it.
 Run 12 was the first ``make signoff`` from a clean checkout, and most rows
-give its figures. Run 22 was the next clean ``make signoff``, and run 26,
-with the fifth word slot, is the latest. In both, setup and hold pass in every
-mode and corner, the clock targets and IR drop pass, and every bench run
-passes on the synthesized and the final netlist, ``test=mbist`` included.
-Where a row's cover is one of those checks, run 26's result stands over run
-12's.
+give its figures. Runs 22 and 26 were the next clean ``make signoff`` runs.
+In both, setup and hold pass in every mode and corner, the clock targets and
+IR drop pass, and every bench run passes on the synthesized and the final
+netlist, ``test=mbist`` included. Where a row's cover is one of those checks,
+run 26's result stands over run 12's. Run 29 is the latest. Its tree missed
+the skew target at slow and its hold missed in shift and capture (runs/r29),
+while the bench, MBIST on the final netlist and IR drop passed again.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +162,9 @@ Where a row's cover is one of those checks, run 26's result stands over run
        2.626 ns. Run 26: ``shift_groups`` failed, because calibration on its
        layout reaches codes 2 and 9 at slow and typical while the shift SDC
        held 1 and 8. With the SDC changed to 2, 9 and 15 it passes on run 26's
-       database, with spacing 2.363 to 2.822 ns (run 28).
+       database, with spacing 2.363 to 2.822 ns (run 28). Run 29: passes,
+       calibration reaches 2, 9 and 15 again and the spacing is 2.368 to
+       2.954 ns.
    * - R10
      - With ``test_clk`` as the only shift clock, the scan-in registers (G3)
        and scan-out registers (G0) sit 7.5 ns apart and the port-register check

@@ -656,7 +656,10 @@ run 12 six such cells at the source of a write-data net that three banks share
 cost 3.8 ns of setup). The resizer repairs the rest. Only the nets that the
 repair changed are then routed again, and every net only if that incremental
 route ends with overflow. Detailed routing starts only with no overflow and
-core setup no worse than -0.6 ns, which run 17 showed the ECO to recover.
+core setup no worse than -0.6 ns after that repair, which run 17 showed the
+ECO to recover. The antenna repair that follows routes some 200 nets again and
+can detour one of them by several nanoseconds (run 31), so its result is
+reported and left to the ECO.
 The worst paths there are crossbar nets that cross the bank rows through the
 column corridors, and each full global route detours a different set of them,
 so a second repair at global route is undone by the next route.

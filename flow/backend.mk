@@ -26,13 +26,19 @@ route: cts
 # Timing ECO on the routed database, then its extracted timing
 # The video session lists the video clocks' hold at the fast corner alone; the
 # repair session loads both corners. The electrical session then repairs what
-# detailed routing put over a limit, on the extracted wires.
+# detailed routing put over a limit, on the extracted wires. The test hold
+# sessions list shift hold at each corner alone and capture hold at both, and
+# the func session puts delay in front of the listed pins.
 eco: route
 	@$(STAGE) eco $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_electrical.tcl \
-	  flow/extract.tcl $(FLOW_COMMON) -- \
+	  flow/eco_test_hold.tcl flow/extract.tcl constraints/shift.sdc constraints/capture.sdc $(FLOW_COMMON) -- \
 	  sh -c 'EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && ECO_SESSION=video $(OPENROAD) flow/eco.tcl && \
 	  ECO_SESSION=repair $(OPENROAD) flow/eco.tcl && EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl && \
 	  $(OPENROAD) flow/eco_electrical.tcl && EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl && \
+	  ECO_SESSION=shift ECO_CORNER=fast $(OPENROAD) flow/eco_test_hold.tcl && \
+	  ECO_SESSION=shift ECO_CORNER=slow $(OPENROAD) flow/eco_test_hold.tcl && \
+	  ECO_SESSION=capture $(OPENROAD) flow/eco_test_hold.tcl && ECO_SESSION=repair $(OPENROAD) flow/eco_test_hold.tcl && \
+	  EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl && \
 	  for mode in func shift capture; do for corner in slow fast; do \
 	  EXTRACT_STAGE=5_3_eco EXTRACT_MODE=$$mode EXTRACT_CORNER=$$corner $(OPENROAD) flow/extract.tcl || exit 1; done; done'
 

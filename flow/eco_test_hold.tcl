@@ -4,11 +4,14 @@ source flow/common.tcl
 set ::clock_tree_built 1
 set session $::env(ECO_SESSION)
 
-# Margins and the delay cell, as in the timing ECO
+# Margins and the delay cell
 set hold_margin 0.08
 set setup_margin 0.3
 set delay_cell sg13g2_dlygate4sd3_1
-set delay_per_cell {fast 0.27 slow 0.70}
+# A dlygate4sd3 put right at a scan input gave 0.23 ns at fast on run 29's
+# wires, less than the 0.27 ns that the timing ECO counts, and one pass at
+# 0.27 ns left 15 endpoints under the margin (run 32).
+set delay_per_cell {fast 0.23 slow 0.70}
 set liberty_files {
   slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
   fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}

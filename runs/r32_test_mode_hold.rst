@@ -150,3 +150,7 @@ Not run
   but under the 0.08 ns margin at the endpoints where one cell gives less than
   the 0.27 ns it is counted for, as the first pass did here. The second pass
   was run by hand.
+
+After this record, the test-mode hold sessions count a delay cell at 0.23 ns
+at fast, the figure measured here, so that one pass in the stage reaches the
+margin. That change was not run on run 29's database again.

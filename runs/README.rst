@@ -42,6 +42,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    29     make signoff, clean      +0.132       0            -0.248    0          running    60%         r29_release_candidate.rst
    30     missing-pixel induction  n/a          n/a          n/a       n/a        n/a       n/a         r30_missing_pixel_induction.rst
    31     global route, zone cut   +0.121       0            +0.100 f  0          n/a       61%         r31_clock_zones_at_global_route.rst
+   32     test hold on run 29 ECO  +0.132       0            +0.044 f  n/a        n/a       60%         r32_test_mode_hold.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
@@ -76,7 +77,9 @@ capacitance factors. Run 29's figures are the sign-off command's on the final
 layout of one ``make signoff`` from a clean checkout; its hold misses in shift
 and capture (worst -0.248 ns, capture fast), and its func hold is +0.005 ns at
 fast. Run 31's figures are at global route after repair, before the antenna
-repair, on run 29's placement with the zone-cut tree. Run 21's figures are tree
+repair, on run 29's placement with the zone-cut tree. Run 32's figures are the flow's
+extraction of run 29's ECO database after one pass of the test-mode hold
+sessions; its hold figure is the least of shift and capture at fast. Run 21's figures are tree
 attempt E5's at global route after repair and antenna repair, on run 18's
 placement; its record also gives the ECO's pin-side buffers on run 18's routed
 database. Runs 14, 15, 19, 23, 24, 25, 27 and 30 are bench, proof and hand-off runs

@@ -13,8 +13,9 @@ It is the first full run with the die height capped at 2,162 um, the
 electrical session after the ECO (run 28) and the stagger codes 2, 9 and 15
 in the shift constraints. It was meant as the candidate for release 1.0. The
 routed clock tree came out 0.789 ns wide at global route, against 0.394 ns in
-run 26, and the run is not a release. Two later commits fix the cause and the
-route stage's gate (run 31), and neither is in this run.
+run 26, and the run is not a release. Later commits fix the cause, the route
+stage's gate (run 31) and the missing repair of hold in the test modes (run
+32), and none is in this run.
 
 .. figure:: images/final_r29.png
    :width: 100%
@@ -212,9 +213,10 @@ main:
 - The route stage's gate reads the repair's slack before the antenna repair
   (commit ``ff4b834``), since with the new tree the antenna repair left one
   crossbar net at -2.4 ns in run 31.
-- Hold in shift and capture has no repair in the flow yet.
+- The ECO stage lists shift and capture hold and puts delay cells in front
+  of the listed pins, judged on this run's ECO database in run 32.
 
-Neither change has been routed in detail or signed off, and the next ``make
+None of these has been through a full run, and the next ``make
 signoff`` from a clean checkout of main is the candidate for release 1.0.
 ``signoff run --release`` was not run on this build, because the run has
 failing checks and its DRC alone takes two hours. The route and ECO stages ran

@@ -25,10 +25,12 @@ paths into the image link, whose tree arrives later in test mode. Setup
 passes in every mode, and LVS, the bench on the final netlist (MBIST
 included), IR drop and the electrical check pass.
 
-Two fixes are on main and have not been through a full run. The tree stage
-now cuts each group by zone before its regions, which on run 29's placement
-takes the routed tree from 0.789 to 0.375 ns at global route (run 31), and
-the route stage's gate now reads the repair's slack before the antenna repair (run 31). The next `make signoff` from a clean checkout of main is
+Three fixes are on main and have not been through a full run. The tree
+stage now cuts each group by zone before its regions, which on run 29's
+placement takes the routed tree from 0.789 to 0.375 ns at global route (run
+31). The route stage's gate reads the repair's slack before the antenna
+repair (run 31). The ECO stage now repairs hold in shift and capture, which
+took run 29's database from -0.248 ns to +0.044 ns in one pass (run 32). The next `make signoff` from a clean checkout of main is
 the candidate for release 1.0.
 
 ## Targets
@@ -141,7 +143,10 @@ Open, each with its figure in `signoff/pending`:
 - Slack, hold in shift and capture: up to -0.248 ns in run 29, at every
   corner, from G3 registers of the core clock into the image link, whose tree
   arrives later in test mode. The ECO repairs hold in func mode alone, where
-  these paths are asynchronous or scan paths. No repair of test-mode hold is in the flow yet.
+  these paths are asynchronous or scan paths. The ECO stage now lists
+  shift and capture hold and puts delay cells in front of the listed pins,
+  which on run 29's database gave +0.044 ns in one pass and +0.082 ns in two
+  (run 32); it has not been through a full run.
 - Routing, `top_layer`: the item counts the nets between each bond pad and its
   I/O cell, whose pins lie on TopMetal2 in the kit's pad cells, and signoff
   1.6d still does in run 29. It stands as a fault of the check (`tool:`), and

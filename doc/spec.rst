@@ -688,6 +688,17 @@ none, since every other net is already routed. The changed nets are then
 routed in detail, and the stage stops if the router leaves any violation or
 any signal net is left without wires.
 
+Two more sessions follow on the extracted wires of the routed ECO. The
+electrical session repairs each pin that detailed routing put over its slew or
+capacitance limit (run 28). The test-mode hold sessions time shift at each
+corner alone, with that corner's stagger code, and capture at both corners,
+and list every hold endpoint under 0.08 ns. The func constraints hold
+``scan_en`` and ``test_mode`` at 0, so no other session sees these paths,
+which run from core-clock registers of G3 into the image link, whose tree
+arrives later in test mode (run 29). A func session then puts ``dlygate4sd3``
+cells in front of each listed pin, counted at 0.23 ns each at fast and capped
+by slow setup as above, and only their nets are routed again (run 32).
+
 Hold repair after the tree also puts delay cells on the trees of the reset
 synchronizers, and at the slow corner these cost recovery time. The ECO takes
 out each such cell whose output keeps at least 0.58 ns of hold and removal

@@ -637,7 +637,7 @@ the final database, the same one that ``make signoff`` judges, and then reads
 every view back. A failed item fails the target, and ``make handoff-check``
 runs the same checks on views already written. The views described here were
 written from run 12's database in run 19, where all 45 items of the check
-passed. They describe a chip that is not signed off, and the release run will
+passed, and all 45 passed again on the databases of runs 22, 26 and 29. They describe a chip that is not signed off, and the release run will
 write them again from its own database.
 
 The timing views are written in func mode, each corner in an OpenROAD session

@@ -17,8 +17,9 @@ The design is **not signed off**, and release 1.0 is not made. Run 29 is one
 `make signoff` from a clean checkout of commit `51b364b`, in one command, to a
 routed, filled and seal-ringed GDS with the full sign-off and the own checks.
 It is the first full run with the die capped at run 12's outline, and the die
-area goal and the electrical check now pass. Its sign-off was still in DRC when this was written, with slack failed and routing open (runs/r29).
-Two G3 regions of the clock tree ran down the corridors between the bank
+area goal and the electrical check now pass. Its sign-off was still in DRC
+when this was written, with slack failed and routing open (runs/r29). Two G3
+regions of the clock tree ran down the corridors between the bank
 columns, so core skew at slow is 0.616 ns and G3 skew in shift 0.700 ns,
 both over 0.6 ns, and hold misses by up to 0.248 ns in shift and capture on
 paths into the image link, whose tree arrives later in test mode. Setup
@@ -30,8 +31,9 @@ stage now cuts each group by zone before its regions, which on run 29's
 placement takes the routed tree from 0.789 to 0.375 ns at global route (run
 31). The route stage's gate reads the repair's slack before the antenna
 repair (run 31). The ECO stage now repairs hold in shift and capture, which
-took run 29's database from -0.248 ns to +0.044 ns in one pass (run 32). The next `make signoff` from a clean checkout of main is
-the candidate for release 1.0.
+took run 29's database from -0.248 ns to +0.044 ns in one pass (run 32).
+The next `make signoff` from a clean checkout of main is the candidate for
+release 1.0.
 
 ## Targets
 

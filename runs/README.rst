@@ -39,7 +39,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    26     make signoff, clean      +0.055       0            pass      0          0          60%         r26_release_run.rst
    27     missing-pixel proof      n/a          n/a          n/a       n/a        n/a       n/a         r27_missing_pixel_proof.rst
    28     ECO on run 26's routes   +0.043       0            +0.072 f  n/a        n/a       60%         r28_routed_electrical_and_stagger_codes.rst
-   29     make signoff, clean      +0.132       0            -0.248    0          running    60%         r29_release_candidate.rst
+   29     make signoff, clean      +0.132       0            -0.248    0          unfin.     60%         r29_release_candidate.rst
    30     missing-pixel induction  n/a          n/a          n/a       n/a        n/a       n/a         r30_missing_pixel_induction.rst
    31     global route, zone cut   +0.121       0            +0.100 f  0          n/a       61%         r31_clock_zones_at_global_route.rst
    32     test hold on run 29 ECO  +0.132       0            +0.044 f  n/a        n/a       60%         r32_test_mode_hold.rst

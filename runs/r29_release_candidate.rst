@@ -39,7 +39,7 @@ Flow
    ECO                   1 h 2 min   four rounds, then the electrical session;
                                      0 router violations
    finish and GDS        13 min      60% utilization
-   sign-off and checks   over 1 h     DRC still running when this was written
+   sign-off and checks   over 2 h     unfinished: DRC still running when this was written
    ====================  ==========  =====================================================
 
 The route and ECO stages took longer than in run 26 (5,095 and 2,180 s),
@@ -133,7 +133,16 @@ The sign-off (signoff 1.6d) ran beside the own checks:
    PASS  ir           2 of 2 items passed, 1722 s
    PASS  lvs          22 of 22 items passed, 3360 s
          note: nothing fails under the pending row banburyn:lvs:shorts in signoff 1.6d: remove the row if its fault is mended
-   (DRC still running when this record was written)
+
+The sign-off had not ended when this record was written, 2 h 25 min after it
+started: the DRC check was still running, so the run has no verdict line, no
+``report.json`` and no renewed ``runs/signoff.csv``, and ``goals`` had not been
+judged. Eight of the DRC check's nine KLayout jobs had finished, and their
+reports hold no marker apart from the 1,034 ``Pad.fR`` markers inside the pad
+cells that run 26's check also left uncounted. The ninth job (``extra0``),
+which took 2 h 11 min in run 26, was still running. Without ``report.json``,
+``make lvs-shorts`` could not run on this build either, and LVS passed in any
+case.
 
 Electrical passes in every mode and corner, the third attempt at it: the
 session on the extracted wires left no pin over a limit, and the check fails

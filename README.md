@@ -18,7 +18,8 @@ The design is **not signed off**, and release 1.0 is not made. Run 29 is one
 routed, filled and seal-ringed GDS with the full sign-off and the own checks.
 It is the first full run with the die capped at run 12's outline, and the die
 area goal and the electrical check now pass. Its sign-off was still in DRC
-when this was written, with slack failed and routing open (runs/r29). Two G3
+when this was written, with slack failed and routing open and no verdict
+yet (runs/r29). Two G3
 regions of the clock tree ran down the corridors between the bank
 columns, so core skew at slow is 0.616 ns and G3 skew in shift 0.700 ns,
 both over 0.6 ns, and hold misses by up to 0.248 ns in shift and capture on
@@ -52,7 +53,7 @@ Every figure is from run 29 (runs/r29) unless it names another run.
 | shift stagger between group mean arrivals | 2.5 +/- 0.5 ns | 2.368 to 2.954 ns at codes 2, 9 and 15, which calibration reaches on this layout | own check |
 | shift groups | <= 30% of flops each | 26.5, 28.2, 23.2, 22.1% | own check |
 | slew and capacitance | sign-off limits | pass; the electrical session repaired 16 pins on the extracted wires | sign-off |
-| DRC | clean | not finished when this was written; the sign-off's DRC takes about two hours | sign-off |
+| DRC | clean | not finished: 8 of the check's 9 KLayout jobs ended with no counted marker, and the last was still running when this was written | sign-off |
 | die area | <= 9,380,000 um2 | pass: 9,378,756 um2 (4,338 by 2,162 um) | sign-off goals |
 | LVS | clean | pass (22 of 22 items); run 26's short, which the extraction made from two Via1 cuts at minimum spacing, did not recur (`tool:` row kept, `make lvs-shorts` stands in) | sign-off |
 | bench and MBIST on the final netlist | pass | pass (20 of 20 items) | sign-off |

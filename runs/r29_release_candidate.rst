@@ -147,7 +147,8 @@ case.
 Electrical passes in every mode and corner, the third attempt at it: the
 session on the extracted wires left no pin over a limit, and the check fails
 only because the pending row for it is now stale. The row is removed. The die
-is 4,338 by 2,162 um (9,378,756 um2) and meets its goal. LVS passes, since no
+is 4,338 by 2,162 um (9,378,756 um2), within its goal, which the unfinished
+sign-off had not yet judged. LVS passes, since no
 two cuts of different nets stand at the minimum spacing on this layout. The
 ``tool:`` row stays, because the fault is in the extraction, and the own
 check ``make lvs-shorts`` now stands in for it.

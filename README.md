@@ -17,7 +17,7 @@ The design is **not signed off**, and release 1.0 is not made. Run 29 is one
 `make signoff` from a clean checkout of commit `51b364b`, in one command, to a
 routed, filled and seal-ringed GDS with the full sign-off and the own checks.
 It is the first full run with the die capped at run 12's outline, and the die
-area goal and the electrical check now pass. Its sign-off was still in DRC
+lies within its area goal (9,378,756 um2) and the electrical check passes. Its sign-off was still in DRC
 when this was written, with slack failed and routing open and no verdict
 yet (runs/r29). Two G3
 regions of the clock tree ran down the corridors between the bank
@@ -54,7 +54,7 @@ Every figure is from run 29 (runs/r29) unless it names another run.
 | shift groups | <= 30% of flops each | 26.5, 28.2, 23.2, 22.1% | own check |
 | slew and capacitance | sign-off limits | pass; the electrical session repaired 16 pins on the extracted wires | sign-off |
 | DRC | clean | not finished: 8 of the check's 9 KLayout jobs ended with no counted marker, and the last was still running when this was written | sign-off |
-| die area | <= 9,380,000 um2 | pass: 9,378,756 um2 (4,338 by 2,162 um) | sign-off goals |
+| die area | <= 9,380,000 um2 | 9,378,756 um2 (4,338 by 2,162 um), within the goal; the sign-off's goals check had not run when this was written | sign-off goals |
 | LVS | clean | pass (22 of 22 items); run 26's short, which the extraction made from two Via1 cuts at minimum spacing, did not recur (`tool:` row kept, `make lvs-shorts` stands in) | sign-off |
 | bench and MBIST on the final netlist | pass | pass (20 of 20 items) | sign-off |
 | power | reported | 75.1 mW printing and 68.4 mW shift in the own IR check's window (sign-off figure not yet written) | sign-off, own check |
@@ -131,7 +131,7 @@ coverage and mutants; constraints in three modes; scan stitching and a
 designed clock tree; a flow from synthesis to a filled, seal-ringed GDS;
 hand-off views that are read back; the project's own checks, each seen to
 fail on a bad input; and `make signoff` from a clean checkout to the end
-(runs 22, 26 and 29). The die area goal (run 29, with the capped floorplan),
+(runs 22, 26 and 29). The die area goal (9,378,756 um2 in run 29, with the capped floorplan, not yet judged by its unfinished sign-off),
 the electrical check (run 29, third attempt, with the session on extracted
 wires) and LVS pass.
 

@@ -131,9 +131,10 @@ coverage and mutants; constraints in three modes; scan stitching and a
 designed clock tree; a flow from synthesis to a filled, seal-ringed GDS;
 hand-off views that are read back; the project's own checks, each seen to
 fail on a bad input; and `make signoff` from a clean checkout to the end
-(runs 22, 26 and 29). The die area goal (9,378,756 um2 in run 29, with the capped floorplan, not yet judged by its unfinished sign-off),
-the electrical check (run 29, third attempt, with the session on extracted
-wires) and LVS pass.
+(runs 22 and 26; run 29's sign-off had not ended when this was written). In
+run 29 the electrical check (third attempt, with the session on extracted
+wires) and LVS pass, and the capped floorplan gives a die of 9,378,756 um2,
+within the area goal.
 
 Open, each with its figure in `signoff/pending`:
 

@@ -268,13 +268,14 @@ missing-pixel-copy:
 # sby checks the base case and writes the model. ABC then unrolls two frames
 # with free registers, and each assertion gets a miter that holds when all of
 # them hold in the first frame, the ones before it in MISSING_ORDER hold in the
-# second and it fails there. Only a pass of the base case and an unsatisfiable
-# miter for every assertion count. A time-out or a satisfiable miter leaves
-# the proof open, and the target fails.
-MISSING_ASSERTIONS := missing-pixel slots pointers owed-words history stretches pixels cleared primed \
+# second and it fails there. Glucose solves each miter, which took the timing
+# bounds about five times faster than dsat. Only a pass of the base case and
+# an unsatisfiable miter for every assertion count. A time-out or a
+# satisfiable miter leaves the proof open, and the target fails.
+MISSING_ASSERTIONS := missing-pixel slots pointers owed-words history loads stretches pixels cleared primed \
   timing-0 timing-1 timing-2 timing-3 timing-4 timing-5 timing-6 timing-7 timing-8 timing-9 \
   timing-10 timing-11 timing-12 timing-13 timing-14 timing-15 next-pixels
-MISSING_ORDER := 0,1,2,3,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20,21,22,23,24,25,4
+MISSING_ORDER := 0,1,2,5,3,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20,21,22,23,24,25,26,4
 MISSING_STEP_LIMIT ?= 300
 
 missing-pixel-proof: missing-pixel-copy
@@ -292,7 +293,7 @@ missing-pixel-proof: missing-pixel-copy
 	$(PYTHON) formal/induction_miter.py $$dir/two_frames.aig $$dir/step $$count $(MISSING_ORDER) | tail -n 1 || exit 1; \
 	echo "missing-pixel-proof: solving $$count miters, two at a time, $(MISSING_STEP_LIMIT) s each"; \
 	echo "$(MISSING_ORDER)" | tr ',' '\n' | xargs -P 2 -I{} sh -c \
-	  'timeout $(MISSING_STEP_LIMIT) nice -n 10 yosys-abc -c "read_aiger '$$dir'/step{}.aig; strash; dsat" > '$$dir'/step{}.log 2>&1; \
+	  'timeout $(MISSING_STEP_LIMIT) nice -n 10 yosys-abc -c "&r '$$dir'/step{}.aig; &glucose" > '$$dir'/step{}.log 2>&1; \
 	   result=$$(grep -o -E "UNSATISFIABLE|SATISFIABLE" '$$dir'/step{}.log | head -n 1); \
 	   echo "missing-pixel-proof: assertion {} $${result:-undecided} $$(grep -o -E "Time = +[0-9.]+ sec" '$$dir'/step{}.log | head -n 1)"'; \
 	open=""; index=0; \

@@ -596,6 +596,34 @@ module missing_pixel_harness (
     end
   end
 
+  // Record the loads of each pushed descriptor
+  // The timing bound reads these instead of carrying the walker's tags over
+  // the queue, and loads_kept ties the two together.
+  logic [15:0] pushed_load_a;
+  logic [15:0] pushed_load_b;
+  logic        loads_kept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pushed_load_a <= '0;
+      pushed_load_b <= '0;
+    end else if (push && !begin_load) begin
+      pushed_load_a[engine.prefetch.write_index] <= new_a;
+      pushed_load_b[engine.prefetch.write_index] <= new_b;
+    end
+  end
+
+  always_comb begin
+    loads_kept = 1'b1;
+    for (int d = 0; d < 16; d++) begin
+      if (5'(d) < queued
+          && (load_a_at[d] != pushed_load_a[4'(engine.prefetch.read_ptr) + 4'(d)]
+              || load_b_at[d] != pushed_load_b[4'(engine.prefetch.read_ptr) + 4'(d)])) begin
+        loads_kept = 1'b0;
+      end
+    end
+  end
+
   // Time the words owed to the queued descriptors
   // Times count cycles from the current one. A word has arrived in the first
   // cycle in which word_count includes it, and a descriptor needs all its
@@ -694,7 +722,8 @@ module missing_pixel_harness (
         walker_words = 1'b0;
 
         for (int line = 0; line < 2; line++) begin
-          word_here = (line == 0) ? load_a_at[d] : load_b_at[d];
+          word_here = (line == 0) ? pushed_load_a[4'(engine.prefetch.read_ptr) + 4'(d)]
+                                  : pushed_load_b[4'(engine.prefetch.read_ptr) + 4'(d)];
           if (word_here) begin
             word_slot = (placed >= 6'd5) ? pop_ring[4] + 8'd1 : 8'd0;
             if (placed < 6'(engine.prefetch.reserved)) begin
@@ -739,10 +768,10 @@ module missing_pixel_harness (
           end
         end
 
-        if (load_a_at[d]) begin
+        if (pushed_load_a[4'(engine.prefetch.read_ptr) + 4'(d)]) begin
           pop_ring = {pop_ring[3:0], pop_at};
         end
-        if (load_b_at[d]) begin
+        if (pushed_load_b[4'(engine.prefetch.read_ptr) + 4'(d)]) begin
           pop_ring = {pop_ring[3:0], pop_at + 8'd1};
         end
       end
@@ -778,6 +807,7 @@ module missing_pixel_harness (
       assert (pointers_kept);
       assert (words_kept);
       assert (history_kept);
+      assert (loads_kept);
       assert (stretches_kept);
       assert (pixels_kept);
       assert (cleared_kept);

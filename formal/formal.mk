@@ -268,14 +268,17 @@ missing-pixel-copy:
 # sby checks the base case and writes the model. ABC then unrolls two frames
 # with free registers, and each assertion gets a miter that holds when all of
 # them hold in the first frame, the ones before it in MISSING_ORDER hold in the
-# second and it fails there. Glucose solves each miter, which took the timing
-# bounds about five times faster than dsat. Only a pass of the base case and
-# an unsatisfiable miter for every assertion count. A time-out or a
-# satisfiable miter leaves the proof open, and the target fails.
+# second and it fails there. Glucose solves each miter. Only a pass of the
+# base case and an unsatisfiable miter for every assertion count. A time-out
+# or a satisfiable miter leaves the proof open, and the target fails.
+# Each descriptor has three assertions in queue order: the chain of word times
+# ahead of it, its own word times and its timing bound. The first two compare
+# the chain with the one of the cycle before, so each step needs only the
+# descriptor before it.
+MISSING_DESCRIPTORS := 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 MISSING_ASSERTIONS := missing-pixel slots pointers owed-words history loads stretches pixels cleared primed \
-  timing-0 timing-1 timing-2 timing-3 timing-4 timing-5 timing-6 timing-7 timing-8 timing-9 \
-  timing-10 timing-11 timing-12 timing-13 timing-14 timing-15 next-pixels
-MISSING_ORDER := 0,1,2,5,3,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20,21,22,23,24,25,26,4
+  $(foreach d,$(MISSING_DESCRIPTORS),ahead-$(d) step-$(d) timing-$(d)) next-pixels
+MISSING_ORDER := 0,1,2,5,3,6,7,8,9,$(shell seq -s , 10 58),4
 MISSING_STEP_LIMIT ?= 300
 
 missing-pixel-proof: missing-pixel-copy

@@ -674,10 +674,27 @@ module missing_pixel_harness (
   logic [7:0]      pop_at;
   logic [7:0]      future_due;
   logic [7:0]      future_issue;
+  logic [5:0]      future_tail;
   logic            word_here;
   logic            walker_words;
   logic [15:0]     due_kept;
   logic            future_kept;
+  logic [3:0]      chain_entry;
+
+  // Chain values by queue position, kept for the step relation
+  logic [15:0][5:0]      before_placed;
+  logic [15:0][7:0]      before_chain;
+  logic [15:0][7:0]      before_stage;
+  logic [15:0][7:0]      before_walker;
+  logic [15:0][7:0]      before_fill;
+  logic [15:0][4:0][7:0] before_ring;
+  logic [15:0][1:0][7:0] issue_time;
+  logic [15:0][1:0][7:0] stage_time;
+  logic [15:0][1:0][7:0] arrival_time;
+  logic [15:0][1:0]      word_open;
+  logic [15:0][1:0]      word_unstaged;
+  logic [15:0][7:0]      ready_time;
+  logic [15:0][7:0]      pop_time;
 
   always_comb begin
     // Find the earliest line start and the pops still made by the fill
@@ -707,8 +724,23 @@ module missing_pixel_harness (
     pop_at        = '0;
     future_due    = '0;
     future_issue  = '0;
+    future_tail   = '0;
     word_here     = 1'b0;
     walker_words  = 1'b0;
+    chain_entry   = '0;
+    before_placed = '0;
+    before_chain  = '0;
+    before_stage  = '0;
+    before_walker = '0;
+    before_fill   = '0;
+    before_ring   = '0;
+    issue_time    = '0;
+    stage_time    = '0;
+    arrival_time  = '0;
+    word_open     = '0;
+    word_unstaged = '0;
+    ready_time    = '0;
+    pop_time      = '0;
 
     // Take the pending line-B word in this cycle
     if (engine.select.pending_b) begin
@@ -720,12 +752,28 @@ module missing_pixel_harness (
       if (5'(d) < queued) begin
         ready_at     = '0;
         walker_words = 1'b0;
+        chain_entry  = 4'(engine.prefetch.read_ptr) + 4'(d);
+
+        before_placed[d] = placed;
+        before_chain[d]  = chain_free;
+        before_stage[d]  = stage_free_at;
+        before_walker[d] = walker_at;
+        before_fill[d]   = fill_next;
+        before_ring[d]   = pop_ring;
 
         for (int line = 0; line < 2; line++) begin
-          word_here = (line == 0) ? pushed_load_a[4'(engine.prefetch.read_ptr) + 4'(d)]
-                                  : pushed_load_b[4'(engine.prefetch.read_ptr) + 4'(d)];
+          word_here = (line == 0) ? pushed_load_a[chain_entry] : pushed_load_b[chain_entry];
           if (word_here) begin
-            word_slot = (placed >= 6'd5) ? pop_ring[4] + 8'd1 : 8'd0;
+            // Find the word five places back
+            // The entry's own line-A word enters the ring only after the
+            // entry, so its line-B word looks one place nearer.
+            if (placed < 6'd5) begin
+              word_slot = '0;
+            end else if (line == 1 && pushed_load_a[chain_entry]) begin
+              word_slot = pop_ring[3] + 8'd1;
+            end else begin
+              word_slot = pop_ring[4] + 8'd1;
+            end
             if (placed < 6'(engine.prefetch.reserved)) begin
               if (placed < 6'(engine.prefetch.word_count)) begin
                 word_arrival = '0;
@@ -737,6 +785,7 @@ module missing_pixel_harness (
               chain_free    = word_issue + 8'd4;
               word_arrival  = word_issue + 8'd9;
               stage_free_at = word_issue;
+              word_open[d][line] = 1'b1;
             end else begin
               word_stage    = later(walker_at, stage_free_at);
               word_issue    = later(later(chain_free, word_slot), word_stage + 8'd1);
@@ -745,7 +794,12 @@ module missing_pixel_harness (
               stage_free_at = word_issue;
               walker_at     = word_stage + 8'd1;
               walker_words  = 1'b1;
+              word_open[d][line]     = 1'b1;
+              word_unstaged[d][line] = 1'b1;
             end
+            issue_time[d][line]   = word_issue;
+            stage_time[d][line]   = word_stage;
+            arrival_time[d][line] = word_arrival;
             ready_at = later(ready_at, word_arrival);
             placed   = placed + 6'd1;
           end
@@ -768,10 +822,13 @@ module missing_pixel_harness (
           end
         end
 
-        if (pushed_load_a[4'(engine.prefetch.read_ptr) + 4'(d)]) begin
+        ready_time[d] = ready_at;
+        pop_time[d]   = pop_at;
+
+        if (pushed_load_a[chain_entry]) begin
           pop_ring = {pop_ring[3:0], pop_at};
         end
-        if (pushed_load_b[4'(engine.prefetch.read_ptr) + 4'(d)]) begin
+        if (pushed_load_b[chain_entry]) begin
           pop_ring = {pop_ring[3:0], pop_at + 8'd1};
         end
       end
@@ -779,7 +836,9 @@ module missing_pixel_harness (
 
     // Leave room for the words of the next pixels
     // The first of them waits for the walker to pass the queue, and each
-    // further word for the grant before it.
+    // further word for the grant before it. The walker also spends a cycle
+    // on every pixel pushed ahead of a word, and each of the first five words
+    // may wait for the slot of the word five places before it.
     future_issue = later(chain_free, later(walker_at, stage_free_at) + 8'd1);
     for (int n = 1; n <= 18; n++) begin
       if (32'(pushed) + n <= 15360 && 32'(queued) + n - 1 >= 32'(fill_left) && future_words[n] != 6'd0) begin
@@ -787,12 +846,200 @@ module missing_pixel_harness (
         if (future_issue + 8'd4 * 8'(future_words[n] - 6'd1) + 8'd9 > future_due) begin
           future_kept = 1'b0;
         end
+
+        for (int m = 2; m <= n; m++) begin
+          future_tail = (most_words(n - m + 1) < future_words[n]) ? most_words(n - m + 1) : future_words[n];
+          if (walker_at + 8'(m) + 8'd4 * 8'(future_tail - 6'd1) + 8'd9 > future_due) begin
+            future_kept = 1'b0;
+          end
+        end
+
+        for (int m = 1; m <= 5; m++) begin
+          if (future_words[n] >= 6'(m) && placed + 6'(m) >= 6'd6
+              && pop_ring[5 - m] + 8'd10 + 8'd4 * 8'(future_words[n] - 6'(m)) > future_due) begin
+            future_kept = 1'b0;
+          end
+        end
       end
     end
 
     if (!(filling || printing)) begin
       due_kept    = '1;
       future_kept = 1'b1;
+    end
+  end
+
+  // Keep the chain values of the cycle before
+  logic                  prev_valid;
+  logic                  prev_popped;
+  logic                  prev_word_pop;
+  logic [4:0]            prev_queued;
+  logic [7:0]            prev_first_pop;
+  logic [1:0]            prev_fill_left;
+  logic [15:0][5:0]      prev_before_placed;
+  logic [15:0][7:0]      prev_before_chain;
+  logic [15:0][7:0]      prev_before_stage;
+  logic [15:0][7:0]      prev_before_walker;
+  logic [15:0][7:0]      prev_before_fill;
+  logic [15:0][4:0][7:0] prev_before_ring;
+  logic [15:0][1:0][7:0] prev_issue_time;
+  logic [15:0][1:0][7:0] prev_stage_time;
+  logic [15:0][1:0][7:0] prev_arrival_time;
+  logic [15:0][7:0]      prev_ready_time;
+  logic [15:0][7:0]      prev_pop_time;
+  logic [5:0]            prev_end_placed;
+  logic [7:0]            prev_end_chain;
+  logic [7:0]            prev_end_stage;
+  logic [7:0]            prev_end_walker;
+  logic [7:0]            prev_end_fill;
+  logic [4:0][7:0]       prev_end_ring;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_valid <= 1'b0;
+    end else begin
+      prev_valid <= (filling || printing) && !begin_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prev_popped        <= engine.select.head_pop;
+    prev_word_pop      <= engine.select.word_pop;
+    prev_queued        <= queued;
+    prev_first_pop     <= first_pop;
+    prev_fill_left     <= fill_left;
+    prev_before_placed <= before_placed;
+    prev_before_chain  <= before_chain;
+    prev_before_stage  <= before_stage;
+    prev_before_walker <= before_walker;
+    prev_before_fill   <= before_fill;
+    prev_before_ring   <= before_ring;
+    prev_issue_time    <= issue_time;
+    prev_stage_time    <= stage_time;
+    prev_arrival_time  <= arrival_time;
+    prev_ready_time    <= ready_time;
+    prev_pop_time      <= pop_time;
+    prev_end_placed    <= placed;
+    prev_end_chain     <= chain_free;
+    prev_end_stage     <= stage_free_at;
+    prev_end_walker    <= walker_at;
+    prev_end_fill      <= fill_next;
+    prev_end_ring      <= pop_ring;
+  end
+
+  // Check that no chain value moved later than its pops
+  // slip is the number of cycles by which the pops moved back in this step.
+  // Every time may shrink by one cycle less the slip, and the times of the
+  // schedule pops move by exactly that.
+  function automatic logic no_later(input logic [7:0] now_value, input logic [7:0] prev_value,
+                                    input logic [7:0] slip);
+    return now_value <= later(prev_value + slip, 8'd1) - 8'd1;
+  endfunction
+
+  logic [7:0]  slip;
+  logic [3:0]  step_entry;
+  logic [3:0]  step_prev;
+  logic        step_tracked;
+  logic        step_newest;
+  logic        word_in;
+  logic [15:0] steps_kept;
+  logic [15:0] bounds_kept;
+
+  assign slip = first_pop + 8'd1 + 8'(2 * prev_fill_left) - prev_first_pop
+              - 8'(2 * prev_popped) - 8'(2 * fill_left);
+
+  always_comb begin
+    steps_kept   = '1;
+    bounds_kept  = '1;
+    step_entry   = '0;
+    step_prev    = '0;
+    step_tracked = 1'b0;
+    step_newest  = 1'b0;
+    word_in      = 1'b0;
+
+    for (int d = 0; d < 16; d++) begin
+      step_entry   = 4'(engine.prefetch.read_ptr) + 4'(d);
+      step_prev    = 4'(d) + 4'(prev_popped);
+      step_tracked = prev_valid && (filling || printing) && 5'(d) < queued
+                     && 5'(d) + 5'(prev_popped) < prev_queued;
+      step_newest  = prev_valid && (filling || printing) && 5'(d) < queued
+                     && 5'(d) + 5'(prev_popped) == prev_queued;
+
+      // Start the chain at the issue register and the walker
+      // Before the first word still to be issued, the chain holds the issue
+      // register's own time, and before the walker it holds no walker time.
+      if (5'(d) < queued && before_placed[d] <= 6'(engine.prefetch.reserved)
+          && (before_chain[d] != (engine.prefetch.issue_real ? 8'd3 - 8'(waited) : 8'd0)
+              || before_stage[d] != 8'd0)) begin
+        bounds_kept[d] = 1'b0;
+      end
+      if (5'(d) < queued && 5'(d) <= walked && before_walker[d] != 8'd0) begin
+        bounds_kept[d] = 1'b0;
+      end
+
+      if (step_tracked) begin
+        // Compare the chain ahead of the entry
+        if (before_placed[d] + 6'(prev_word_pop) != prev_before_placed[step_prev]) begin
+          bounds_kept[d] = 1'b0;
+        end
+        for (int i = 0; i < 5; i++) begin
+          if (before_placed[d] > 6'(i)
+              && !no_later(before_ring[d][i], prev_before_ring[step_prev][i], slip)) begin
+            bounds_kept[d] = 1'b0;
+          end
+        end
+        if (before_placed[d] >= 6'(engine.prefetch.reserved) + 6'(engine.prefetch.stage_valid)
+            && !(no_later(before_chain[d], prev_before_chain[step_prev], slip)
+                 && no_later(before_stage[d], prev_before_stage[step_prev], slip))) begin
+          bounds_kept[d] = 1'b0;
+        end
+        if (!no_later(before_walker[d], prev_before_walker[step_prev], slip)
+            || !no_later(before_fill[d], prev_before_fill[step_prev], slip)) begin
+          bounds_kept[d] = 1'b0;
+        end
+
+        // Compare the entry's own words
+        for (int line = 0; line < 2; line++) begin
+          word_in = (line == 0) ? pushed_load_a[step_entry] : pushed_load_b[step_entry];
+          if (word_in
+              && (!no_later(arrival_time[d][line], prev_arrival_time[step_prev][line], slip)
+                  || (word_open[d][line]
+                      && !no_later(issue_time[d][line], prev_issue_time[step_prev][line], slip))
+                  || (word_unstaged[d][line]
+                      && !no_later(stage_time[d][line], prev_stage_time[step_prev][line], slip)))) begin
+            steps_kept[d] = 1'b0;
+          end
+        end
+
+        // Compare the entry's ready and pop times
+        if (!no_later(ready_time[d], prev_ready_time[step_prev], slip)) begin
+          steps_kept[d] = 1'b0;
+        end
+        if (d >= 32'(fill_left) ? pop_time[d] + 8'd1 != prev_pop_time[step_prev] + slip
+                                : !no_later(pop_time[d], prev_pop_time[step_prev], slip)) begin
+          steps_kept[d] = 1'b0;
+        end
+      end else if (step_newest) begin
+        // Compare the chain ahead of the newest entry with the end of the old chain
+        if (before_placed[d] + 6'(prev_word_pop) != prev_end_placed) begin
+          bounds_kept[d] = 1'b0;
+        end
+        for (int i = 0; i < 5; i++) begin
+          if (before_placed[d] > 6'(i)
+              && !no_later(before_ring[d][i], prev_end_ring[i], slip)) begin
+            bounds_kept[d] = 1'b0;
+          end
+        end
+        if (before_placed[d] >= 6'(engine.prefetch.reserved) + 6'(engine.prefetch.stage_valid)
+            && !(no_later(before_chain[d], prev_end_chain, slip)
+                 && no_later(before_stage[d], prev_end_stage, slip))) begin
+          bounds_kept[d] = 1'b0;
+        end
+        if (!no_later(before_walker[d], prev_end_walker, slip)
+            || !no_later(before_fill[d], prev_end_fill, slip)) begin
+          bounds_kept[d] = 1'b0;
+        end
+      end
     end
   end
 
@@ -812,21 +1059,53 @@ module missing_pixel_harness (
       assert (pixels_kept);
       assert (cleared_kept);
       assert (primed_kept);
+      assert (bounds_kept[0]);
+      assert (steps_kept[0]);
       assert (due_kept[0]);
+      assert (bounds_kept[1]);
+      assert (steps_kept[1]);
       assert (due_kept[1]);
+      assert (bounds_kept[2]);
+      assert (steps_kept[2]);
       assert (due_kept[2]);
+      assert (bounds_kept[3]);
+      assert (steps_kept[3]);
       assert (due_kept[3]);
+      assert (bounds_kept[4]);
+      assert (steps_kept[4]);
       assert (due_kept[4]);
+      assert (bounds_kept[5]);
+      assert (steps_kept[5]);
       assert (due_kept[5]);
+      assert (bounds_kept[6]);
+      assert (steps_kept[6]);
       assert (due_kept[6]);
+      assert (bounds_kept[7]);
+      assert (steps_kept[7]);
       assert (due_kept[7]);
+      assert (bounds_kept[8]);
+      assert (steps_kept[8]);
       assert (due_kept[8]);
+      assert (bounds_kept[9]);
+      assert (steps_kept[9]);
       assert (due_kept[9]);
+      assert (bounds_kept[10]);
+      assert (steps_kept[10]);
       assert (due_kept[10]);
+      assert (bounds_kept[11]);
+      assert (steps_kept[11]);
       assert (due_kept[11]);
+      assert (bounds_kept[12]);
+      assert (steps_kept[12]);
       assert (due_kept[12]);
+      assert (bounds_kept[13]);
+      assert (steps_kept[13]);
       assert (due_kept[13]);
+      assert (bounds_kept[14]);
+      assert (steps_kept[14]);
       assert (due_kept[14]);
+      assert (bounds_kept[15]);
+      assert (steps_kept[15]);
       assert (due_kept[15]);
       assert (future_kept);
 `endif

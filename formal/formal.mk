@@ -297,11 +297,11 @@ missing-pixel-proof: missing-pixel-copy
 	echo "missing-pixel-proof: solving $$count miters, two at a time, $(MISSING_STEP_LIMIT) s each"; \
 	echo "$(MISSING_ORDER)" | tr ',' '\n' | xargs -P 2 -I{} sh -c \
 	  'timeout $(MISSING_STEP_LIMIT) nice -n 10 yosys-abc -c "&r '$$dir'/step{}.aig; &glucose" > '$$dir'/step{}.log 2>&1; \
-	   result=$$(grep -o -E "UNSATISFIABLE|SATISFIABLE" '$$dir'/step{}.log | head -n 1); \
-	   echo "missing-pixel-proof: assertion {} $${result:-undecided} $$(grep -o -E "Time = +[0-9.]+ sec" '$$dir'/step{}.log | head -n 1)"'; \
+	   result=$$(grep -o -E "^(UNSATISFIABLE|SATISFIABLE) +Time = +[0-9.]+ sec" '$$dir'/step{}.log | head -n 1); \
+	   echo "missing-pixel-proof: assertion {} $${result:-undecided}"'; \
 	open=""; index=0; \
 	for name in $(MISSING_ASSERTIONS); do \
-	  grep -q UNSATISFIABLE $$dir/step$$index.log || open="$$open $$name"; \
+	  grep -q "^UNSATISFIABLE " $$dir/step$$index.log || open="$$open $$name"; \
 	  index=$$((index + 1)); \
 	done; \
 	if [ -n "$$open" ]; then echo "missing-pixel-proof: FAIL, undecided, one induction step leaves open:$$open"; exit 1; fi; \

@@ -279,7 +279,7 @@ MISSING_DESCRIPTORS := 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
 MISSING_ASSERTIONS := missing-pixel slots pointers owed-words history loads stretches pixels cleared primed \
   $(foreach d,$(MISSING_DESCRIPTORS),ahead-$(d) step-$(d) timing-$(d)) next-pixels
 MISSING_ORDER := 0,1,2,5,3,6,7,8,9,$(shell seq -s , 10 58),4
-MISSING_STEP_LIMIT ?= 300
+MISSING_STEP_LIMIT ?= 600
 
 missing-pixel-proof: missing-pixel-copy
 	@rm -rf $(MISSING_BUILD)/induct

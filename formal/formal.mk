@@ -268,14 +268,18 @@ missing-pixel-copy:
 # sby checks the base case and writes the model. ABC then unrolls two frames
 # with free registers, and each assertion gets a miter that holds when all of
 # them hold in the first frame, the ones before it in MISSING_ORDER hold in the
-# second and it fails there. Only a pass of the base case and an unsatisfiable
-# miter for every assertion count. A time-out or a satisfiable miter leaves
-# the proof open, and the target fails.
-MISSING_ASSERTIONS := missing-pixel slots pointers owed-words history stretches pixels cleared primed \
-  timing-0 timing-1 timing-2 timing-3 timing-4 timing-5 timing-6 timing-7 timing-8 timing-9 \
-  timing-10 timing-11 timing-12 timing-13 timing-14 timing-15 next-pixels
-MISSING_ORDER := 0,1,2,3,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20,21,22,23,24,25,4
-MISSING_STEP_LIMIT ?= 300
+# second and it fails there. Glucose solves each miter. Only a pass of the
+# base case and an unsatisfiable miter for every assertion count. A time-out
+# or a satisfiable miter leaves the proof open, and the target fails.
+# Each descriptor has three assertions in queue order: the chain of word times
+# ahead of it, its own word times and its timing bound. The first two compare
+# the chain with the one of the cycle before, so each step needs only the
+# descriptor before it.
+MISSING_DESCRIPTORS := 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+MISSING_ASSERTIONS := missing-pixel slots pointers owed-words history loads stretches pixels cleared primed \
+  $(foreach d,$(MISSING_DESCRIPTORS),ahead-$(d) step-$(d) timing-$(d)) next-pixels
+MISSING_ORDER := 0,1,2,5,3,6,7,8,9,$(shell seq -s , 10 58),4
+MISSING_STEP_LIMIT ?= 600
 
 missing-pixel-proof: missing-pixel-copy
 	@rm -rf $(MISSING_BUILD)/induct
@@ -292,12 +296,12 @@ missing-pixel-proof: missing-pixel-copy
 	$(PYTHON) formal/induction_miter.py $$dir/two_frames.aig $$dir/step $$count $(MISSING_ORDER) | tail -n 1 || exit 1; \
 	echo "missing-pixel-proof: solving $$count miters, two at a time, $(MISSING_STEP_LIMIT) s each"; \
 	echo "$(MISSING_ORDER)" | tr ',' '\n' | xargs -P 2 -I{} sh -c \
-	  'timeout $(MISSING_STEP_LIMIT) nice -n 10 yosys-abc -c "read_aiger '$$dir'/step{}.aig; strash; dsat" > '$$dir'/step{}.log 2>&1; \
-	   result=$$(grep -o -E "UNSATISFIABLE|SATISFIABLE" '$$dir'/step{}.log | head -n 1); \
-	   echo "missing-pixel-proof: assertion {} $${result:-undecided} $$(grep -o -E "Time = +[0-9.]+ sec" '$$dir'/step{}.log | head -n 1)"'; \
+	  'timeout $(MISSING_STEP_LIMIT) nice -n 10 yosys-abc -c "&r '$$dir'/step{}.aig; &glucose" > '$$dir'/step{}.log 2>&1; \
+	   result=$$(grep -o -E "^(UNSATISFIABLE|SATISFIABLE) +Time = +[0-9.]+ sec" '$$dir'/step{}.log | head -n 1); \
+	   echo "missing-pixel-proof: assertion {} $${result:-undecided}"'; \
 	open=""; index=0; \
 	for name in $(MISSING_ASSERTIONS); do \
-	  grep -q UNSATISFIABLE $$dir/step$$index.log || open="$$open $$name"; \
+	  grep -q "^UNSATISFIABLE " $$dir/step$$index.log || open="$$open $$name"; \
 	  index=$$((index + 1)); \
 	done; \
 	if [ -n "$$open" ]; then echo "missing-pixel-proof: FAIL, undecided, one induction step leaves open:$$open"; exit 1; fi; \

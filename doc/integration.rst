@@ -7,12 +7,13 @@ core runs at 120 MHz. Its protocols, registers and timing rules at the pads are
 defined in the interface document (Banburyn-LVC interface). These notes add
 what you need to put the part on a board and on a tester.
 
-Positions and timing figures come from run 12, the first ``make signoff`` from
-a clean checkout, unless a table or section names a later run. Run 29 is the
-latest. It has the fifth word slot in each beam engine and run 12's outline of
-4,338 by 2,162 um, so the pad positions below are those of run 29 as well.
-The design is not signed off. The last section lists what is still open and
-what each open item means for you.
+Positions and timing figures come from run 33, a ``make signoff`` from a clean
+checkout of commit ``f1fe327``, unless a table or section names another run.
+Run 33 is the release candidate. It has the fifth word slot in each beam engine
+and run 12's outline of 4,338 by 2,162 um, and its 78 bond-pad centres equal
+those of runs 12 and 29. The verdict of its sign-off is given in the README
+(section Status). The last section lists what is still open and what each open
+item means for you.
 
 
 Pads
@@ -29,7 +30,7 @@ The list runs counterclockwise from the south-west corner, along the south
 edge from west to east, up the east edge, back along the north edge and down
 the west edge. The four corners hold ``sg13g2_Corner`` cells and no pad.
 
-.. table:: Pads in ring order, run 12
+.. table:: Pads in ring order, run 33
 
    ===  =====  ================  ===================  ======  ======
    no.  edge   pad               cell                 x (um)  y (um)
@@ -129,7 +130,7 @@ binding there. The first IOVDD and IOVSS pair sits between ``img_data[7]`` and
 ``img_data[8]``, VDD and VSS sit between ``vid_clk`` and ``vid_lv[0]``, and the
 second IOVDD and IOVSS pair sits between beams 1 and 2.
 
-.. table:: South edge, west to east, run 12
+.. table:: South edge, west to east, run 33
 
    =========  ==========================================================  ===========
    order      pads                                                        x (um)
@@ -152,7 +153,7 @@ supply pad from its neighbour.
 Supply pads
 ~~~~~~~~~~~
 
-.. table:: Supply pads by edge, run 12 (position along the edge, um)
+.. table:: Supply pads by edge, run 33 (position along the edge, um)
 
    =====  ============  ============  ============  ============  ===========
    edge   VDD           VSS           IOVDD         IOVSS         signal pads
@@ -194,21 +195,23 @@ the final database of a finished run, with the func constraints and their 5%
 derates and with the flow's extraction scaled as in the sign-off (1.12 times
 the capacitance at slow, 0.88 times at fast). Setup slacks, delays and the
 latest times are given at slow and hold slacks at fast, with the port of each
-worst slack. In run 22 the slacks agree with the sign-off's own timing of the same
-checks within 1 ps. The same command renews the tables after each full run.
+worst slack. In run 33 the slacks agree with the sign-off's own timing of the
+same checks within 1 ps. The same command renews the tables after each full
+run.
 
 No order is specified in which VDD and IOVDD come up, and power-up was not
 simulated. The chip has no power-on reset of its own, so hold
 ``rst_n`` low until both supplies and the clocks are stable (see `Power-up and
 reset`_).
 
-In run 26 the sign-off's power check passes on the printing workload's
-activity, and the project's IR-drop check finds 75.4 mW for the core in the
-busiest window of the printing workload and 68.5 mW in shift, at the typical
+In run 33 the project's IR-drop check finds 76.3 mW for the core in the
+busiest window of the printing workload and 68.8 mW in shift, at the typical
 corner with switching taken from an RTL run, and without the output pads' own
-power. Run 10's sign-off reported 93.5 mW on an earlier layout of the same RTL.
-The power that the output pads draw from IOVDD into their 10 pF loads is not
-included in any of these.
+power. The sign-off's power check passes on the printing workload's activity
+on the final netlist and gives 103.6 mW at the typical corner. That figure
+includes 14.8 mW in the pad cells, of which 10.2 mW is the output pads'
+switching into their 10 pF loads. It leaves out glitch power, because the
+activity comes from a simulation without cell delays.
 
 Loads and drivers
 ~~~~~~~~~~~~~~~~~
@@ -316,9 +319,8 @@ each clock domain. What each reset clears is listed in the interface document
    ====================  ========================  ==========================================
 
 The bench run ``test=reset`` applies ``rst_n`` for 160 ns at each core-cycle
-phase of a FIFO word and passes on the RTL and the synthesized netlist in run 12.
-On the final netlist it fails only on the video launch check described under
-`Open items`_, apart from one sample that is still to be analysed.
+phase of a FIFO word. In run 33 it passes on the RTL and, in the sign-off's
+gate-level simulation, on the synthesized and the final netlist.
 
 
 Image link
@@ -367,50 +369,49 @@ Beam detect to first pixel
 
 With ``BEAM_OFFSET[b]`` = 0, the first symbol of a line must appear at the pads
 at most 12 core cycles after the ``bd`` edge reaches its pad. On the RTL the
-testbench counts at most 7 core cycles (run 12, figure
+testbench counts at most 7 core cycles (run 33, figure
 ``bench_bd_to_pixel_cycles`` and the worst line of ``test=bd``), from a ``bd``
 edge driven 0.2 ns after a ``core_clk`` edge, the worst phase for the
 synchronizer, to the change of ``vid_lv[b]``. That count has no pad delay.
 
-The delays at the pads are added from an OpenROAD timing session on run 29's
+The delays at the pads are added from an OpenROAD timing session on run 33's
 final database, with the flow's extraction at slow, the sign-off's libraries
 and the func-mode constraints. That extraction is read without the capacitance
 scaling of the tables at the pads, so the ``vid_clk`` time below can differ
-from the late figure under `Clocks`_ by a few tens of ps.
+from the late figure under `Clocks`_ (by 0.08 ns in run 33).
 Only the slow corner was evaluated. ``make bd-latency`` produces this table and
 both bounds from any final database (``CHECKS_ODB``, with its slow SPEF in
 ``BD_LATENCY_SPEF``), and ``make bd-latency-fail`` shows it failing on bad
 inputs.
 
-.. table:: Latency bound at slow, run 29
+.. table:: Latency bound at slow, run 33
 
    ======================================================  ==========
    part                                                    ns
    ======================================================  ==========
    7 core cycles in the core (bench)                       58.31
-   ``bd`` pad to the first synchronizer stage, with its    1.44
+   ``bd`` pad to the first synchronizer stage, with its    1.76
    setup time (rising edge)
-   ``core_clk`` edge at its pad to ``vid_lv[2]`` at its    10.77
+   ``core_clk`` edge at its pad to ``vid_lv[2]`` at its    10.79
    pad, the latest of the four beams
-   total                                                   70.53
+   total                                                   70.86
    ======================================================  ==========
 
-70.53 ns is 8.47 core cycles, so the bound is 9 core cycles against the limit of
-12. It leaves out the synchronizer's own clock arrival (2.672 ns after the
+70.86 ns is 8.51 core cycles, so the bound is 9 core cycles against the limit of
+12. It leaves out the synchronizer's own clock arrival (2.760 ns after the
 ``core_clk`` edge at its pad), which only shortens the latency. If the count
 is taken to the first rising edge of ``vid_clk`` at which the receiver samples
 ``vid_lv[b]`` high, that edge comes one ``vid_clk`` period after the launching
-edge and reaches its pad 8.21 ns after its ``core_clk`` edge. The bound
-is then 58.31 + 1.44 + 16.66 + 8.21 = 84.62 ns, or 10.16 cycles, so 11 core
-cycles, within 12. On run 12's database the same sums gave 71.03 ns and
-85.17 ns, on run 22's 70.44 ns and 84.60 ns, and on run 26's 70.65 ns and 84.69 ns. The gate-level runs of
-``test=workload`` on run 22's final netlist count 8 cycles (7 on the
+edge and reaches its pad 8.22 ns after its ``core_clk`` edge. The bound
+is then 58.31 + 1.76 + 16.66 + 8.22 = 84.95 ns, or 10.20 cycles, so 11 core
+cycles, within 12. On the databases of runs 12, 22, 26 and 29 the same sums
+gave 70.44 to 71.03 ns and 84.60 to 85.17 ns. The gate-level runs of
+``test=workload`` on run 33's final netlist count 8 cycles (7 on the
 synthesized netlist), because the delay cells that the simulation models with
 their typical delay move the video outputs past a ``core_clk`` edge. Those
-cells are also inside the 10.77 ns above, so the two cannot simply be added.
-Added all the same, 8 cycles and run 29's pad delays give 92.95 ns to the
-sampling edge of ``vid_clk``, 12 core cycles, exactly the limit. That count was
-not read again on the netlists of runs 26 and 29.
+cells are also inside the 10.79 ns above, so the two cannot simply be added.
+Added all the same, 8 cycles and run 33's pad delays give 93.28 ns to the
+sampling edge of ``vid_clk``, 12 core cycles, exactly the limit.
 
 
 SPI port
@@ -468,8 +469,8 @@ document (section Printing). At the board they come down to these rules:
   set. A new image starts with a datapath reset.
 
 The bench runs ``test=start`` (start, stop, image end, resets in mid-print)
-and ``test=bd`` (bounce, early edges, index near the cutoff) pass on the RTL in
-run 12.
+and ``test=bd`` (bounce, early edges, index near the cutoff) pass in run 33 on
+the RTL and on the synthesized and the final netlist.
 
 
 Memory test
@@ -511,9 +512,8 @@ banks. An abort (``dp_hold`` cleared or ``link_ready`` rising during the test)
 ends with ``mbist_done`` 1 and ``mbist_pass`` 0, and ``rst_n`` clears the
 result.
 
-``test=mbist`` passes on the RTL and the synthesized netlist in run 12. On the
-final netlist every MBIST step completes without error, but the run fails on
-the video launch check (see `Open items`_).
+``test=mbist`` passes in run 33 on the RTL and, in the sign-off's gate-level
+simulation, on the synthesized and the final netlist.
 
 
 Test mode
@@ -530,14 +530,14 @@ and the segment length is set by a trim code that the chip calibrates against
 1. With ``test_mode`` and ``scan_en`` low and ``core_clk`` at 8.33 ns, pulse
    ``rst_n``.
 2. Poll ``STATUS.cal_done`` over SPI until it is 1, or wait 400 core cycles.
-   Read ``CAL_CODE`` for the record. The layout of run 26 calibrates to code 2
-   at slow, 9 at typical and 15 at fast (own check shift-groups), and the
-   shift constraints hold those codes since run 28. Run 12's and run 22's
-   layouts calibrated to 1, 8 and 15.
+   Read ``CAL_CODE`` for the record. The layout of run 33 calibrates to code 2
+   at slow, 9 at typical and 15 at fast (own check shift-groups), the codes
+   that the shift constraints hold. Run 12's and run 22's layouts calibrated
+   to 1, 8 and 15.
 3. Stop ``core_clk`` low and hold ``test_clk`` low, then raise ``test_mode``.
    Keep it high to the end of the test.
 4. Shift with ``scan_en`` = 1 for 1,238 ``test_clk`` cycles (the longest
-   chain of run 26), capture with ``scan_en`` = 0, and shift again.
+   chain of run 33), capture with ``scan_en`` = 0, and shift again.
 5. To leave test mode, stop ``test_clk`` low, lower ``test_mode``, restart
    ``core_clk`` and pulse ``rst_n``.
 
@@ -550,7 +550,7 @@ Scan chains
 Every flop except the 4 trim-code flops is a scan flop, 9,898 in all, stitched
 into 8 chains that each pass the groups in the order G3, G2, G1, G0.
 
-.. table:: Scan chains of the final netlist, run 29
+.. table:: Scan chains of the final netlist, run 33
 
    =====  =================  =================  ======  ===  ===  ===  ===
    chain  scan-in            scan-out           length  G3   G2   G1   G0
@@ -567,7 +567,8 @@ into 8 chains that each pass the groups in the order G3, G2, G1, G0.
 
 A full load or unload takes 1,238 ``test_clk`` cycles (49.5 us). The chains
 are stitched before the clock tree is built, so they do not depend on it, and
-run 26 had the same lengths. Run 12, before the fifth word slot, had 1,204.
+runs 26 and 29 had the same lengths. Run 12, before the fifth word slot, had
+1,204.
 
 Shift groups
 ~~~~~~~~~~~~
@@ -576,27 +577,27 @@ In shift, group k takes its edge k segments after the ``test_clk`` edge, so
 that the four groups do not switch together. In capture all groups take
 ``test_clk`` undelayed.
 
-.. table:: Shift groups, run 12
+.. table:: Shift groups, run 33 (times in ns at slow / typical / fast)
 
-   =====  ========  =====  =====================  ===================
-   group  segments  flops  edge at its mux after  spacing to the next
-                           the ``test_clk`` pad   group (ns), slow /
-                           (ns), slow / typical   typical / fast
-                           / fast
-   =====  ========  =====  =====================  ===================
-   G0     0         2,620  1.5 / 1.0 / 0.6        2.490 / 2.558 /
-                                                  2.373
-   G1     1         2,661  3.8 / 3.4 / 2.9        2.597 / 2.626 /
-                                                  2.392
-   G2     2         2,161  6.2 / 5.8 / 5.1        2.447 / 2.606 /
-                                                  2.442
-   G3     3         2,188  8.5 / 8.2 / 7.3
-   =====  ========  =====  =====================  ===================
+   =====  ========  =====  ===============  =======================  =====================
+   group  segments  flops  edge at its mux  mean arrival at its      spacing to the next
+                                            registers                group
+   =====  ========  =====  ===============  =======================  =====================
+   G0     0         2,624  1.5 / 1.0 / 0.6  3.281 / 2.146 / 1.489    2.771 / 2.806 / 2.411
+   G1     1         2,795  4.1 / 3.6 / 2.9  6.052 / 4.953 / 3.900    2.688 / 2.694 / 2.358
+   G2     2         2,295  6.7 / 6.2 / 5.1  8.740 / 7.647 / 6.258    2.733 / 2.734 / 2.406
+   G3     3         2,188  9.3 / 8.7 / 7.4  11.472 / 10.381 / 8.663
+   =====  ========  =====  ===============  =======================  =====================
 
-The edge times are the mean of the early and late arrivals in run 12's sign-off
-timing, which lie up to 1.1 ns apart at slow. The spacing is measured between
-the mean clock arrivals at the registers of successive groups (own check
-shift-groups), against 2.5 ns plus or minus 0.5 ns.
+Every time counts from the ``test_clk`` edge. The edge at each group
+multiplexer is the mean of its early and late arrivals in the sign-off's shift
+timing. The register arrivals and the spacing between the means of successive
+groups come from the shift group timing report (``make shift-group-report``),
+with each corner timed at the code that the shift constraints hold for it and
+with 5% OCV. The spacing must be 2.5 ns plus or minus 0.5 ns (own check
+shift-groups), and the skew within a group is at most 0.477 ns (G3 at slow),
+against 0.6 ns. The flop count of G0 includes the 4 trim-code flops, which are
+in no chain.
 
 Tester timing
 ~~~~~~~~~~~~~
@@ -609,8 +610,8 @@ Tester timing
    ===========  ====================================  ================================
    ``scan_en``  change only from 29.0 to 38.0 ns,     30 ns
                 apply at 30 ns
-   scan-in      30 ns after the G3 edge at its mux    37 to 39 ns over the corners
-   scan-out     strobe 30 ns after the G0 edge at     30.6 to 31.6 ns over the corners
+   scan-in      30 ns after the G3 edge at its mux    37.4 to 39.3 ns over the corners
+   scan-out     strobe 30 ns after the G0 edge at     30.6 to 31.5 ns over the corners
                 its mux
    inputs in    apply 30 ns after the ``test_clk``    30 ns
    capture      edge
@@ -619,14 +620,16 @@ Tester timing
    ===========  ====================================  ================================
 
 The shift and capture constraints time the scan and functional ports at exactly
-these points, and that timing passes at every corner in run 12, apart from the
-capture-mode port skew listed under `Open items`_. Other application times
-were not analysed. Static timing holds ``scan_en`` constant, so its window
-rests on the derivation in the specification (section Scan and shift stagger)
-and on the own check scan-shift. That check shifts a pattern through all 8
-chains of the final netlist with ``scan_en`` changed at 29.0 and 37.9 ns and
-passes, using the typical delays of the stagger cells and no wire delay. No
-test patterns (ATPG) or fault coverage figures exist yet.
+these points, and that timing passes at every corner in run 33. There the scan
+inputs keep at least 6.039 ns of setup slack (slow) and the scan outputs at
+least 2.363 ns of hold slack (fast), as the shift group timing report gives
+them. Other application times were not analysed. Static timing holds
+``scan_en`` constant, so its window rests on the derivation in the
+specification (section Scan and shift stagger) and on the own check scan-shift.
+In run 33 that check shifts a pattern through all 8 chains of the final netlist
+with ``scan_en`` changed at 29.0 and 37.9 ns and passes, using the typical
+delays of the stagger cells and no wire delay. No test patterns (ATPG) or fault
+coverage figures exist yet.
 
 
 Hand-off views
@@ -636,15 +639,14 @@ Hand-off views
 the final database, the same one that ``make signoff`` judges, and then reads
 every view back. A failed item fails the target, and ``make handoff-check``
 runs the same checks on views already written. The views described here were
-written from run 12's database in run 19, where all 45 items of the check
-passed, and all 45 passed again on the databases of runs 22, 26 and 29. They describe a chip that is not signed off, and the release run will
-write them again from its own database.
+written from run 33's database, and all 45 items of the check passed. If a
+later run is released, its views must be written again from its own database.
 
 The timing views are written in func mode, each corner in an OpenROAD session
 of its own. The corners are those of `Supplies and corners`_, with the SRAMs
 at -55 C in the fast corner, the only fast corner of their views.
 
-.. table:: Hand-off views, run 19 on run 12's database
+.. table:: Hand-off views, run 33
 
    ========  ============================  ========================================  ================================================
    view      file                          how made                                  how checked
@@ -674,14 +676,14 @@ at -55 C in the fast corner, the only fast corner of their views.
                                                                                      0.1 ns.
    SPEF      ``banburyn.spef``             The extraction of the finish stage with   OpenSTA reads it without a warning. No driver is
                                            the platform's OpenRCX pattern rules,     left unannotated but the 56 port nets inside the
-                                           one file for all three corners.           pads and the drivers without loads (502, of
-                                                                                     which 499 are dummy loads of the clock tree),
+                                           one file for all three corners.           pads and the drivers without loads (675, of
+                                                                                     which 671 are dummy loads of the clock tree),
                                                                                      and none is partly annotated.
    SDC       ``banburyn_func.sdc``,        ``write_sdc`` after reading the mode's    OpenSTA reads each file on the netlist with the
              ``banburyn_capture.sdc``,     constraints as the sign-off reads them,   SPEF, func and capture at slow and shift at its
              ``banburyn_shift_slow.sdc``,  with clocks propagated. Shift is written  own corner. No object may be missing, no other
              ``banburyn_shift_typ.sdc``,   for each corner with that corner's        warning may appear and no endpoint may be
-             ``banburyn_shift_fast.sdc``   stagger code (1, 8 and 15).               unconstrained. An endpoint bounded by
+             ``banburyn_shift_fast.sdc``   stagger code (2, 9 and 15).               unconstrained. An endpoint bounded by
                                                                                      ``set_max_delay`` alone counts as constrained
                                                                                      when its slack is finite.
    ========  ============================  ========================================  ================================================
@@ -703,7 +705,7 @@ without derates at the six loads of the 30 mA pad's table (2 to 30 pF), with
 the pad's own transition. A script then turns the four supplies into
 ``pg_pin`` groups, relates every signal pin to IOVDD and IOVSS, sets the pads'
 slew thresholds and adds the 20 video arcs. It stops if its own measurement of
-``vid_clk`` differs from the written arc by more than 2 ps. In run 19 the two
+``vid_clk`` differs from the written arc by more than 2 ps. In run 33 the two
 agree within 0.00001 ns at every corner.
 
 Using the timing views
@@ -742,30 +744,34 @@ the interface document (section Video output): the outputs change no earlier
 than the rising edge of ``vid_clk`` and are stable 7.5 ns before the next one.
 
 Each arc holds the latest arrival alone, as ``write_timing_model`` writes
-every arc, so the views have no early values and no derates. In run 19 the
+every arc, so the views have no early values and no derates. In run 33 the
 video outputs show 0.018 to 0.049 ns more slack through the model than on the
-netlist with the same SPEF and no derates. Run 12's sign-off applies 5% derates
-and its own extraction, and against it the model shows 0.22 to 0.81 ns more
-setup slack and 0.27 to 0.53 ns more hold slack. The bounds at the pads in
-`Video output`_ come from timing with the derates and corner extraction of the
-sign-off, and the board must be designed to them rather than to the model's
-slacks.
+netlist with the same SPEF and no derates. The sign-off applies 5% derates and
+its own extraction, and against run 33's sign-off the model shows 0.23 to
+0.78 ns more setup slack and 0.28 to 0.58 ns more hold slack, output by output.
+The bounds at the pads in `Video output`_ come from timing with the derates and
+corner extraction of the sign-off, and the board must be designed to them
+rather than to the model's slacks.
 
-.. table:: Video outputs in the Liberty views at 10 pF, run 19 on run 12's database (ns)
+.. table:: Video outputs in the Liberty views at 10 pF, run 33 (ns)
 
    =======  ===========  ============  ============  ===============  ===============  ===============
-   corner   ``vid_clk``  data rising   data falling  slack through    model minus      run 12's
-            rising                                   the model,       netlist,         sign-off,
-                                                     setup / hold     setup / hold     setup / hold
+   corner   ``vid_clk``  data rising   data falling  slack through    model minus      sign-off,
+            rising                                   the model,       netlist,         setup / hold
+                                                     setup / hold     setup / hold
    =======  ===========  ============  ============  ===============  ===============  ===============
-   slow     7.775        9.529-10.381  9.256-9.970   6.054 / 1.431    +0.049 / +0.030  5.240 / 0.903
-   typical  4.928        6.051-6.588   5.672-6.107   7.000 / 0.694    +0.033 / +0.023  6.591 / 0.341
-   fast     3.487        4.244-4.579   3.867-4.160   7.568 / 0.330    +0.022 / +0.018  7.347 / 0.063
+   slow     7.542        9.334-10.159  8.924-9.836   6.043 / 1.332    +0.049 / +0.034  5.265 / 0.785
+   typical  4.742        5.895-6.403   5.418-5.977   6.998 / 0.626    +0.035 / +0.025  6.573 / 0.262
+   fast     3.318        4.107-4.440   3.666-4.042   7.538 / 0.298    +0.023 / +0.020  7.287 / 0.020
    =======  ===========  ============  ============  ===============  ===============  ===============
 
 The delays count from the rising ``core_clk`` edge at its pin, and the data
-columns give the range over the 20 outputs. At fast, hold is 0.063 ns in the
-sign-off against 0.330 ns through the model.
+columns give the range over the 20 outputs. The views tabulate the arcs at 2,
+6, 14, 18, 24 and 30 pF, so the 10 pF figures are interpolated linearly
+between 6 and 14 pF, as a timer does. The slack columns give the least slack
+over the 20 outputs, the sign-off's in func mode, and the model minus netlist
+column the largest difference. At fast, hold is 0.020 ns in the sign-off
+against 0.298 ns through the model.
 
 The views declare the slew thresholds of the pad library, 10 and 90%, because
 every transition in them comes from the output pads' tables. The kit's core
@@ -790,38 +796,47 @@ These points were not cross-checked:
   read by the check alone. No other timer or place-and-route tool has been
   tried.
 - One SPEF serves all three corners, and the Liberty views of slow and fast
-  were written with it as well. The sign-off's timing sets its slow and fast
-  extraction about 11% from nominal. To time slow or fast on the netlist as
-  the sign-off does, scale the capacitance of ``banburyn.spef`` in the same
-  way.
+  were written with it as well. The sign-off's timing takes 1.12 times the
+  nominal capacitance at slow and 0.88 times at fast. To time slow or fast on
+  the netlist as the sign-off does, scale the capacitance of
+  ``banburyn.spef`` in the same way.
 - The sign-off command has not been run on the views.
 
 
 Open items
 ----------
 
-Run 29 is the latest ``make signoff`` from a clean checkout. The items below
-are open, each with its figure from that run.
+Run 33 is the latest ``make signoff`` from a clean checkout and the release
+candidate. Its sign-off had not finished when these notes were written, and the
+items below are open so far, each with its figure from that run.
 
 .. table::
 
    ==================  ================================================  ====================================
    item                figure                                            what it means for you
    ==================  ================================================  ====================================
-   hold in test modes  shift and capture miss hold by up to 0.248 ns at  Scan shift and capture would fail
-                       every corner, on 21 to 36 paths from G3           at those registers. The layout is
-                       registers of the core clock into the image        not usable for test until this is
-                       link's registers                                  repaired.
-   clock skew          core skew 0.616 ns at slow and G3 skew in shift   Setup passes in func with +0.132 ns
-                       0.700 ns at slow, against 0.6 ns                  at slow, so printing is not
-                                                                         affected at 120 MHz.
    top routing layer   56 bond-pad nets counted on TopMetal2, held to    No change to the chip is expected.
                        be a fault of the check                           Every routed signal wire lies on
                                                                          Metal1 to Metal5 (own check
-                                                                         signal-layers, 77,929 nets).
+                                                                         signal-layers, 78,092 nets).
+   LVS shorts          the kit's extraction rules join two Via1 to Via4  The own check lvs-shorts traces
+                       cuts of different nets at the minimum spacing of  each reported short in the drawn
+                       0.22 um into one contact, so the sign-off's LVS   layers of the final GDS and stands
+                       can report a short that is not drawn (seen in     in for the item. Run 33's LVS
+                       run 26)                                           result is still to come.
+   DRC                 still running                                     No DRC result exists yet for the
+                                                                         layout of run 33.
+   goals               not yet run (die area among them)                 The die is 4,338 by 2,162 um
+                                                                         (9,378,756 um2), as in runs 12
+                                                                         and 29.
    ==================  ================================================  ====================================
 
-Setup passes in every mode at every corner (least +0.132 ns in func at slow),
-hold passes in func (least +0.005 ns at fast), slew and capacitance pass, IR
-drop passes, and the bench passes on the final netlist, MBIST included. The
-sign-off's power check passes on the workload's activity.
+In run 33, setup passes in every mode at every corner (least +0.189 ns in func
+at slow), and so does hold (least +0.020 ns in func at fast, on
+``vid_lv[3]``, and +0.082 ns in shift and capture). Slew and capacitance pass,
+and so do the sign-off's clock checks and the own check clock-targets, with a
+core skew of 0.529 ns and a G3 skew in shift of 0.477 ns at slow, against
+0.6 ns. IR drop passes in the sign-off and in the own check, which finds at
+most 0.754% at 1.25 times the peak power, against 2%. The bench passes on the
+final netlist, MBIST included, and the sign-off's power check passes on the
+workload's activity.

@@ -10,13 +10,15 @@ the specification.
 
 The status column gives the result of each cover and the run that gave it.
 Run 12 was the first ``make signoff`` from a clean checkout, and most rows
-give its figures. Runs 22 and 26 were the next clean ``make signoff`` runs.
-In both, setup and hold pass in every mode and corner, the clock targets and
-IR drop pass, and every bench run passes on the synthesized and the final
-netlist, ``test=mbist`` included. Where a row's cover is one of those checks,
-run 26's result stands over run 12's. Run 29 is the latest. Its tree missed
-the skew target at slow and its hold missed in shift and capture (runs/r29),
-while the bench, MBIST on the final netlist and IR drop passed again.
+give its figures. Runs 22, 26 and 33 were the next clean ``make signoff``
+runs that passed timing. In each, setup and hold pass in every mode and
+corner, the clock targets and IR drop pass, and every bench run passes on the
+synthesized and the final netlist, ``test=mbist`` included. Where a row's
+cover is one of those checks, run 33's result stands over the earlier ones
+(runs/r33: hold buffers 0.66% of the cell area, stagger spacing 2.358 to
+2.806 ns, least hold +0.082 ns in shift and capture and +0.020 ns in func).
+Run 29, between them, missed the skew target at slow and hold in shift and
+capture (runs/r29).
 
 .. list-table::
    :header-rows: 1

@@ -43,6 +43,8 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    30     missing-pixel induction  n/a          n/a          n/a       n/a        n/a       n/a         r30_missing_pixel_induction.rst
    31     global route, zone cut   +0.121       0            +0.100 f  0          n/a       61%         r31_clock_zones_at_global_route.rst
    32     test hold on run 29 ECO  +0.132       0            +0.044 f  n/a        n/a       60%         r32_test_mode_hold.rst
+   33     make signoff, clean      +0.189       0            +0.020 f  0          0          61%         r33_release_run.rst
+   34     missing-pixel step       n/a          n/a          n/a       n/a        n/a       n/a         r34_missing_pixel_step.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
@@ -79,10 +81,13 @@ and capture (worst -0.248 ns, capture fast), and its func hold is +0.005 ns at
 fast. Run 31's figures are at global route after repair, before the antenna
 repair, on run 29's placement with the zone-cut tree. Run 32's figures are the flow's
 extraction of run 29's ECO database after one pass of the test-mode hold
-sessions; its hold figure is the least of shift and capture at fast. Run 21's figures are tree
+sessions; its hold figure is the least of shift and capture at fast. Run 33's
+figures are the sign-off command's on the final layout of one ``make signoff``
+from a clean checkout of commit ``f1fe327``; its hold figure is the least of
+every mode at fast (func), and it passes in every mode and corner. Run 21's figures are tree
 attempt E5's at global route after repair and antenna repair, on run 18's
 placement; its record also gives the ECO's pin-side buffers on run 18's routed
-database. Runs 14, 15, 19, 23, 24, 25, 27 and 30 are bench, proof and hand-off runs
+database. Runs 14, 15, 19, 23, 24, 25, 27, 30 and 34 are bench, proof and hand-off runs
 without a layout of their own.
 Hold in runs 04 and 06 is at the fast corner; run 06 uses parasitics
 estimated from placement. Area is standard-cell area at synthesis
@@ -95,4 +100,4 @@ The RTL is frozen at commit ``b953032``, the RTL that runs 04b, 08 and 09
 implement. From here on an RTL change needs a reason from a report, a review or
 a failing test, and its run record names it. Run 25 changed ``engine_prefetch``
 at commit ``5a66076`` for the failing ``make missing-pixel-check`` of run 24,
-and runs 26 and 29 implement it.
+and runs 26, 29 and 33 implement it.

@@ -9,11 +9,11 @@ what you need to put the part on a board and on a tester.
 
 Positions and timing figures come from run 33, a ``make signoff`` from a clean
 checkout of commit ``f1fe327``, unless a table or section names another run.
-Run 33 is the release candidate. It has the fifth word slot in each beam engine
-and run 12's outline of 4,338 by 2,162 um, and its 78 bond-pad centres equal
-those of runs 12 and 29. The verdict of its sign-off is given in the README
-(section Status). The last section lists what is still open and what each open
-item means for you.
+Run 33 is release 1.0. It has the fifth word slot in each beam engine and run
+12's outline of 4,338 by 2,162 um, and its 78 bond-pad centres equal those of
+runs 12 and 29. Its sign-off gives SIGNOFF OPEN on one item that is held to be
+a fault of the check, so the design is not signed off by the command's
+verdict. The last section lists that item and what it means for you.
 
 
 Pads
@@ -208,7 +208,7 @@ In run 33 the project's IR-drop check finds 76.3 mW for the core in the
 busiest window of the printing workload and 68.8 mW in shift, at the typical
 corner with switching taken from an RTL run, and without the output pads' own
 power. The sign-off's power check passes on the printing workload's activity
-on the final netlist and gives 103.6 mW at the typical corner. That figure
+on the final netlist and gives 103.57 mW at the typical corner. That figure
 includes 14.8 mW in the pad cells, of which 10.2 mW is the output pads'
 switching into their 10 pF loads. It leaves out glitch power, because the
 activity comes from a simulation without cell delays.
@@ -806,9 +806,10 @@ These points were not cross-checked:
 Open items
 ----------
 
-Run 33 is the latest ``make signoff`` from a clean checkout and the release
-candidate. Its sign-off had not finished when these notes were written, and the
-items below are open so far, each with its figure from that run.
+Run 33 is release 1.0. Its sign-off gives SIGNOFF OPEN with one open item,
+so the design is not signed off by the command's verdict. DRC, with the kit's
+extra rules, LVS and the die area goal pass. The items below stand in the
+sign-off's list of open items, each with its figure from run 33.
 
 .. table::
 
@@ -819,16 +820,11 @@ items below are open so far, each with its figure from that run.
                        be a fault of the check                           Every routed signal wire lies on
                                                                          Metal1 to Metal5 (own check
                                                                          signal-layers, 78,092 nets).
-   LVS shorts          the kit's extraction rules join two Via1 to Via4  The own check lvs-shorts traces
-                       cuts of different nets at the minimum spacing of  each reported short in the drawn
-                       0.22 um into one contact, so the sign-off's LVS   layers of the final GDS and stands
-                       can report a short that is not drawn (seen in     in for the item. Run 33's LVS
-                       run 26)                                           result is still to come.
-   DRC                 still running                                     No DRC result exists yet for the
-                                                                         layout of run 33.
-   goals               not yet run (die area among them)                 The die is 4,338 by 2,162 um
-                                                                         (9,378,756 um2), as in runs 12
-                                                                         and 29.
+   LVS shorts          the kit's extraction rules join two Via1 to Via4  None in run 33, whose LVS passes
+                       cuts of different nets at the minimum spacing of  (22 of 22 items). The own check
+                       0.22 um into one contact, so the sign-off's LVS   lvs-shorts traces any reported
+                       can report a short that is not drawn (seen in     short in the drawn layers of the
+                       run 26)                                           final GDS and passes.
    ==================  ================================================  ====================================
 
 In run 33, setup passes in every mode at every corner (least +0.189 ns in func

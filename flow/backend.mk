@@ -26,12 +26,18 @@ route: cts
 # Timing ECO on the routed database, then its extracted timing
 # The video session lists the video clocks' hold at the fast corner alone; the
 # repair session loads both corners. The electrical session then repairs what
-# detailed routing put over a limit, on the extracted wires. The test hold
-# sessions list shift hold at each corner alone and capture hold at both, and
-# the func session puts delay in front of the listed pins.
+# detailed routing put over a limit, on the extracted wires, and keeps func
+# hold at its margin. The test hold sessions list shift hold at each corner
+# alone and capture hold at both, and the func session puts delay in front of
+# the listed pins. The closing rounds check every mode at every corner on the
+# extraction, repair what is below its margin and extract again, and the gate
+# fails the stage on any negative slack or unlisted electrical violation, so
+# that a failing database never reaches finish.
+ECO_CLOSE_ROUNDS ?= 2
 eco: route
-	@$(STAGE) eco $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_electrical.tcl \
-	  flow/eco_test_hold.tcl flow/extract.tcl constraints/shift.sdc constraints/capture.sdc $(FLOW_COMMON) -- \
+	@$(STAGE) eco $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_common.tcl \
+	  flow/eco_electrical.tcl flow/eco_test_hold.tcl flow/eco_close.tcl flow/eco_check.tcl flow/eco_checks.sh \
+	  flow/extract.tcl constraints/shift.sdc constraints/capture.sdc $(FLOW_COMMON) -- \
 	  sh -c 'EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && ECO_SESSION=video $(OPENROAD) flow/eco.tcl && \
 	  ECO_SESSION=repair $(OPENROAD) flow/eco.tcl && EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl && \
 	  $(OPENROAD) flow/eco_electrical.tcl && EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl && \
@@ -39,8 +45,30 @@ eco: route
 	  ECO_SESSION=shift ECO_CORNER=slow $(OPENROAD) flow/eco_test_hold.tcl && \
 	  ECO_SESSION=capture $(OPENROAD) flow/eco_test_hold.tcl && ECO_SESSION=repair $(OPENROAD) flow/eco_test_hold.tcl && \
 	  EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl && \
-	  for mode in func shift capture; do for corner in slow fast; do \
-	  EXTRACT_STAGE=5_3_eco EXTRACT_MODE=$$mode EXTRACT_CORNER=$$corner $(OPENROAD) flow/extract.tcl || exit 1; done; done'
+	  for round in $$(seq $(ECO_CLOSE_ROUNDS)); do \
+	    flow/eco_checks.sh && ECO_CLOSE_ROUND=$$round $(OPENROAD) flow/eco_close.tcl || exit 1; \
+	    [ -f $(FLOW_BUILD)/reports/eco_close_changed ] || break; \
+	    EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl || exit 1; \
+	  done && ECO_GATE=1 flow/eco_checks.sh'
+
+# Show the ECO gate failing on a planted hold miss
+# The delay cells in front of the bank inputs of the ECO database become
+# buffers, which keeps every net and so fits the stage's extraction.
+ECO_GATE_BAD := $(FLOW_BUILD)/eco_gate_bad
+.PHONY: eco-gate-fail
+eco-gate-fail: eco
+	@mkdir -p $(ECO_GATE_BAD)
+	@ODB=$(FLOW_RESULTS)/5_3_eco.odb OUT=$(ECO_GATE_BAD)/5_3_eco.odb \
+	  openroad -no_init -threads 1 -exit tests/cases/bad_eco_hold_miss.tcl > $(ECO_GATE_BAD)/plant.log 2>&1 || \
+	  { tail -n 5 $(ECO_GATE_BAD)/plant.log; echo "eco-gate-fail: FAIL, the miss could not be planted"; exit 1; }
+	@grep "^planted" $(ECO_GATE_BAD)/plant.log
+	@if ECO_GATE=1 ECO_CHECK_MODE=func ECO_CHECK_CORNER=slow ECO_CHECK_ODB=$(ECO_GATE_BAD)/5_3_eco.odb \
+	  ECO_CHECK_SPEF=$(FLOW_RESULTS)/5_3_eco ECO_CHECK_DIR=$(ECO_GATE_BAD) \
+	  openroad -no_init -threads 1 -exit flow/eco_check.tcl > $(ECO_GATE_BAD)/gate.log 2>&1; then \
+	  echo "eco-gate-fail: FAIL, the gate passed a database with a planted hold miss"; exit 1; fi
+	@if ! grep -E "ECO gate: func slow fails: hold -[0-9.]+ ns" $(ECO_GATE_BAD)/gate.log; then \
+	  tail -n 5 $(ECO_GATE_BAD)/gate.log; echo "eco-gate-fail: FAIL, the gate failed without the hold miss"; exit 1; fi
+	@echo "eco-gate-fail: PASS, the gate failed on the planted hold miss"
 
 # Fill cells, final database, DEF, netlist and parasitics
 finish: eco

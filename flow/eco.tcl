@@ -1,16 +1,14 @@
 # Timing ECO on the routed database
 
 source flow/common.tcl
+source flow/eco_common.tcl
 set ::clock_tree_built 1
 set session $::env(ECO_SESSION)
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
 
-# Margins and the delay cell
+# Delay of one delay cell
 # A dlygate4sd3 takes 0.60 to 0.78 ns at slow on this design's wires, so slow
 # setup is budgeted at the upper end.
-set hold_margin 0.08
-set setup_margin 0.3
-set delay_cell sg13g2_dlygate4sd3_1
 set delay_per_cell {fast 0.27 slow 0.70}
 
 # Find the pin in front of which a hold endpoint takes its delay

@@ -1,6 +1,7 @@
 # Electrical repair on the extracted routes
 
 source flow/common.tcl
+source flow/eco_common.tcl
 set ::clock_tree_built 1
 
 # Open the routed ECO with its extracted parasitics
@@ -162,6 +163,51 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Keep func hold at its margin
+# A stronger driver or a buffer beside a bank speeds up every path through the
+# net, and on a clean rebuild of run 33's commit that took a bank's data input
+# from the hold repair's margin to -0.091 ns at slow. Each func endpoint below
+# the margin after the change gets delay cells in front of its own pin, as many
+# as the fast corner needs and slow setup allows. The video clocks' hold is
+# left to the closing session's one-corner lists.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $results_dir/5_3_eco_$corner.spef
+}
+set_false_path -hold -to [get_clocks {vid_div vid_clk}]
+set guarded 0
+foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                -slack_max [expr {$hold_margin - 1e-4}]] {
+  set pin [eco_hold_pin [get_property $path endpoint]]
+  if {$pin eq ""} {
+    continue
+  }
+  set cells [expr {int(ceil(($hold_margin - [get_property $path slack]) / 0.23))}]
+  set room [expr {max(int(floor(([get_property $pin slack_max] - $setup_margin) / 0.70)), 0)}]
+  if {min($cells, $room) > 0} {
+    eco_delay_pin $pin [expr {min($cells, $room)}] eco_electrical_hold
+    incr guarded
+  }
+  puts [format "ECO electrical: hold %.3f ns at %s, %d of %d delay cells" [get_property $path slack] \
+    [get_full_name $pin] [expr {min($cells, $room)}] $cells]
+}
+if {$guarded > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] &&
+        [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
 
 # Remove the wires of the changed nets
 set touched [dict create]

@@ -1,13 +1,11 @@
 # Test mode hold repair on the routed ECO
 
 source flow/common.tcl
+source flow/eco_common.tcl
 set ::clock_tree_built 1
 set session $::env(ECO_SESSION)
 
-# Margins and the delay cell
-set hold_margin 0.08
-set setup_margin 0.3
-set delay_cell sg13g2_dlygate4sd3_1
+# Delay of one delay cell
 # A dlygate4sd3 put right at a scan input gave 0.23 ns at fast on run 29's
 # wires, less than the 0.27 ns that the timing ECO counts, and one pass at
 # 0.27 ns left 15 endpoints under the margin (run 32).

@@ -1,0 +1,181 @@
+# Closing repair on the extracted ECO
+
+source flow/common.tcl
+source flow/eco_common.tcl
+set ::clock_tree_built 1
+set round $::env(ECO_CLOSE_ROUND)
+file delete $reports_dir/eco_close_changed
+
+# Read the lists of the checking sessions
+# A pin listed in several modes or corners takes the largest delay needed.
+# A dlygate4sd3 gave 0.23 ns at fast at a scan input on run 29's wires, the
+# least seen, and 0.60 to 0.78 ns at slow.
+set delay_per_cell {fast 0.23 slow 0.70}
+set need [dict create]
+set test_room [dict create]
+set setup_misses {}
+foreach mode {func shift capture} {
+  foreach corner {slow typical fast} {
+    set path $reports_dir/eco_check_${mode}_$corner.txt
+    if {![file exists $path]} {
+      error "ECO close: $path is missing, its checking session has not run"
+    }
+    set file [open $path]
+    foreach line [split [string trim [read $file]] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line check pin slack
+      switch $check {
+        hold {
+          set delay [expr {$hold_margin - $slack}]
+          if {![dict exists $need $pin] || [dict get $need $pin] < $delay} {
+            dict set need $pin $delay
+          }
+        }
+        setup {
+          lappend setup_misses "$mode $pin $slack"
+        }
+        room {
+          if {$mode ne "func"} {
+            dict lappend test_room $pin $slack
+          }
+        }
+        default {
+          error "ECO close: unread line in $path: $line"
+        }
+      }
+    }
+    close $file
+  }
+}
+puts "ECO close, round $round: [dict size $need] pins below the hold margin, [llength $setup_misses] setup endpoints below [format %.2f $close_setup_margin] ns"
+if {[dict size $need] == 0 && [llength $setup_misses] == 0} {
+  puts "ECO close: nothing to repair, 5_3_eco left as it is"
+  exit
+}
+
+# Open the ECO in func mode with its extracted parasitics
+# The video clocks' hold is left to the one-corner lists, since with both
+# corners loaded they take the slow latency at the fast corner too.
+read_corners
+read_db $results_dir/5_3_eco.odb
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_propagated_clock [all_clocks]
+proc read_extracted {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::results_dir/5_3_eco_$corner.spef
+  }
+}
+read_extracted
+set_false_path -hold -to [get_clocks {vid_div vid_clk}]
+eco_note_layout
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05
+
+# Size the drivers of func setup misses
+# Test modes have at least 2 ns of setup at slow, so a test setup miss is left
+# to the gate.
+set func_setup 0
+foreach miss $setup_misses {
+  if {[lindex $miss 0] eq "func"} {
+    incr func_setup
+  } else {
+    puts "ECO close: [lindex $miss 0] setup at [lindex $miss 1] ([lindex $miss 2] ns) is not repaired here"
+  }
+}
+if {$func_setup > 0} {
+  repair_timing -setup -setup_margin $close_setup_margin -sequence "sizeup"
+  estimate_parasitics -placement
+  read_extracted
+}
+
+# Decide the cells of each pin
+# The cells are counted from the fast delay and capped by slow setup in func
+# and in each test mode that times the pin with less than 2.5 ns.
+proc delay_cells {name delay} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "ECO close: listed pin $name is not in the database"
+  }
+  if {[get_property $pin is_register_clock] || [[[sta::sta_to_db_pin $pin] getMTerm] getSigType] eq "CLOCK"} {
+    error "ECO close: listed pin $name is a clock pin"
+  }
+  set cells [expr {int(ceil($delay / [dict get $::delay_per_cell fast]))}]
+  set slacks [get_property $pin slack_max]
+  if {[dict exists $::test_room $name]} {
+    lappend slacks {*}[dict get $::test_room $name]
+  }
+  set room $cells
+  foreach slack $slacks {
+    if {$slack < 1e20} {
+      set room [expr {min($room, int(floor(($slack - $::setup_margin) / [dict get $::delay_per_cell slow])))}]
+    }
+  }
+  set room [expr {max($room, 0)}]
+  if {$room < $cells} {
+    puts [format "ECO close: %s gets %d of %d delay cells, slow setup slack %s" $name $room $cells $slacks]
+  }
+  return [list $pin $room]
+}
+
+set plan {}
+dict for {name delay} $need {
+  lappend plan {*}[delay_cells $name $delay]
+}
+set pins 0
+set start_count $eco_delay_count
+foreach {pin cells} $plan {
+  if {$cells > 0} {
+    eco_delay_pin $pin $cells eco_close_hold
+    incr pins
+  }
+}
+puts "ECO close: [expr {$eco_delay_count - $start_count}] delay cells in front of $pins pins"
+
+# Keep every func endpoint at its hold margin
+# Sizing for setup, or a delay cell on a shared net, can speed up another
+# path, so func hold is read again on the changed cells and each endpoint
+# below the margin gets delay at its own pin.
+eco_legalize
+estimate_parasitics -placement
+read_extracted
+foreach pass {1 2} {
+  set failing {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                  -slack_max [expr {$hold_margin - 1e-4}]] {
+    set pin [eco_hold_pin [get_property $path endpoint]]
+    if {$pin ne "" && ![dict exists $need [get_full_name $pin]]} {
+      lappend failing [get_full_name $pin] [expr {$hold_margin - [get_property $path slack]}]
+    }
+  }
+  set added 0
+  foreach {name delay} $failing {
+    lassign [delay_cells $name $delay] pin cells
+    if {$cells > 0} {
+      eco_delay_pin $pin $cells eco_close_hold
+      incr added $cells
+    }
+    dict set need $name $delay
+  }
+  puts "ECO close: hold read again, [expr {[llength $failing] / 2}] more pins below the margin, $added delay cells"
+  if {$added == 0} {
+    break
+  }
+  eco_legalize
+  estimate_parasitics -placement
+  read_extracted
+}
+foreach corner {slow fast} {
+  puts [format "ECO close: predicted func %s setup WNS %.3f, hold WNS %.3f" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+
+# Route the changed nets and save
+eco_route_changed "ECO close"
+save_stage 5_3_eco
+close [open $reports_dir/eco_close_changed w]

@@ -10,10 +10,9 @@ import pya
 # Metal2 to Metal5, so 800 um windows stayed under the 25% minimum and Metal2
 # under the 35% global minimum. This fill puts 2 um squares 0.6 um apart in
 # open areas, then 1 um squares 0.42 um apart in the gaps left. On Metal2 and
-# Metal3 those gaps take strips of any shape at least 1 um wide instead, cut into
-# tiles of at most 5 um, since squares on a grid used only a third of the gaps
-# between their routed wires. Strips on Metal4 and Metal5 would take them over
-# the 60% global maximum.
+# Metal3 those gaps take rectangles of fill instead, since squares on a grid
+# used only a third of the gaps between their routed wires. Rectangles on
+# Metal4 and Metal5 would take them over the 60% global maximum.
 LAYERS = [(8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]
 SPACE_TO_METAL = 0.42
 TRANS_SPACE = 1.0
@@ -22,6 +21,7 @@ PATTERNS = [(2.0, 2.6), (1.0, 1.42)]
 FILL_WIDTH = 1.0
 FILL_SPACE = 0.42
 TILE = 5.0
+CUT = 0.005
 STRIP_LAYERS = ("Metal2", "Metal3")
 
 layout = pya.Layout()
@@ -65,12 +65,83 @@ trans_keep_out = region_of(26, 0).sized(micron(TRANS_SPACE)) + region_of(160, 0)
 
 def tile_cuts(box):
     cuts = pya.Region()
-    step = micron(TILE + FILL_SPACE)
-    for x in range(box.left + micron(TILE), box.right, step):
-        cuts.insert(pya.Box(x, box.bottom, x + micron(FILL_SPACE), box.top))
-    for y in range(box.bottom + micron(TILE), box.top, step):
-        cuts.insert(pya.Box(box.left, y, box.right, y + micron(FILL_SPACE)))
+    step = micron(TILE)
+    for x in range(box.left + step, box.right, step):
+        cuts.insert(pya.Box(x, box.bottom, x + micron(CUT), box.top))
+    for y in range(box.bottom + step, box.top, step):
+        cuts.insert(pya.Box(box.left, y, box.right, y + micron(CUT)))
     return cuts
+
+
+# Cut the gaps into rectangles that meet every fill rule
+# The gaps are split into convex pieces, which are taken largest first. A
+# rectangle within the fill spacing of one already taken gives up that side,
+# so that any two are at least the fill spacing apart along one axis and none
+# touches another at a corner. A rectangle narrower than the fill width after
+# that is not drawn, nor is a slanted piece. A width check of merged strips
+# after drawing missed parts of a strip that met only at a corner, whose edge
+# pairs have no area and select nothing, and the kit's deck counts that corner
+# as a width error (M2Fil.a1).
+def fill_rectangles(gaps):
+    space = micron(FILL_SPACE)
+    width = micron(FILL_WIDTH)
+    cell = micron(TILE) + 2 * space
+    pieces = []
+    dropped = 0
+    for piece in gaps.decompose_convex_to_region(pya.Polygon.PO_any).each():
+        box = piece.bbox()
+        if piece.is_box() and box.width() >= width and box.height() >= width:
+            pieces.append([box.left, box.bottom, box.right, box.top])
+        else:
+            dropped += 1
+    pieces.sort(key=lambda b: (b[2] - b[0]) * (b[3] - b[1]), reverse=True)
+
+    taken = {}
+    rectangles = pya.Region()
+    for left, bottom, right, top in pieces:
+        for _ in range(8):
+            conflict = None
+            for gx in range(left // cell - 1, right // cell + 2):
+                for gy in range(bottom // cell - 1, top // cell + 2):
+                    for other in taken.get((gx, gy), ()):
+                        dx = max(other[0] - right, left - other[2])
+                        dy = max(other[1] - top, bottom - other[3])
+                        if dx < space and dy < space:
+                            conflict = other
+                            break
+                    if conflict:
+                        break
+                if conflict:
+                    break
+            if conflict is None:
+                break
+
+            # Give up the side that keeps the most area
+            options = []
+            if conflict[0] >= left:
+                options.append((left, bottom, conflict[0] - space, top))
+            if conflict[2] <= right:
+                options.append((conflict[2] + space, bottom, right, top))
+            if conflict[1] >= bottom:
+                options.append((left, bottom, right, conflict[1] - space))
+            if conflict[3] <= top:
+                options.append((left, conflict[3] + space, right, top))
+            options = [o for o in options if o[2] - o[0] >= width and o[3] - o[1] >= width]
+            if not options:
+                left = right
+                break
+            left, bottom, right, top = max(options, key=lambda o: (o[2] - o[0]) * (o[3] - o[1]))
+        else:
+            left = right
+        if right - left < width or top - bottom < width:
+            dropped += 1
+            continue
+        box = (left, bottom, right, top)
+        for gx in range(left // cell, right // cell + 1):
+            for gy in range(bottom // cell, top // cell + 1):
+                taken.setdefault((gx, gy), []).append(box)
+        rectangles.insert(pya.Box(left, bottom, right, top))
+    return rectangles, dropped
 
 
 def opened(region):
@@ -103,40 +174,21 @@ for number, name in LAYERS:
                        if instance.cell_index == cell.cell_index())
         free = remaining
     strips = pya.Region()
-    outside = 0
+    dropped = 0
     if name in STRIP_LAYERS:
 
-        # Fill the gaps between wires with strips
+        # Fill the gaps between wires with rectangles
         # The squares' remaining area touches their lower left edges, so the
-        # squares themselves are kept out again at the fill spacing. Strips that
-        # still break the width or spacing rule after the cut are dropped.
+        # squares themselves are kept out again at the fill spacing.
         placed = pya.Region(top.begin_shapes_rec(fill_layer))
         room = free - placed.sized(micron(FILL_SPACE))
         gaps = opened(room)
-        strips = opened(gaps - tile_cuts(gaps.bbox())).merged()
-        faults = strips.width_check(micron(FILL_WIDTH)).polygons()
-        faults += strips.space_check(micron(FILL_SPACE)).polygons()
-        strips -= strips.interacting(faults)
-        strips = strips.with_bbox_max(None, micron(TILE) + 1)
-
-        # Drop strips that reach out of the free area
-        # Opening a piece that ends in a short 45 degree edge squares that
-        # corner off again. Beside the 45 degree bends of the supply buses in
-        # the kit's corner cell this left strip corners 0.38 and 0.39 um from
-        # Metal3.
-        outside = strips.count()
-        strips = strips.inside(room)
-        outside -= strips.count()
-
-        # Drop strips with slanted edges
-        # The seal ring's chamfered corners give the free area 45 degree edges
-        # there, whose corners lie off the 5 nm grid.
-        strips = strips.rectilinear()
+        strips, dropped = fill_rectangles(gaps - tile_cuts(gaps.bbox()))
         strip_cell = layout.create_cell(f"fill_{name.lower()}_strips")
         strip_cell.shapes(fill_layer).insert(strips)
         top.insert(pya.CellInstArray(strip_cell.cell_index(), pya.Trans()))
-    print(f"metal fill: {name}, {squares} squares and {strips.count()} strips "
-          f"({outside} dropped outside the free area) in {time.time() - start:.0f} s", flush=True)
+    print(f"metal fill: {name}, {squares} squares and {strips.count()} rectangles "
+          f"({dropped} pieces too small or slanted) in {time.time() - start:.0f} s", flush=True)
 
 # Write the stream without PCell context
 save = pya.SaveLayoutOptions()

@@ -176,21 +176,25 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results_dir/5_3_eco_$corner.spef
 }
 set_false_path -hold -to [get_clocks {vid_div vid_clk}]
-set guarded 0
+set below {}
 foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
                 -slack_max [expr {$hold_margin - 1e-4}]] {
   set pin [eco_hold_pin [get_property $path endpoint]]
-  if {$pin eq ""} {
-    continue
+  if {$pin ne ""} {
+    lappend below [get_full_name $pin] [get_property $path slack]
   }
-  set cells [expr {int(ceil(($hold_margin - [get_property $path slack]) / 0.23))}]
+}
+set guarded 0
+foreach {name slack} $below {
+  set pin [get_pins $name]
+  set cells [expr {int(ceil(($hold_margin - $slack) / 0.23))}]
   set room [expr {max(int(floor(([get_property $pin slack_max] - $setup_margin) / 0.70)), 0)}]
   if {min($cells, $room) > 0} {
     eco_delay_pin $pin [expr {min($cells, $room)}] eco_electrical_hold
     incr guarded
   }
-  puts [format "ECO electrical: hold %.3f ns at %s, %d of %d delay cells" [get_property $path slack] \
-    [get_full_name $pin] [expr {min($cells, $room)}] $cells]
+  puts [format "ECO electrical: hold %.3f ns at %s, %d of %d delay cells" $slack $name \
+    [expr {min($cells, $room)}] $cells]
 }
 if {$guarded > 0} {
   set locked {}

@@ -690,19 +690,51 @@ any signal net is left without wires.
 
 Two more sessions follow on the extracted wires of the routed ECO. The
 electrical session repairs each pin that detailed routing put over its slew or
-capacitance limit (run 28). The test-mode hold sessions time shift at each
-corner alone, with that corner's stagger code, and capture at both corners,
-and list every hold endpoint under 0.08 ns. The func constraints hold
-``scan_en`` and ``test_mode`` at 0, so no other session sees these paths,
-which run from core-clock registers of G3 into the image link, whose tree
-arrives later in test mode (run 29). A func session then puts ``dlygate4sd3``
-cells in front of each listed pin, counted at 0.23 ns each at fast and capped
-by slow setup as above, and only their nets are routed again (run 32).
+capacitance limit (run 28). A stronger driver or a buffer beside a bank speeds
+up every path through its net, so the session then reads func hold again and
+puts delay cells in front of each pin that has fallen below the hold margin. The
+test-mode hold sessions time shift at each corner alone, with that corner's
+stagger code, and capture at both corners, and list every hold endpoint under
+the hold margin. The func constraints hold ``scan_en`` and ``test_mode`` at 0,
+so no other session sees these paths, which run from core-clock registers of G3
+into the image link, whose tree arrives later in test mode (run 29). A func
+session then puts ``dlygate4sd3`` cells in front of each listed pin, counted at
+0.23 ns each at fast and capped by slow setup as above, and only their nets are
+routed again (run 32).
+
+The stage ends on its own extracted result. A checking session for each of
+func, shift and capture at each of the slow, typical and fast corners reads the
+final extraction with one corner loaded, as the sign-off does, and lists every
+endpoint below the hold margin (0.10 ns) or below a setup margin of 0.1 ns. A
+closing session then sizes the drivers of func setup misses, puts delay cells
+in front of each listed hold pin (as many as 0.23 ns a cell at fast needs, capped
+by slow setup in func and in each test mode that times the pin), reads func hold
+again on the changed cells and repairs any pin that the change took below the
+margin, and routes only those nets. The stage extracts again and repeats this
+once more if anything was listed. The gate then runs the checking sessions again
+and fails the stage on any negative setup or hold slack in any mode at any
+corner, on any slew or capacitance violation other than the output pads listed in
+the sign-off configuration, and on any driven wire without parasitics, so that a
+failing database never reaches finish, GDS or the sign-off. ``make
+eco-gate-fail`` shows the gate failing on a copy of the ECO database whose delay
+cells in front of the bank inputs were made buffers.
+
+The hold margin covers what moves between two runs of one commit. Detailed
+routing can part between runs (section Flow), and the ECO then takes other
+steps on other wires. Run 33 ended the stage with
+func hold at +0.134 ns at slow and +0.020 ns at fast. A clean rebuild of the
+same commit (run 35) ended it at -0.091 ns at slow and -0.017 ns at fast, both at
+bank 8's ``A_DIN[15]``, whose path the electrical session had sped up after the
+last hold repair, and whose SRAM hold time is 0.97 ns at slow. In run 33 the
+repair rounds predicted +0.081 ns of fast hold on global routes and the
+extraction gave +0.020 ns, 0.061 ns less. The margin of 0.10 ns is above the
+0.091 ns miss and the 0.061 ns fall of a prediction, and the closing session
+judges it on the extraction itself, where only its own few nets are predicted.
 
 Hold repair after the tree also puts delay cells on the trees of the reset
 synchronizers, and at the slow corner these cost recovery time. The ECO takes
-out each such cell whose output keeps at least 0.58 ns of hold and removal
-slack, which is a delay cell's fast delay with a 0.08 ns margin.
+out each such cell whose output keeps at least 0.60 ns of hold and removal
+slack, which is a delay cell's fast delay with the 0.10 ns hold margin.
 
 Video clocks
 ~~~~~~~~~~~~
@@ -1096,14 +1128,45 @@ filler rules: at least 1 um wide, at most 5 um across, 0.42 um from other fill
 and from metal, and 1 um from transistors. Open areas take 2 um squares 0.6 um
 apart and the gaps left take 1 um squares 0.42 um apart, both on grids that
 start at the origin, so that every square lies on the 5 nm drawing grid. On
-Metal2 and Metal3 those gaps take strips instead, of any outline that is at
-least 1 um wide, cut into tiles of 5 um, because squares on a grid filled only a
-third of the room between their routed wires. A strip that still breaks the
-width or spacing rule after the cut is dropped. Strips on Metal4 and Metal5
+Metal2 and Metal3 those gaps take rectangles of fill instead, at least 1 um
+wide and cut into tiles of 5 um, because squares on a grid filled only a third of
+the room between their routed wires. The gaps are cut into convex
+pieces, and only rectangles are drawn, largest first. A rectangle that comes
+within 0.42 um of one already drawn gives up that side, so any two are 0.42 um
+apart along one axis and none touches another at a corner, and a rectangle left
+narrower than 1 um is not drawn. So no fill shape can break the width, spacing
+or transistor rule, whatever gaps the router leaves. Strips of any outline,
+checked after drawing, let one Metal2 width marker (``M2Fil.a1``) through in
+run 35. Such a check misses two parts of a strip that meet only at a corner,
+for one, because their edge pairs have no area and select no strip, while the
+kit's deck counts the corner as a width error. Rectangles on Metal4 and Metal5
 would take those layers over the 60% global maximum. The SRAM
 outlines are kept free of fill on Metal1 to Metal4, the layers that the macros
 use.
 
+
+Flow
+----
+
+The flow runs as stages, each of which saves a database and runs again only
+when the content of its inputs changes: synthesis, floorplan, macros, scan
+replacement, power grid, placement, scan stitching, clock tree, route, ECO,
+finish and GDS. Every OpenROAD session of a stage takes the thread count of
+``NUM_CORES``, and the release runs pin it at 12.
+
+On one machine at one thread count the route stage and the extraction repeat
+exactly. Run 36 routed run 33's clock-tree database again at 12 threads, and
+the global-route and detailed-route databases came out byte for byte equal to
+run 33's, and so did the SPEF extracted from the routed database. Run 35, a
+clean rebuild of run 33's commit whose build is not on the machine of runs 33
+and 36, repeated every figure up to global routing, its repair and the antenna
+repair, and then parted from run 33 in detailed routing (route stage 6,415 s
+against 5,906 s, first extraction -5.340 ns against -5.389 ns of setup). What
+parts them was not found, since a repeat on one machine does not part. From
+detailed routing on, the ECO, the fill and every sign-off figure can therefore
+differ between two runs of one commit, and no stage relies on the figures of an
+earlier run. The ECO stage closes on its own extraction, and its gate stops a
+run that misses (section Timing repair).
 
 Verification
 ------------

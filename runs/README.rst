@@ -45,6 +45,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    32     test hold on run 29 ECO  +0.132       0            +0.044 f  n/a        n/a       60%         r32_test_mode_hold.rst
    33     make signoff, clean      +0.189       0            +0.020 f  0          0          61%         r33_release_run.rst
    34     missing-pixel step       n/a          n/a          n/a       n/a        n/a       n/a         r34_missing_pixel_step.rst
+   35     make signoff, clean      +0.176       0            -0.091    0          1          61%         r35_clean_rebuild_of_release_1_0.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
@@ -84,7 +85,11 @@ extraction of run 29's ECO database after one pass of the test-mode hold
 sessions; its hold figure is the least of shift and capture at fast. Run 33's
 figures are the sign-off command's on the final layout of one ``make signoff``
 from a clean checkout of commit ``f1fe327``; its hold figure is the least of
-every mode at fast (func), and it passes in every mode and corner. Run 21's figures are tree
+every mode at fast (func), and it passes in every mode and corner. Run 35 is
+the same command on a fresh clone with the same RTL, constraints and flow; its
+setup figure is the ECO stage's, and its hold figure is the sign-off's func
+hold at slow at bank 8 (-0.029 ns typical, -0.017 ns fast), and its DRC figure
+is one Metal2 fill width marker. Runs 33 and 35 part at detailed routing. Run 21's figures are tree
 attempt E5's at global route after repair and antenna repair, on run 18's
 placement; its record also gives the ECO's pin-side buffers on run 18's routed
 database. Runs 14, 15, 19, 23, 24, 25, 27, 30 and 34 are bench, proof and hand-off runs

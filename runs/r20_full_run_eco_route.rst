@@ -30,7 +30,8 @@ Stages of the first command
    eco         stopped   GRT-0116 in round 1, see below
    ==========  ========  ===========================================================
 
-The route stage repeated run 18's attempt D exactly: at global route, core
+The route stage repeated run 18's attempt D exactly up to global routing,
+the last step that both ran: at global route, core
 skew 0.696 ns before and 0.671 ns after routed balancing, latest register
 arrival 3.673 ns at slow; setup -0.721 ns before repair, +0.091 ns after it and
 -0.214 ns after antenna repair; hold +0.155 ns slow and +0.082 ns fast; 60% of
@@ -72,8 +73,10 @@ routed in detail.
 What it gave
 ------------
 
-- The route stage of commit ``9073204`` repeats exactly at 12 threads (the same
-  figures as run 18's attempt D).
+- The route stage of commit ``9073204`` repeats at 12 threads up to global
+  routing (the same figures as run 18's attempt D). Attempt D was not routed
+  in detail, so nothing here compares detailed routes, and run 36 showed
+  later that detailed routing does not repeat.
 - The ECO's incremental global route can overflow on this layout, and allowing
   congestion there moves the fault to the antenna round. Repeating with less
   reserve routed each round of the third command.

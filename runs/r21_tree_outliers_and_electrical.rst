@@ -71,7 +71,8 @@ Tree changes, judged at global route
 
 Each attempt ran the tree stage and the route stage to global route with
 ``ROUTE_GLOBAL_ONLY=1`` from run 18's placement, at 3 or 4 threads. Run 20's
-route stage reproduced run 18's attempt D exactly, so D is the baseline.
+route stage reproduced run 18's attempt D exactly up to global routing, so D
+is the baseline.
 
 .. table::
 

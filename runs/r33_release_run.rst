@@ -258,3 +258,8 @@ own check passes, so the design is not signed off by the command's verdict
 while every target of the specification that the sign-off and the own checks
 measure is met. The hand-off views of the release are those that ``make
 handoff`` wrote on this build.
+
+This outcome belongs to run 33's database, not to the commit. A clean rebuild
+of the same commit (run 35) repeated every figure up to global routing and
+then parted at detailed routing, and its ECO stage ended with func hold at
+-0.091 ns at slow, which the sign-off failed. Release 1.0.1 follows from that.

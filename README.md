@@ -26,6 +26,19 @@ than twice the plan's). `signoff run --release` on the same build gives SIGNOFF
 FAIL, on that open row and on the figures of `runs/signoff.csv` that the
 release commit still held from run 26 (runs/r33, section Release bars).
 
+A clean rebuild of the release 1.0 commit (run 35) did not give run 33's
+layout. It parted from run 33 in detailed routing, and its ECO stage ended with
+func hold at -0.091 ns at slow at bank 8's `A_DIN[15]`, a path that the
+electrical session had sped up after the last hold repair. Nothing stopped the
+stage, and the fill script drew one Metal2 shape that the kit's deck marks as
+under 1 um wide. Its sign-off failed on both (runs/r35). The flow now reads
+hold again after every change of the ECO, closes the stage on its own
+extraction with a hold margin of 0.10 ns, gates the stage so that a database
+with any negative slack never reaches finish, and draws its gap fill as
+spaced rectangles (runs/r36). These changes are release 1.0.1 once one `make
+signoff` from a clean checkout of one commit passes with them; that run has
+not been made yet, so release 1.0.1 is not named.
+
 ## Targets
 
 Every figure is from run 33 (runs/r33) unless it names another run.
@@ -78,6 +91,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 | `make handoff` | the hand-off views in `build/flow/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make signoff` | rebuilds everything, runs the full sign-off and, beside it, the project's own checks (`make own-checks`), then `make lvs-shorts` on the sign-off's report |
 | `make lvs-shorts`, `make lvs-shorts-fail` | traces both nets of each short that the sign-off's LVS reports in the drawn layers of the final GDS, and passes only where they are apart and have cuts 0.22 um or closer, which the sign-off's extraction merges; shows it failing on an unexplained short, a drawn bridge, an unread list and a missing report |
+| `make eco-gate-fail` | turns the delay cells in front of the bank inputs of the ECO database into buffers and shows the ECO stage's gate failing on the hold miss |
 | `make clock-picture` | draws the clock nets over the floorplan from the tree stage's database |
 | `make handoff-check`, `make handoff-checks-fail` | reads every hand-off view back; shows each check failing on a damaged view |
 | `make shift-group-report` | the shift-group timing report from the final database |
@@ -99,6 +113,14 @@ repair, with the tree and timing figures in its log, to judge a change there.
 
 `build/` is where every result goes. Each flow stage saves a database and is
 rerun only when the content of its inputs changes.
+
+On one machine at one thread count the route stage repeats byte for byte, and
+so does extraction (runs/r36). Two runs of one commit are not bound to repeat
+from detailed routing on, and runs 33 and 35 parted there, so the ECO, the fill
+and the sign-off's figures can differ between two clean runs of one commit. The
+ECO stage therefore judges its own extraction, and its gate fails the stage on
+any negative setup or hold slack in any mode at any corner (specification,
+section Flow).
 
 ## Layout of the repository
 
@@ -129,6 +151,9 @@ slow), and the ECO's test-mode hold session closes hold in shift and capture
 
 Open, each with its figure in `signoff/pending`:
 
+- Release 1.0.1: the ECO stage's closing rounds and gate and the new gap fill
+  have run on run 33's databases (runs/r36), but not yet in one `make signoff`
+  from a clean checkout, so no commit is named release 1.0.1.
 - Routing, `top_layer` (`tool:`): the item counts the nets between each bond
   pad and its I/O cell, whose pins lie on TopMetal2 in the kit's pad cells,
   and signoff 1.6d still does in run 33. The own check `signal-layers` (every
@@ -174,7 +199,11 @@ Known weaknesses, listed and not closed:
   the held codes.
 - Func hold at fast is +0.020 ns in run 33, at the video outputs against
   `vid_clk` (`vid_lv[3]`), a thin margin for a board whose traces differ from
-  the 10 pF model.
+  the 10 pF model. The ECO's closing rounds now put every endpoint at the
+  0.10 ns hold margin where slow setup allows, and on run 33's ECO database
+  they took func fast hold to +0.100 ns (runs/r36); no release has them yet.
+- What parted run 35 from run 33 in detailed routing is not known. A repeat of
+  the route stage on one machine gave run 33's database byte for byte.
 - The route stage's gate reads the slack of the repair at global route, before
   the antenna repair, whose new routes can detour a crossbar net by several
   nanoseconds (runs 31 and 33, -2.397 ns); the ECO is relied on to repair such

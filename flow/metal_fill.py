@@ -22,6 +22,7 @@ FILL_WIDTH = 1.0
 FILL_SPACE = 0.42
 TILE = 5.0
 CUT = 0.005
+GRID = 0.005
 STRIP_LAYERS = ("Metal2", "Metal3")
 
 layout = pya.Layout()
@@ -77,8 +78,11 @@ def tile_cuts(box):
 # The gaps are split into convex pieces, which are taken largest first. A
 # rectangle within the fill spacing of one already taken gives up that side,
 # so that any two are at least the fill spacing apart along one axis and none
-# touches another at a corner. A rectangle narrower than the fill width after
-# that is not drawn, nor is a slanted piece. A width check of merged strips
+# touches another at a corner. Each piece is first drawn in to the 5 nm
+# drawing grid, since a piece cut beside a 45 degree edge can end off it (34
+# Offgrid markers on Metal3 at the die's corner on run 33's layout). A
+# rectangle narrower than the fill width after that is not drawn, nor is a
+# slanted piece. A width check of merged strips
 # after drawing missed parts of a strip that met only at a corner, whose edge
 # pairs have no area and select nothing, and the kit's deck counts that corner
 # as a width error (M2Fil.a1).
@@ -88,10 +92,15 @@ def fill_rectangles(gaps):
     cell = micron(TILE) + 2 * space
     pieces = []
     dropped = 0
+    grid = micron(GRID)
     for piece in gaps.decompose_convex_to_region(pya.Polygon.PO_any).each():
         box = piece.bbox()
-        if piece.is_box() and box.width() >= width and box.height() >= width:
-            pieces.append([box.left, box.bottom, box.right, box.top])
+        left = -(-box.left // grid) * grid
+        bottom = -(-box.bottom // grid) * grid
+        right = box.right // grid * grid
+        top = box.top // grid * grid
+        if piece.is_box() and right - left >= width and top - bottom >= width:
+            pieces.append([left, bottom, right, top])
         else:
             dropped += 1
     pieces.sort(key=lambda b: (b[2] - b[0]) * (b[3] - b[1]), reverse=True)

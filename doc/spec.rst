@@ -1133,8 +1133,9 @@ wide and cut into tiles of 5 um, because squares on a grid filled only a third o
 the room between their routed wires. The gaps are cut into convex
 pieces, and only rectangles are drawn, largest first. A rectangle that comes
 within 0.42 um of one already drawn gives up that side, so any two are 0.42 um
-apart along one axis and none touches another at a corner, and a rectangle left
-narrower than 1 um is not drawn. So no fill shape can break the width, spacing
+apart along one axis and none touches another at a corner. Each piece is drawn
+in to the 5 nm grid first, since a piece cut beside a 45 degree edge can end
+off it, and a rectangle left narrower than 1 um is not drawn. So no fill shape can break the width, spacing
 or transistor rule, whatever gaps the router leaves. Strips of any outline,
 checked after drawing, let one Metal2 width marker (``M2Fil.a1``) through in
 run 35. Such a check misses two parts of a strip that meet only at a corner,

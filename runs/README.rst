@@ -46,6 +46,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    33     make signoff, clean      +0.189       0            +0.020 f  0          0          61%         r33_release_run.rst
    34     missing-pixel step       n/a          n/a          n/a       n/a        n/a       n/a         r34_missing_pixel_step.rst
    35     make signoff, clean      +0.176       0            -0.091    0          1          61%         r35_clean_rebuild_of_release_1_0.rst
+   36     route again, new ECO     +0.240       0            +0.100 f  0          n/a (c)    61%         r36_repeat_route_and_closing_eco.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
@@ -89,7 +90,13 @@ every mode at fast (func), and it passes in every mode and corner. Run 35 is
 the same command on a fresh clone with the same RTL, constraints and flow; its
 setup figure is the ECO stage's, and its hold figure is the sign-off's func
 hold at slow at bank 8 (-0.029 ns typical, -0.017 ns fast), and its DRC figure
-is one Metal2 fill width marker. Runs 33 and 35 part at detailed routing. Run 21's figures are tree
+is one Metal2 fill width marker. Runs 33 and 35 part at detailed routing.
+Run 36 routed run 33's tree database again, byte for byte equal to run 33's
+route, and ran the changed ECO stage, finish and GDS on it; its figures are
+the ECO gate's on the final extraction, its hold figure the least of every
+mode at fast (shift and capture); (c) its DRC had not ended when it was
+recorded, and the DRC of run 33's layout with the new fill found 34 Offgrid
+markers, fixed since. Run 21's figures are tree
 attempt E5's at global route after repair and antenna repair, on run 18's
 placement; its record also gives the ECO's pin-side buffers on run 18's routed
 database. Runs 14, 15, 19, 23, 24, 25, 27, 30 and 34 are bench, proof and hand-off runs

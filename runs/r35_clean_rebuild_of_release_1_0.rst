@@ -19,23 +19,23 @@ Against run 33
 
 .. table::
 
-   ================================================  =====================  =====================
-   stage                                             run 33                 run 35
-   ================================================  =====================  =====================
-   tree at global route, after routed balancing      0.791 ns, 0.375 ns     0.791 ns, 0.375 ns
-   repair at global route, slow setup and hold       +0.121, +0.124 ns      +0.121, +0.124 ns
-   after antenna repair, slow setup                  -2.397 ns              -2.397 ns
-   route stage                                       5,906 s                6,415 s
-   first extraction of the routed database, setup    -5.389 ns              -5.340 ns
-   ECO round 1                                       304 resized, 31 delay  303 resized, 33 delay
-   ECO round 2                                       40 drivers, 6 resized,  36 drivers, 4 resized,
-                                                     3 delay cells          3 delay cells
-   electrical session                                7 bank pins buffered,  5 bank pins buffered,
-                                                     4 drivers resized      6 drivers resized
-   test-mode hold session                            13 delay cells         12 delay cells
-   end of ECO, func slow setup and hold              +0.189, +0.134 ns      +0.176, -0.091 ns
-   end of ECO, func fast hold                        +0.020 ns              -0.017 ns
-   ================================================  =====================  =====================
+   ================================================  ========================  ========================
+   stage                                             run 33                    run 35
+   ================================================  ========================  ========================
+   tree at global route, after routed balancing      0.791 ns, 0.375 ns        0.791 ns, 0.375 ns
+   repair at global route, slow setup and hold       +0.121, +0.124 ns         +0.121, +0.124 ns
+   after antenna repair, slow setup                  -2.397 ns                 -2.397 ns
+   route stage                                       5,906 s                   6,415 s
+   first extraction of the routed database, setup    -5.389 ns                 -5.340 ns
+   ECO round 1                                       304 resized, 31 delay     303 resized, 33 delay
+   ECO round 2                                       40 drivers, 6 resized,    36 drivers, 4 resized,
+                                                     3 delay cells             3 delay cells
+   electrical session                                7 bank pins buffered,     5 bank pins buffered,
+                                                     4 drivers resized         6 drivers resized
+   test-mode hold session                            13 delay cells            12 delay cells
+   end of ECO, func slow setup and hold              +0.189, +0.134 ns         +0.176, -0.091 ns
+   end of ECO, func fast hold                        +0.020 ns                 -0.017 ns
+   ================================================  ========================  ========================
 
 Everything up to global routing repeated to the picosecond. The detailed-routed
 database did not, and from there the ECO took other steps. The ECO stage

@@ -153,7 +153,11 @@ Open, each with its figure in `signoff/pending`:
 
 - Release 1.0.1: the ECO stage's closing rounds and gate and the new gap fill
   have run on run 33's databases (runs/r36), but not yet in one `make signoff`
-  from a clean checkout, so no commit is named release 1.0.1.
+  from a clean checkout, so no commit is named release 1.0.1. On run 36 every
+  check of the sign-off that had ended passed (slack 60 of 60, LVS 22 of 22),
+  and the DRC had not ended. The sign-off's DRC of run 33's layout with the new
+  fill found 34 Offgrid markers on Metal3 at the die's corner; the script now
+  draws each rectangle in to the grid, and no DRC has run since.
 - Routing, `top_layer` (`tool:`): the item counts the nets between each bond
   pad and its I/O cell, whose pins lie on TopMetal2 in the kit's pad cells,
   and signoff 1.6d still does in run 33. The own check `signal-layers` (every

@@ -27,10 +27,10 @@ saved databases are byte for byte equal to run 33's:
    cmp route.guide <run 33>/route.guide      (no output: equal)
    cmp 5_2_route.odb <run 33>/5_2_route.odb  (no output: equal)
 
-So on this machine at 12 threads the route stage repeats exactly, and the
-parting of run 35 from run 33 in detailed routing does not come from the
-router alone. Run 35's build is not on this machine, and what parts the two
-was not found.
+So on this machine at 12 threads the route stage repeats exactly, and a
+repeat on one machine does not reproduce the parting of run 35 from run 33 in
+detailed routing. Run 35's build is not on this machine, and what parted the
+two was not found.
 
 Extraction repeats: ``extract.tcl`` on run 33's ``5_2_route.odb`` at 2
 threads wrote a SPEF equal to run 33's, written at 12 threads, in every line

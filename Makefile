@@ -30,6 +30,7 @@ include flow/backend.mk
 include scripts/own_checks.mk
 include tb/bench.mk
 include formal/formal.mk
+include eco/eco.mk
 
 # Constraints and taps on the placed database
 early: place

@@ -16,7 +16,8 @@ CHECKS_SPEF_ARGUMENT = $(if $(CHECKS_SPEF),--spef '$(CHECKS_SPEF)')
 CHECKS_TYPICAL_SPEF = $(if $(CHECKS_SPEF),--spef $(subst {corner},typical,$(CHECKS_SPEF)))
 
 # No control output unknown after reset, in the RTL and in the netlist
-CHECK_four-state = $(PYTHON) scripts/four_state_sim.py --work $(CHECKS_BUILD)/four_state
+CHECKS_RTL ?= rtl
+CHECK_four-state = $(PYTHON) scripts/four_state_sim.py --rtl $(CHECKS_RTL) --work $(CHECKS_BUILD)/four_state
 CHECK_four-state-netlist = $(PYTHON) scripts/four_state_sim.py --netlist $(CHECKS_NETLIST) \
   --work $(CHECKS_BUILD)/four_state_netlist
 

@@ -1,0 +1,2 @@
+# Bench runs added by the release 1.1 testbench patch
+dp_clear

@@ -110,3 +110,4 @@ eco-own-checks: eco-src
 	@$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
 
 include eco/timing.mk
+include eco/handoff.mk

@@ -54,27 +54,29 @@ def main():
 
     # Sort every difference
     groups = {"added": [], "removed": [], "resized": [], "moved": [],
-              "fill added": [], "fill removed": [], "fill moved": []}
+              "fill added": [], "fill removed": [], "fill replaced": []}
     for name, (master, x, y, orient) in final.items():
         if name not in start:
             groups["fill added" if is_fill(master) else "added"].append(name)
             continue
         old_master, old_x, old_y, old_orient = start[name]
-        if old_master != master:
+        if is_fill(old_master) or is_fill(master):
+            if (old_master, old_x, old_y, old_orient) != (master, x, y, orient):
+                groups["fill replaced"].append(name)
+        elif old_master != master:
             groups["resized"].append(name)
         elif (old_x, old_y, old_orient) != (x, y, orient):
-            groups["fill moved" if is_fill(master) else "moved"].append(name)
+            groups["moved"].append(name)
     for name, (master, x, y, orient) in start.items():
         if name not in final:
             groups["fill removed" if is_fill(master) else "removed"].append(name)
-    if groups["fill moved"]:
-        sys.exit(f"frozen: {len(groups['fill moved'])} fill cells moved, first {groups['fill moved'][:3]}")
 
     # Write the exceptions
-    # The names are the database's, whose brackets carry a backslash that the
-    # checker does not print, so the backslashes are dropped.
-    names = sorted(set(groups["added"] + groups["removed"] + groups["resized"] + groups["moved"] +
-                       groups["fill removed"]))
+    # The frozen check leaves fill cells out, and fails on an exception that
+    # matches no change, so only logic cells of the start are listed. The
+    # names are the database's, whose brackets carry a backslash that the
+    # checker does not print.
+    names = sorted(set(groups["removed"] + groups["resized"] + groups["moved"]))
     with open(args.toml, "w") as handle:
         handle.write("# Written by eco/frozen.py from the start and final databases\n")
         handle.write("[frozen]\nexcept = [\n")

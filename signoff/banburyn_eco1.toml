@@ -9,7 +9,38 @@ patience = 4
 [frozen]
 start = "build/flow/results/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the ECO adds the clear term's gates, the buffers that split its fanout, delay cells and diodes on free sites among the fill cells, takes out the fill cells under them and the delay cells left without loads on the old reset branch, and sizes cells only where the closing repair needs it"
+reason = "the ECO adds the clear term's gates, the buffers that split its fanout, delay cells and diodes on free sites among the fill cells, and takes out the delay cells left without loads on the old reset branch; the fill cells under the new cells are removed and the gaps refilled, which this check does not count"
+
+# Bounds of the frozen figures
+# The changed cones hold 42 gates: 20 D-pin gates and their 20 inverters and
+# the 2 gates of the clear term. Splitting the clear term's 20 loads takes 3
+# buffers, and the repairs may add at most one cell in front of each of the
+# 20 D pins, so 65 cells at most. Diodes are physical cells and not counted.
+# The old reset branch can lose at most one cell for each of the 20 reset pins
+# that left it. No cell of the start is moved, and sizing is left to the
+# closing repair, at most one cell for each changed pin. About 100 nets change
+# their pins (the 40 changed pins' old and new nets, the new gates' outputs
+# and the reset and clear sources), and routing them may reroute as many
+# neighbours again.
+[[goal]]
+figure = "cells_added"
+max = 65
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
 
 [files]
 synth = "build/eco1/results/1_synth.v"

@@ -6,7 +6,8 @@ Each row below is a case that was shown to fail under the plan, with the fix
 that the specification now carries and the test or run that covers it. Rows R
 are serious and rows M minor. Rows S1 to S4 come from the second review, which
 settled the start, reset and video clock rules, and those rules are now part of
-the specification.
+the specification. Rows E1 to E3 come from the review of the release 1.1 ECO
+plan (specification, section Release 1.1 ECO).
 
 The status column gives the result of each cover and the run that gave it.
 Run 12 was the first ``make signoff`` from a clean checkout, and most rows
@@ -292,3 +293,51 @@ capture (runs/r29).
        in the latency of ``vid_clk``, output setup at the video ports is
        +5.240 ns at slow and output hold +0.063 ns at fast. ``test=video`` as
        for R5.
+   * - E1
+     - The timer leaves preset and clear arcs out by default, so every path that
+       a pad report finds at the video outputs starts at a ``vid_div`` clock
+       pin. The report passes on release 1.0.1, whose outputs are cleared
+       through ``rst_dp_n``, and on an ECO that moves the reset pins without
+       the clear gates.
+     - serious
+     - ``make eco-clear-paths`` enables the preset and clear arcs, first shows
+       that it finds the clear path from ``dp_reset`` through the datapath
+       synchronizer to an asynchronous pin, and then lists the paths from
+       ``dp_reset`` and ``dp_hold`` to the 20 video pads against the 9.16 ns
+       that the window allows. It also times the clear term to the 20 D pins,
+       setup at slow and hold at fast.
+     - ECO timing report, seen failing on release 1.0.1
+     - Run 38: on run 36's database (release 1.0.1) it finds the clear path
+       to all 20 outputs, 14.084 ns at slow, and fails as expected. On the ECO
+       trial database it finds none; the clear term has +5.301 ns of setup at
+       slow and +0.175 ns of hold at fast. Not yet run on a release 1.1 run.
+   * - E2
+     - In zero-delay RTL the engines clear at the write edge, so the video
+       registers load 0 at the next rising ``vid_div`` edge with or without the
+       clear term. A bench run passes on a patch that only moves the reset pins,
+       and a mutant that ties the clear term to 0 survives.
+     - serious
+     - The bench run ``test=dp_clear`` writes ``dp_reset`` and ``dp_hold`` at
+       both phases of ``vid_div`` in mid-line, holds the datapath
+       synchronizer's output high across the next rising ``vid_clk`` edge, and
+       requires every output change to follow a rising ``vid_clk`` edge and the
+       outputs to be 0 from the first one after the write.
+     - patched testbench run (``make eco-bench-fail``); mutants on the patched
+       RTL
+     - It fails on the 1.0 RTL and on the patch without the clear term, in all
+       four cases, and passes on the patched RTL. Holding the synchronizer's
+       output reaches inside the design, which the sign-off's bench may not, so
+       the run is moved to a bench of its own; the mutant run on the patched RTL
+       and the run on the ECO netlist are still to do.
+   * - E3
+     - The 1.0.1 database has a fill cell in every empty site, so legalizing the
+       new gates would move fill cells, and stripping all fill would change tens
+       of thousands of cells.
+     - minor
+     - New cells go only on stretches of fill cells, whose fill cells are
+       removed, and finish fills the gaps left. The frozen check compares with
+       the 1.0.1 database, and the fill cells are counted apart.
+     - ECO sign-off, frozen check
+     - Run 38: frozen passes against run 36's database with 45 cells added, 2
+       removed, 0 moved and 143 nets rerouted. The check leaves fill cells out;
+       81 were removed under new cells and 112 filled the gaps.

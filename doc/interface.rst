@@ -667,17 +667,21 @@ cells in front of their pads in 11.49 ns at slow, within the same bound.
 Datapath reset at the video pads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A datapath reset (``COMMAND.dp_reset`` or ``CONTROL.dp_hold``) clears
-``vid_lv`` and ``vid_data`` asynchronously from the ``core_clk`` edge at which
-the register write takes effect. ``vid_clk`` keeps running. The clear reaches
-the pads up to 13 ns after that ``core_clk`` edge at its pad, so it can fall
-anywhere in a ``vid_clk`` cycle, including the 7.5 ns before a rising edge. The
-outputs sampled at the first rising ``vid_clk`` edge after that write are
-therefore undefined, and the receiver must discard them. From the second rising
-edge on, ``vid_lv`` and ``vid_data`` are low until a line starts.
+In release 1.1 a datapath reset (``COMMAND.dp_reset`` or ``CONTROL.dp_hold``)
+clears ``vid_lv`` and ``vid_data`` synchronously. The outputs go low at the
+first rising ``vid_clk`` edge after the ``core_clk`` edge of the register
+write, and stay low until a line starts. They change
+only just after rising ``vid_clk`` edges, so every sample is valid.
+``vid_clk`` keeps running.
 
-The 13 ns are the longest clear path to a video pad in the final layout of
-run 12 at slow (12.97 ns), with 10 pF on the pads.
+Releases 1.0 and 1.0.1 clear the outputs asynchronously from the ``core_clk``
+edge at which the register write takes effect. The clear reaches the pads up
+to 14.1 ns after that edge (run 38's report of release 1.0.1's layout at slow,
+14.08 ns, and 12.97 ns in run 12), so it can fall anywhere in a ``vid_clk``
+cycle, including the 7.5 ns before a rising edge. With those releases the
+outputs sampled at the first rising ``vid_clk`` edge after the write are
+undefined, and the receiver must discard them. From the second rising edge on,
+``vid_lv`` and ``vid_data`` are low until a line starts.
 
 Link reset
 ~~~~~~~~~~

@@ -788,6 +788,11 @@ so it stays low until both sides are out of reset and the host has set
 ``link_enable``. The stagger code registers are reset by ``rst_n`` only while
 ``test_mode`` is low.
 
+The table holds for releases 1.0 and 1.0.1. In release 1.1 the video output
+registers are reset by ``rst_sys_n`` and cleared at their own ``vid_div`` edge
+while the datapath is held (section Release 1.1 ECO), so ``rst_dp_n`` no longer
+resets them.
+
 
 Scan and shift stagger
 ----------------------
@@ -1168,6 +1173,99 @@ detailed routing on, the ECO, the fill and every sign-off figure can therefore
 differ between two runs of one commit, and no stage relies on the figures of an
 earlier run. The ECO stage closes on its own extraction, and its gate stops a
 run that misses (section Timing repair).
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes the 20 video output registers (``vid_lv`` and the
+functional ``vid_data``) as an ECO on the routed final database of release
+1.0.1. The RTL, testbench, constraints and flow stages of 1.0.1 stay as they
+are, so ``make`` still rebuilds that database, and the change lives in
+``eco/``: the RTL and testbench patches, which ``make eco-src`` applies to a
+copy in ``build/eco1/src``, and the ECO stages.
+
+Function
+~~~~~~~~
+
+The video output registers take ``rst_sys_n`` on their reset pins in place of
+``rst_dp_n``. While ``dp_reset`` (the stretched 32-cycle pulse) or
+``dp_hold`` is set and ``test_mode`` is low, they load 0 at their own
+``vid_div`` edge. The clear term comes from the two ``ctrl_regs`` flops and
+reaches the D pins as an ordinary ``core_clk`` to ``vid_div`` path, timed in
+func mode. ``rst_dp_n`` still resets the engines and the rest of the data
+path, but no longer reaches the video pads. Scan, the chain order and the
+scan ports are unchanged, and the clear term is 0 in the test modes.
+
+Cone copy
+~~~~~~~~~
+
+``make eco-synth`` synthesizes the patched copy with the release's settings,
+and its netlist is the ECO level's synthesis netlist. Both netlists are
+flattened, and ``eco/cones.py`` compares the input pins of every register,
+latch, clock gate, memory and pad by a hash of the logic that drives them,
+with the synthesis buffers taken as wires. A changed pin that
+``eco/changes.txt`` names (the D and reset pins of the video registers) gets
+its new cone copied down to registers, pads and the cells that the RTL
+instantiates, which are matched by name. A changed pin outside that list keeps
+its logic, since resynthesis also restructures logic that the change does not
+touch, and the equivalence check against the patched synthesis must prove it.
+
+``eco/patch.tcl`` creates the copied cells with the prefix ``eco1`` and
+connects each input to the net that carries its source. Where the pin being
+changed already hangs on a net of the source's buffer tree, that net is kept,
+with the delay in front of the pin; otherwise the nearest buffered net with
+room for one more load (the library's fanout limit is 8) is taken. Logic left
+without loads is removed, upstream first, but never a register, memory, pad
+or RTL cell.
+
+Placement and repair
+~~~~~~~~~~~~~~~~~~~~
+
+Every site of the 1.0.1 database holds a cell, so a new or resized cell goes
+on the nearest stretch of fill cells, and only the fill cells under it are
+removed. No other cell moves. Each new cell first moves ten times to the mean
+of the nets around it, so that a chain of new gates spreads between its old
+pins and no weak old driver is left with the long wire. Finish fills the gaps
+that are left.
+
+Timing is predicted as in the main flow's ECO stage: the changed nets are
+routed globally and their estimates replace their old wires in the 1.0.1
+extraction, scaled by 1.12 at slow and 0.88 at fast. Slow setup and fast hold
+are judged in sessions with one corner loaded, because ``vid_div`` is a
+divided clock. Only drivers of changed nets are repaired: a new net over the
+fanout limit has its new loads split behind buffers in groups of seven, a new
+cell over its slew or capacitance limit takes a stronger size, and an old
+driver drives the new loads through a buffer of their own. A changed endpoint
+below the hold margin takes delay cells, capped by its predicted slow setup.
+The changed nets are then routed in detail, and each pin over its antenna
+ratio gets a diode on free sites beside it. The extraction, the closing
+rounds and the gate of the main flow's ECO stage follow, with the same
+margins (section Timing repair), so a failing database never reaches finish.
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+The ECO level's sign-off compares the final database with the 1.0.1 final
+database: ports, pins, pin order, outline, clock tree and placement must be
+unchanged but for the listed exceptions. ``eco/frozen.py`` lists the 1.0.1
+logic cells that the ECO removed, resized or moved, and reports the fill
+cells apart, since the check leaves them out. The bounds of the frozen
+figures follow from the change:
+
+.. table::
+
+   ==================  =====  ==========================================================
+   figure              bound  reason
+   ==================  =====  ==========================================================
+   cells added         65     42 copied gates, 3 split buffers and at most one cell in
+                              front of each of the 20 D pins; diodes are not counted
+   cells removed       20     at most one cell of the old reset branch for each reset
+                              pin that left it
+   cells moved         0      no cell of the start moves
+   cells resized       40     at most one for each changed pin, by the closing repair
+   nets rerouted       200    about 100 nets change their pins, and their routes may
+                              move as many neighbours
+   ==================  =====  ==========================================================
 
 Verification
 ------------

@@ -47,6 +47,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    34     missing-pixel step       n/a          n/a          n/a       n/a        n/a       n/a         r34_missing_pixel_step.rst
    35     make signoff, clean      +0.176       0            -0.091    0          1          61%         r35_clean_rebuild_of_release_1_0.rst
    36     route again, new ECO     +0.240       0            +0.100 f  0          n/a (c)    61%         r36_repeat_route_and_closing_eco.rst
+   38     1.1 ECO trial (run 36)   +0.242       0            +0.100 f  0          n/a        61%         r38_video_reset_eco_trial.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.

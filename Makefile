@@ -52,14 +52,18 @@ check:
 	echo "check: $$passed of $(words $(CHECK_STEPS)) steps passed"; \
 	if [ -n "$$failed" ]; then echo "check: failed:$$failed"; exit 1; fi
 
-# Full sign-off from a clean checkout, and the project's own checks
-# Both always run, side by side, since the sign-off's DRC alone takes about
-# two hours on one core. The own checks read the final extraction at every
-# corner and print their log when the sign-off ends. The LVS stand-in reads
-# the sign-off's report and runs last. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# Full sign-off of both levels from a clean checkout, and the own checks
+# The ECO level starts as soon as the release 1.0.1 final database exists and
+# runs beside that level's sign-off; the sign-offs overlap, since the DRC of
+# each takes about two hours on one core. The own checks read the final
+# extraction at every corner and print their log when the sign-off ends. The
+# LVS stand-in reads the sign-off's report and runs last, and the clear-path
+# report must find release 1.0.1's clear path to the video pads.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv for both levels.
 signoff: cases final
-	@mkdir -p $(CHECKS_BUILD); \
+	@mkdir -p $(CHECKS_BUILD) $(ECO_BUILD)/logs; \
+	$(MAKE) --no-print-directory eco-signoff > $(ECO_BUILD)/logs/eco-signoff.log 2>&1 & \
+	eco=$$!; \
 	$(MAKE) own-checks CHECKS_SPEF=build/flow/results/final.spef > $(CHECKS_BUILD)/own-checks.log 2>&1 & \
 	own=$$!; \
 	status=0; \
@@ -67,6 +71,9 @@ signoff: cases final
 	wait $$own || status=1; \
 	cat $(CHECKS_BUILD)/own-checks.log; \
 	$(MAKE) --no-print-directory lvs-shorts || status=1; \
+	$(MAKE) --no-print-directory eco-clear-paths ECO_CLEAR_LEVEL=1.0.1 || status=1; \
+	wait $$eco || status=1; \
+	cat $(ECO_BUILD)/logs/eco-signoff.log; \
 	exit $$status
 
 clean:

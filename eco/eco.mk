@@ -21,7 +21,7 @@ eco-src:
 
 # Synthesize the patched copy with the release's synthesis settings
 ECO_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(CURDIR)/$(ECO_BUILD)/orfs NUM_CORES=$(NUM_CORES)
+  WORK_HOME=$(CURDIR)/$(ECO_BUILD)/orfs NUM_CORES=$(ECO_CORES)
 ECO_RTL = $(sort $(wildcard $(CURDIR)/$(ECO_SRC)/rtl/*.sv))
 
 eco-synth: eco-src
@@ -31,7 +31,10 @@ eco-synth: eco-src
 
 # Flatten both synthesized netlists for the cone comparison
 ECO_STAGE = FLOW_BUILD=$(ECO_BUILD) $(STAGE)
-ECO_OPENROAD = env FLOW_BUILD=$(ECO_BUILD) $(OPENROAD)
+# The ECO stages run beside the release 1.0.1 sign-off, on threads of their own
+ECO_CORES ?= 4
+ECO_THREADS = openroad -no_init -threads $(ECO_CORES) -exit
+ECO_OPENROAD = env FLOW_BUILD=$(ECO_BUILD) NUM_CORES=$(ECO_CORES) $(ECO_THREADS)
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach m,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
@@ -65,13 +68,13 @@ eco-route: eco-patch
 	@$(ECO_STAGE) eco-route $(ECO_RESULTS)/5_3_eco.odb $(ECO_BUILD)/stamps/eco-patch eco/route.tcl eco/close.tcl \
 	  eco/common.tcl flow/eco_common.tcl flow/eco_close.tcl flow/eco_check.tcl flow/eco_checks.sh flow/extract.tcl \
 	  constraints/shift.sdc constraints/capture.sdc $(FLOW_COMMON) -- \
-	  sh -c 'export FLOW_BUILD=$(ECO_BUILD) ECO_START_SPEF=$(FLOW_RESULTS)/final.spef && \
-	  ECO_SESSION=slow $(OPENROAD) eco/route.tcl && ECO_SESSION=fast $(OPENROAD) eco/route.tcl && \
-	  ECO_SESSION=route $(OPENROAD) eco/route.tcl && EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl && \
+	  sh -c 'export FLOW_BUILD=$(ECO_BUILD) NUM_CORES=$(ECO_CORES) ECO_START_SPEF=$(FLOW_RESULTS)/final.spef && \
+	  ECO_SESSION=slow $(ECO_THREADS) eco/route.tcl && ECO_SESSION=fast $(ECO_THREADS) eco/route.tcl && \
+	  ECO_SESSION=route $(ECO_THREADS) eco/route.tcl && EXTRACT_STAGE=5_3_eco $(ECO_THREADS) flow/extract.tcl && \
 	  for round in $$(seq $(ECO_CLOSE_ROUNDS)); do \
-	    flow/eco_checks.sh && ECO_CLOSE_ROUND=$$round $(OPENROAD) eco/close.tcl || exit 1; \
+	    flow/eco_checks.sh && ECO_CLOSE_ROUND=$$round $(ECO_THREADS) eco/close.tcl || exit 1; \
 	    [ -f $(ECO_BUILD)/reports/eco_close_changed ] || break; \
-	    EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract.tcl || exit 1; \
+	    EXTRACT_STAGE=5_3_eco $(ECO_THREADS) flow/extract.tcl || exit 1; \
 	  done && ECO_GATE=1 flow/eco_checks.sh'
 
 # Refill the gaps, then the final views
@@ -108,6 +111,23 @@ ECO_CHECKS = CHECKS_BUILD=$(ECO_BUILD)/checks CHECKS_ODB=$(ECO_RESULTS)/final.od
 .PHONY: eco-own-checks
 eco-own-checks: eco-src
 	@$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
+
+# Sign off the ECO level with its own checks
+# The LVS stand-in reads this level's report, and the clear-path report must
+# find no clear path to the video pads.
+ECO_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
+.PHONY: eco-signoff
+eco-signoff: eco-final
+	@mkdir -p $(ECO_BUILD)/checks; \
+	$(MAKE) --no-print-directory eco-own-checks > $(ECO_BUILD)/checks/own-checks.log 2>&1 & \
+	own=$$!; \
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || status=1; \
+	cat $(ECO_BUILD)/checks/own-checks.log; \
+	$(MAKE) --no-print-directory lvs-shorts $(ECO_CHECKS) LVS_SHORTS_REPORT=build/signoff/banburyn_eco1/report.json || status=1; \
+	$(MAKE) --no-print-directory eco-clear-paths ECO_CLEAR_LEVEL=1.1 || status=1; \
+	exit $$status
 
 include eco/timing.mk
 include eco/handoff.mk

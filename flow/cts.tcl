@@ -917,8 +917,17 @@ detailed_placement
 # Each macro gets a leaf buffer of its own, a twin of the leaf that clocks the
 # nearest register of the same clock, fed from that leaf's input. The macro is
 # then clocked with its output registers, and no leaf goes over 8 loads.
+# The macros are taken in the order of their names. Sorted as database
+# handles, whose text is a memory address, they came in another order in each
+# process, so the twins took other names and detailed routing parted between
+# two runs of one commit (run 37).
 set twin_count 0
-foreach inst [lsort -unique [lmap entry $sram_clocks {lindex $entry 0}]] {
+set sram_insts [dict create]
+foreach entry $sram_clocks {
+  dict set sram_insts [[lindex $entry 0] getName] [lindex $entry 0]
+}
+foreach sram_name [lsort [dict keys $sram_insts]] {
+  set inst [dict get $sram_insts $sram_name]
   set pins [lsearch -all -inline -index 0 $sram_clocks $inst]
   regexp {clk_g\\?\[([0-3])\\?\]} [[lindex $pins 0 2] getName] -> sram_group
   lassign [center_of $inst] macro_x macro_y

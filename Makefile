@@ -59,11 +59,16 @@ check:
 # extraction at every corner and print their log when the sign-off ends. The
 # LVS stand-in reads the sign-off's report and runs last, and the clear-path
 # report must find release 1.0.1's clear path to the video pads.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv for both levels.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv for both levels, and
+# ECO_LEVEL=0 signs off release 1.0.1 alone.
+ECO_LEVEL ?= 1
 signoff: cases final
 	@mkdir -p $(CHECKS_BUILD) $(ECO_BUILD)/logs; \
-	$(MAKE) --no-print-directory eco-signoff > $(ECO_BUILD)/logs/eco-signoff.log 2>&1 & \
-	eco=$$!; \
+	eco=""; \
+	if [ "$(ECO_LEVEL)" = 1 ]; then \
+	  $(MAKE) --no-print-directory eco-signoff > $(ECO_BUILD)/logs/eco-signoff.log 2>&1 & \
+	  eco=$$!; \
+	fi; \
 	$(MAKE) own-checks CHECKS_SPEF=build/flow/results/final.spef > $(CHECKS_BUILD)/own-checks.log 2>&1 & \
 	own=$$!; \
 	status=0; \
@@ -72,8 +77,10 @@ signoff: cases final
 	cat $(CHECKS_BUILD)/own-checks.log; \
 	$(MAKE) --no-print-directory lvs-shorts || status=1; \
 	$(MAKE) --no-print-directory eco-clear-paths ECO_CLEAR_LEVEL=1.0.1 || status=1; \
-	wait $$eco || status=1; \
-	cat $(ECO_BUILD)/logs/eco-signoff.log; \
+	if [ -n "$$eco" ]; then \
+	  wait $$eco || status=1; \
+	  cat $(ECO_BUILD)/logs/eco-signoff.log; \
+	fi; \
 	exit $$status
 
 clean:

@@ -131,3 +131,4 @@ eco-signoff: eco-final
 
 include eco/timing.mk
 include eco/handoff.mk
+include eco/bench.mk

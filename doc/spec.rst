@@ -1163,16 +1163,24 @@ finish and GDS. Every OpenROAD session of a stage takes the thread count of
 On one machine at one thread count the route stage and the extraction repeat
 exactly. Run 36 routed run 33's clock-tree database again at 12 threads, and
 the global-route and detailed-route databases came out byte for byte equal to
-run 33's, and so did the SPEF extracted from the routed database. Run 35, a
-clean rebuild of run 33's commit whose build is not on the machine of runs 33
-and 36, repeated every figure up to global routing, its repair and the antenna
-repair, and then parted from run 33 in detailed routing (route stage 6,415 s
-against 5,906 s, first extraction -5.340 ns against -5.389 ns of setup). What
-parts them was not found, since a repeat on one machine does not part. From
-detailed routing on, the ECO, the fill and every sign-off figure can therefore
-differ between two runs of one commit, and no stage relies on the figures of an
-earlier run. The ECO stage closes on its own extraction, and its gate stops a
-run that misses (section Timing repair).
+run 33's, and so did the SPEF extracted from the routed database.
+
+Two clean runs of one commit did part, in detailed routing (run 35, and run
+37 on the machine of run 33). Run 37 found the cause in the tree stage: it
+gave each SRAM its leaf buffer in the order of the macros' database handles,
+whose text is a memory address, so another process took them in another order
+and the four buffers ``clkbuf_sram_3``, ``4``, ``12`` and ``13`` took each
+other's names and places. Every figure of the tree and the global route was
+the same, but the detailed router met the renamed nets in another order, and
+run 37's first iteration left 88,082 violations against run 33's 87,553.
+The stage now takes the macros in the order of their names, and two tree
+sessions of separate processes on run 37's stitched database give byte-equal
+databases. A search of the flow's scripts found no other sort of database
+handles. A release
+before that fix can still differ from detailed routing on between two runs,
+so no stage relies on the figures of an earlier run: the ECO stage closes on
+its own extraction, and its gate stops a run that misses (section Timing
+repair).
 
 Release 1.1 ECO
 ---------------

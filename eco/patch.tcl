@@ -178,7 +178,7 @@ puts "ECO: [llength [dict get $plan connections]] pins reconnected"
 # first, and its nets go with it. Registers, memories, pads and the cells that
 # the RTL instantiates are never removed.
 set removed {}
-set pending [lsort -unique $dropped]
+set pending [dict values [dict create {*}[concat {*}[lmap net $dropped {list [$net getName] $net}]]]]
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]

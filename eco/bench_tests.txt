@@ -1,2 +1,1 @@
 # Bench runs added by the release 1.1 testbench patch
-dp_clear

@@ -36,8 +36,22 @@ hold again after every change of the ECO, closes the stage on its own
 extraction with a hold margin of 0.10 ns, gates the stage so that a database
 with any negative slack never reaches finish, and draws its gap fill as
 spaced rectangles (runs/r36). These changes are release 1.0.1 once one `make
-signoff` from a clean checkout of one commit passes with them; that run has
-not been made yet, so release 1.0.1 is not named.
+signoff` from a clean checkout of one commit passes with them. Run 37, from
+commit `05a587a`, was to be that run; it had not ended when this was written,
+so release 1.0.1 is not named (runs/r37). Run 37 found why two clean runs of
+one commit part in detailed routing: the tree stage numbered the SRAMs' leaf
+buffers in the order of the macros' database handles, which differs from
+process to process. It now takes them by name (commit `c7ec4ae`), and release
+1.0.1 is to be a run with that fix, `make signoff ECO_LEVEL=0` for the release
+1.0.1 level alone.
+
+Release 1.1 changes the video outputs after a datapath reset: they clear at
+their own `vid_clk` edge instead of asynchronously, so they never change
+inside the receiver's window. It is built as an ECO on the final database of
+release 1.0.1 (`eco/`, specification section Release 1.1 ECO). The ECO stages
+ran on run 36's database in run 38, where the gate, the frozen check and the
+equivalence check pass and no clear path is left to the video pads; the
+release run of both levels has not been made.
 
 ## Targets
 
@@ -91,6 +105,11 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 | `make handoff` | the hand-off views in `build/flow/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make signoff` | rebuilds everything, runs the full sign-off and, beside it, the project's own checks (`make own-checks`), then `make lvs-shorts` on the sign-off's report |
 | `make lvs-shorts`, `make lvs-shorts-fail` | traces both nets of each short that the sign-off's LVS reports in the drawn layers of the final GDS, and passes only where they are apart and have cuts 0.22 um or closer, which the sign-off's extraction merges; shows it failing on an unexplained short, a drawn bridge, an unread list and a missing report |
+| `make eco-final` | the release 1.1 ECO on the release 1.0.1 final database: patched RTL and synthesis, cone copy, patch, predicted repair, route, closing and gate, finish, GDS and the frozen exceptions (`build/eco1/`) |
+| `make eco-signoff` | the ECO level's sign-off (`signoff/banburyn_eco1.toml`) with its own checks, LVS stand-in and clear-path report; `make signoff` starts it beside release 1.0.1's sign-off |
+| `make eco-clear-paths ECO_CLEAR_LEVEL=1.0.1` or `1.1` | the paths from `dp_reset` and `dp_hold` to the video pads with the timer's preset and clear arcs: on 1.0.1 it must find the clear path over the 9.16 ns that the window allows, on 1.1 none, and it times the clear term to the 20 D pins |
+| `make eco-bench-fail` | the bench run `test=dp_clear` of the testbench patch on the 1.0 RTL and on a patch without the clear term, which must fail, and on the 1.1 RTL, which must pass |
+| `make eco-handoff`, `make eco-handoff-checks-fail` | the release 1.1 hand-off views with an early Liberty view beside each late one, read back; shows each early check failing on a bad copy |
 | `make eco-gate-fail` | turns the delay cells in front of the bank inputs of the ECO database into buffers and shows the ECO stage's gate failing on the hold miss |
 | `make clock-picture` | draws the clock nets over the floorplan from the tree stage's database |
 | `make handoff-check`, `make handoff-checks-fail` | reads every hand-off view back; shows each check failing on a damaged view |
@@ -127,6 +146,7 @@ section Flow).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `banburyn` is the chip with its pads |
+| `eco/` | the release 1.1 ECO: RTL and testbench patches, the cone comparison and the ECO stages |
 | `tb/` | the self-checking chip testbench and simulation models of the delay cells |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the func, shift and capture modes |
@@ -152,12 +172,23 @@ slow), and the ECO's test-mode hold session closes hold in shift and capture
 Open, each with its figure in `signoff/pending`:
 
 - Release 1.0.1: the ECO stage's closing rounds and gate and the new gap fill
-  have run on run 33's databases (runs/r36), but not yet in one `make signoff`
-  from a clean checkout, so no commit is named release 1.0.1. On run 36 every
-  check of the sign-off that had ended passed (slack 60 of 60, LVS 22 of 22),
-  and the DRC had not ended. The sign-off's DRC of run 33's layout with the new
-  fill found 34 Offgrid markers on Metal3 at the die's corner; the script now
-  draws each rectangle in to the grid, and no DRC has run since.
+  have run on run 33's databases (runs/r36), and run 37, one `make signoff`
+  from a clean checkout of `05a587a`, had not ended when this was written
+  (runs/r37). Run 37 found the cause of the parting of clean runs and the tree
+  stage is fixed, so the release run is to be made again with the fix. On run
+  36 every check of the sign-off that had ended passed (slack 60 of 60, LVS 22
+  of 22), and the DRC had not ended. The sign-off's DRC of run 33's layout
+  with the new fill found 34 Offgrid markers on Metal3 at the die's corner;
+  the script now draws each rectangle in to the grid, and no DRC has run
+  since.
+- Release 1.1: the ECO stages ran by hand on run 36's database (runs/r38):
+  the gate passes in every mode and corner, the frozen check passes with 45
+  cells added and 2 removed, the equivalence check passes, and the clear-path
+  report finds no clear path to the video pads (+5.301 ns setup and +0.175 ns
+  hold on the clear term). The release must start from the release 1.0.1
+  run's own database, and the two-level `make signoff` has not run. Of the ECO
+  level's sign-off only frozen, goals and equiv have run, and of its own
+  checks none.
 - Routing, `top_layer` (`tool:`): the item counts the nets between each bond
   pad and its I/O cell, whose pins lie on TopMetal2 in the kit's pad cells,
   and signoff 1.6d still does in run 33. The own check `signal-layers` (every
@@ -185,10 +216,12 @@ Known weaknesses, listed and not closed:
   missing-pixel-proof` still fails. The induction form was never run on the
   four-slot copy, and the proof assumes the specification's word table rather
   than proving it from the position generator (runs/r27, runs/r30, runs/r34).
-- A datapath reset clears the video registers asynchronously, so a reset in
-  the middle of a `vid_clk` cycle can change the outputs inside the 7.5 ns
-  window before the next rising `vid_clk` edge (runs/r14). The interface states
-  it in section Datapath reset at the video pads. Simulation cannot show it.
+- In releases 1.0 and 1.0.1 a datapath reset clears the video registers
+  asynchronously, so a reset in the middle of a `vid_clk` cycle can change the
+  outputs inside the 7.5 ns window before the next rising `vid_clk` edge
+  (runs/r14; 14.08 ns from the write edge to the pads at slow in run 38's
+  report of run 36's layout). The interface states it in section Datapath
+  reset at the video pads. Release 1.1 removes it and is not yet released.
 - Each arc of the hand-off Liberty views holds the latest arrival alone,
   without derates, as `write_timing_model` writes it, and the views launch the
   video outputs at every rising `core_clk` edge, so an integrator needs a
@@ -206,8 +239,28 @@ Known weaknesses, listed and not closed:
   the 10 pF model. The ECO's closing rounds now put every endpoint at the
   0.10 ns hold margin where slow setup allows, and on run 33's ECO database
   they took func fast hold to +0.100 ns (runs/r36); no release has them yet.
-- What parted run 35 from run 33 in detailed routing is not known. A repeat of
-  the route stage on one machine gave run 33's database byte for byte.
+- The sign-off's bench cannot run `test=dp_clear` of release 1.1, because
+  holding off the datapath synchronizer's output reaches inside the design,
+  which the sign-off's bench may not; a bench of its own as the sign-off's
+  extra bench did not build in its mutant run, whose netlist has other names.
+  So the run lives in the wrapper `tb/dp_clear_tb.sv` of the testbench patch
+  and in `make eco-bench-fail`, and a mutant of the clear term is expected to
+  survive the sign-off's mutant run (not yet run on the patched RTL). In the
+  phase where the write falls on a rising `vid_div` edge, the run holds the
+  reset off to 5 ns after the next rising edge, longer than the reset tree
+  does. It accepts an output change up to 3 ns after a rising `vid_clk` edge,
+  and covers neither the `test_mode` gating of the clear term nor a
+  `dp_reset` during `dp_hold`.
+- The clear-path report of release 1.1 searches only from `dp_reset` and
+  `dp_hold`, in func mode at slow and fast, and takes the 9.16 ns from the
+  write edge without `vid_clk`'s own latency.
+- The release 1.1 ECO keeps the logic of 166 pins outside the change that the
+  patched synthesis restructured, and relies on the equivalence check for
+  them (it passed in run 38).
+- The late Liberty views carry no derates, so their input setup arcs are 0.14
+  to 0.26 ns short of the sign-off's at slow; the early views of release 1.1
+  are 0.12 to 0.28 ns pessimistic on the video outputs. The views of releases
+  1.0 and 1.0.1 timed the slow and fast corners with the typical extraction.
 - The route stage's gate reads the slack of the repair at global route, before
   the antenna repair, whose new routes can detour a crossbar net by several
   nanoseconds (runs 31 and 33, -2.397 ns); the ECO is relied on to repair such

@@ -324,11 +324,14 @@ capture (runs/r29).
        outputs to be 0 from the first one after the write.
      - patched testbench run (``make eco-bench-fail``); mutants on the patched
        RTL
-     - It fails on the 1.0 RTL and on the patch without the clear term, in all
-       four cases, and passes on the patched RTL. Holding the synchronizer's
-       output reaches inside the design, which the sign-off's bench may not, so
-       the run is moved to a bench of its own; the mutant run on the patched RTL
-       and the run on the ECO netlist are still to do.
+     - ``make eco-bench-fail``: the run fails on the 1.0 RTL and on the patch
+       without the clear term in all four cases, fails in the main bench
+       without the wrapper ``tb/dp_clear_tb.sv`` that holds the reset off, and
+       passes on the patched RTL. Holding the synchronizer's output reaches
+       inside the design, which the sign-off's bench may not, and as the
+       sign-off's extra bench the wrapper did not build in its mutant run, so
+       the sign-off does not run it. The mutant run on the patched RTL and the
+       run on the ECO netlist are still to do (README, known weaknesses).
    * - E3
      - The 1.0.1 database has a fill cell in every empty site, so legalizing the
        new gates would move fill cells, and stripping all fill would change tens

@@ -47,6 +47,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    34     missing-pixel step       n/a          n/a          n/a       n/a        n/a       n/a         r34_missing_pixel_step.rst
    35     make signoff, clean      +0.176       0            -0.091    0          1          61%         r35_clean_rebuild_of_release_1_0.rst
    36     route again, new ECO     +0.240       0            +0.100 f  0          n/a (c)    61%         r36_repeat_route_and_closing_eco.rst
+   37     make signoff, stopped    -5.394 (d)   n/a          n/a       0          n/a        61%         r37_release_1_0_1_attempt.rst
    38     1.1 ECO trial (run 36)   +0.242       0            +0.100 f  0          n/a        61%         r38_video_reset_eco_trial.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
@@ -97,7 +98,12 @@ route, and ran the changed ECO stage, finish and GDS on it; its figures are
 the ECO gate's on the final extraction, its hold figure the least of every
 mode at fast (shift and capture); (c) its DRC had not ended when it was
 recorded, and the DRC of run 33's layout with the new fill found 34 Offgrid
-markers, fixed since. Run 21's figures are tree
+markers, fixed since. Run 37 is a clean ``make signoff`` of commit
+``05a587a`` stopped at landing; (d) is its first extraction of the routed
+database before the ECO, and it parted from run 33 in detailed routing through
+the numbering of the SRAM leaf buffers, since fixed. Run 38 is the release 1.1
+ECO run by hand on run 36's final database, with the gate's figures on its
+extraction. Run 21's figures are tree
 attempt E5's at global route after repair and antenna repair, on run 18's
 placement; its record also gives the ECO's pin-side buffers on run 18's routed
 database. Runs 14, 15, 19, 23, 24, 25, 27, 30 and 34 are bench, proof and hand-off runs

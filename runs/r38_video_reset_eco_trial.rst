@@ -174,11 +174,72 @@ sign-off's equivalence check of the final netlist against the patched
 synthesis passes (``PASS equiv 6 of 6 items``, 48 s), the 166 restructured
 pins included.
 
+The same stages as make targets
+-------------------------------
+
+``make eco-final`` then ran in the clone of run 36's build, at commit
+``8baea9d``, with every stage of release 1.0.1 up to date by its stamps (a
+stand-in for the stage script compared the stamps and would have stopped at
+any that was not). The ECO stages ran through make for the first time and
+gave the same result: prediction at +0.240 ns, 94 nets routed, 8 diodes, no
+closing repair, and the gate passing in every mode and corner.
+
+.. code-block:: text
+
+   eco-synth: done in 104 s
+   eco-plan: done in 47 s
+   eco-patch: done in 11 s
+   eco-route: done in 2634 s
+   eco-finish: done in 268 s
+   eco-gds: done in 668 s
+   eco-frozen: done in 14 s
+
+It wrote ``build/eco1/frozen.toml`` with the two removed delay cells, which
+the ECO level's configuration includes.
+
+Own checks and the patched copy's sign-off groups
+-------------------------------------------------
+
+Every own check passed on the ECO database of run 38, as on release 1.0.1:
+
+.. code-block:: text
+
+   signal_layers: PASS (78180 signal nets routed on Metal1 to Metal5 only)
+   four_state_sim: PASS          (patched RTL, and the ECO netlist)
+   scan_shift_sim: PASS          (8 chains of 1237 or 1238 flops, stagger code 8)
+   CHECK slow func core_clk_skew       0.523 ns (limit 0.600) PASS
+   CHECK slow func core_clk_insertion  3.378 ns (limit 3.500) PASS
+   CHECK hold_buffer_area 0.66 % of cell area (limit 10.0)
+   CHECK printing VDD drop 0.754 %, VSS 0.672 %; shift VDD 0.712 %, VSS 0.722 % (limit 2.0 %)
+   own-checks: PASS
+
+The sign-off's source groups ran on the patched copy without the wrapper
+bench: lock and design pass, the bench passes 15 of 15 items (its runs took
+118 s in all), coverage passes with 99.32% of lines and 98.24% of branches,
+and mutants pass, 30 of 30 caught (3 proved equivalent) and 19 of 20 control
+mutants, the survivor in ``engine_prefetch.sv`` line 151 (``!need_b`` stuck
+at 0). A mutant of the clear branch in ``video_out`` (a constant bit) was
+caught by ``test=video``; no mutant fell on the clear term in
+``banburyn_core``. With the wrapper listed as the sign-off's extra bench,
+lock, design, bench and coverage passed but the mutant run stopped, because
+it builds every bench on a flattened copy whose nets have generated names:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 406 s
+           error run: the bench does not build: %Error: build/eco1/src/tb/dp_clear_tb.sv:20:22:
+           Can't find definition of 'u_core' in dotted scope/variable: 'bench.dut.u_core'
+
+So the wrapper is not listed, and ``test=dp_clear`` runs only in ``make
+eco-bench-fail`` (40 minutes): it fails on the 1.0 RTL and on the patch
+without the clear term in all four write cases, fails in the main bench
+without the wrapper, and passes on the 1.1 RTL in all four.
+
 What was not run
 ----------------
 
-Only the frozen, goals and equiv checks of the sign-off ran on run 38; the
-rest of the ECO level's sign-off, its DRC and LVS among them, the own checks
-and the bench on the ECO netlist did not. The GDS was written for the
-picture. ``make eco-final`` and the two-level ``make signoff`` have not run as
-make targets; the stages were run by hand with the same commands.
+Of the ECO level's sign-off only frozen, goals, equiv, lock, design, bench,
+coverage and mutants have run; its DRC on run 38's GDS was started late and
+had not ended when this was written, and LVS, gatesim, slack, electrical and
+the rest did not run. ``test=dp_clear`` did not run on the ECO netlist. The
+two-level ``make signoff`` has not run.

@@ -1182,6 +1182,38 @@ so no stage relies on the figures of an earlier run: the ECO stage closes on
 its own extraction, and its gate stops a run that misses (section Timing
 repair).
 
+Release runs
+~~~~~~~~~~~~
+
+A release run is one ``make signoff`` from a clean checkout. Its length is set
+by the chain to the GDS and then by the sign-off's DRC, whose main deck runs
+on one thread (7,040 s in run 33). The other checks of the sign-off and the
+own checks run beside it. The table gives the measured times on 15 cores; run
+33 had the machine to itself, and run 37 shared it with other runs.
+
+.. table::
+
+   ===========================================  ==================  ======================
+   stage                                        measured            run
+   ===========================================  ==================  ======================
+   synthesis to placement                       8 to 16 min         33, 37
+   scan stitching and clock tree                4 to 7 min          33, 37
+   route                                        98 to 193 min       33, 37
+   ECO (closing rounds and gate)                64 to 86 min        33, 36
+   finish and GDS                               10 min              33
+   release 1.0.1 sign-off and own checks        133 min             33
+   ECO stages of release 1.1 (``eco-final``)    62 min              38, beside other runs
+   ECO level's sign-off and own checks          about 135 min       estimate, as run 33's
+   ===========================================  ==================  ======================
+
+With the machine to itself, release 1.0.1 alone (``make signoff ECO_LEVEL=0``)
+takes about 5 h 40 min. Both levels take about 3 h 30 min to the release
+1.0.1 GDS, then 1 h for the ECO stages, which start as soon as the release
+1.0.1 final database exists and run beside its sign-off on ``ECO_CORES``
+threads, then 2 h 15 min for the ECO level's sign-off, which overlaps the end
+of the first: about 6 h 45 min. The two-level run has not been made, and
+these figures are the sum of the stages' measured times.
+
 Release 1.1 ECO
 ---------------
 

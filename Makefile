@@ -40,7 +40,7 @@ floorplan-check: place
 	$(FLOW_CHECK_FLOORPLAN)
 
 # Continuous integration
-CHECK_STEPS := model-selftest bench-check coverage mutants early floorplan-check
+CHECK_STEPS := model-selftest bench-check coverage mutants eco-bench-check early floorplan-check
 
 # Run every step, even after a failure, and count the steps that passed
 check:

@@ -7,7 +7,7 @@ ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_CONFIG := signoff/banburyn_eco1.toml
 
-.PHONY: eco-src eco-synth
+.PHONY: eco-src eco-synth eco-bench-check
 
 # Patch a copy of the RTL and testbench; files whose content is unchanged keep
 # their dates
@@ -17,7 +17,14 @@ eco-src:
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_BUILD)/src.new < $$patch || exit 1; done && \
 	mkdir -p $(ECO_SRC) && rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/ --exclude design.json && \
 	rm -rf $(ECO_BUILD)/src.new && \
-	$(PYTHON) eco/design.py --design design.json --src $(ECO_SRC) --tests eco/bench_tests.txt --out $(ECO_DESIGN)
+	$(PYTHON) eco/design.py --design design.json --src $(ECO_SRC) --tests eco/bench_tests.txt --out $(ECO_DESIGN) && \
+	if [ ! -f $(ECO_BUILD)/frozen.toml ]; then printf '[frozen]\nexcept = []\n' > $(ECO_BUILD)/frozen.toml; fi
+
+# Sign-off groups of the ECO level that need only the patched sources
+# The configuration includes the frozen exceptions that eco-frozen writes, and
+# until then eco-src leaves an empty list in their place.
+eco-bench-check: eco-src cases
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco-bench
 
 # Synthesize the patched copy with the release's synthesis settings
 ECO_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

@@ -98,7 +98,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: model self-test, `signoff run --only lock,design,bench`, mutants, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make check` | the test command: model self-test, `signoff run --only lock,design,bench`, mutants, the ECO level's lock, design and bench on the patched copy, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, macros, scan replacement, power grid, placement (`build/flow/results/`) |
 | `make final` | every flow stage to the filled, seal-ringed GDS (`build/flow/results/final.gds`) |

@@ -187,8 +187,10 @@ Open, each with its figure in `signoff/pending`:
   report finds no clear path to the video pads (+5.301 ns setup and +0.175 ns
   hold on the clear term). The release must start from the release 1.0.1
   run's own database, and the two-level `make signoff` has not run. Of the ECO
-  level's sign-off only frozen, goals and equiv have run, and of its own
-  checks none.
+  level's sign-off only frozen, goals, equiv and the source groups (lock,
+  design, bench, coverage, mutants) have run; its DRC was started on run 38's
+  GDS. Every own check passes on run 38's database. CI runs the ECO level's
+  lock, design and bench (`make eco-bench-check`), not its mutants.
 - Routing, `top_layer` (`tool:`): the item counts the nets between each bond
   pad and its I/O cell, whose pins lie on TopMetal2 in the kit's pad cells,
   and signoff 1.6d still does in run 33. The own check `signal-layers` (every

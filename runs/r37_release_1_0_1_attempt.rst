@@ -68,12 +68,28 @@ ECO and later stages
 --------------------
 
 The ECO stage, with the closing rounds and gate, ran on run 37's routed
-database:
+database, behind the other runs by a lower priority from its first minutes:
 
 .. code-block:: text
 
+   routed, extracted: slew 246, capacitance 169 violations
+     slow setup WNS -5.394 TNS -45.975, hold WNS -1.687 TNS -30.124
    ECO: 363 drivers of slow wires, 307 resized, 27 buffered
    ECO: 53 delay cells in front of 53 pins
+   ECO: round 4 repaired in 686 s
+   ECO electrical: 5 bank pins buffered, 5 drivers resized, 0 buffered
+   ECO electrical: hold -0.105 ns at u_core/g_bank[8].u_bank/macro/macro/A_DIN[15], 1 of 1 delay cells
+   ECO electrical: hold 0.027 ns at u_core/g_bank[4].u_bank/macro/macro/A_DIN[15], 1 of 1 delay cells
+   ECO electrical: hold 0.027 ns at u_core/g_bank[0].u_bank/macro/macro/A_DIN[15], 1 of 1 delay cells
+   ECO electrical: hold 0.067 ns at u_core/g_bank[9].u_bank/macro/macro/A_DIN[13], 1 of 1 delay cells
+   ECO electrical: hold 0.069 ns at u_core/g_bank[9].u_bank/macro/macro/A_DIN[15], 1 of 1 delay cells
+   ECO electrical: hold 0.071 ns at u_core/g_bank[8].u_bank/macro/macro/A_DIN[63], 1 of 1 delay cells
+   ECO electrical: 34 nets to route again
 
-Its end, finish, GDS and the sign-off are given in the section below as far as
-they had come when the work was landed.
+The electrical session's read-back, added after run 35, did its work here:
+the session's sizing took six bank data inputs below the 0.10 ns hold margin,
+the worst bank 8's ``A_DIN[15]`` at -0.105 ns, the very endpoint of run 35's
+miss, and each took a delay cell at its pin before the session routed its
+nets. The stage was still in that session's
+route when the work was landed; the test-mode hold session, the closing
+rounds, the gate, finish, GDS and the sign-off did not run.

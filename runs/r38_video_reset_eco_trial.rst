@@ -235,11 +235,22 @@ eco-bench-fail`` (40 minutes): it fails on the 1.0 RTL and on the patch
 without the clear term in all four write cases, fails in the main bench
 without the wrapper, and passes on the 1.1 RTL in all four.
 
+DRC of the new fill
+-------------------
+
+The sign-off's DRC ran on run 38's GDS, the first with the fill drawn in to
+the 5 nm grid (commit ``0ec4b45``). The density deck, the front-end, wells and
+back-end decks and the five extra decks ended without a marker but the back
+end's 1,034 recommended pad-metal items (``Pad.fR_M2`` to ``Pad.fR_TM2``),
+the same counts as in run 33, whose DRC passed. The 34 Metal3 Offgrid markers
+that run 36 found with the fill before the grid step are gone. The main deck,
+which runs on one thread for about two hours, had not ended when this was
+written.
+
 What was not run
 ----------------
 
 Of the ECO level's sign-off only frozen, goals, equiv, lock, design, bench,
-coverage and mutants have run; its DRC on run 38's GDS was started late and
-had not ended when this was written, and LVS, gatesim, slack, electrical and
-the rest did not run. ``test=dp_clear`` did not run on the ECO netlist. The
+coverage, mutants and all but the main deck of the DRC have run; LVS,
+gatesim, slack, electrical and the rest did not run. ``test=dp_clear`` did not run on the ECO netlist. The
 two-level ``make signoff`` has not run.

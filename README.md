@@ -179,8 +179,9 @@ Open, each with its figure in `signoff/pending`:
   36 every check of the sign-off that had ended passed (slack 60 of 60, LVS 22
   of 22), and the DRC had not ended. The sign-off's DRC of run 33's layout
   with the new fill found 34 Offgrid markers on Metal3 at the die's corner;
-  the script now draws each rectangle in to the grid, and no DRC has run
-  since.
+  the script now draws each rectangle in to the grid, and the sign-off's DRC
+  of run 38's GDS with it found no such marker in any deck but the main one,
+  which had not ended (runs/r38).
 - Release 1.1: the ECO stages ran by hand on run 36's database (runs/r38):
   the gate passes in every mode and corner, the frozen check passes with 45
   cells added and 2 removed, the equivalence check passes, and the clear-path
@@ -188,8 +189,9 @@ Open, each with its figure in `signoff/pending`:
   hold on the clear term). The release must start from the release 1.0.1
   run's own database, and the two-level `make signoff` has not run. Of the ECO
   level's sign-off only frozen, goals, equiv and the source groups (lock,
-  design, bench, coverage, mutants) have run; its DRC was started on run 38's
-  GDS. Every own check passes on run 38's database. CI runs the ECO level's
+  design, bench, coverage, mutants) have run, and its DRC on run 38's GDS,
+  where every deck but the main one ended clean. Every own check passes on
+  run 38's database. CI runs the ECO level's
   lock, design and bench (`make eco-bench-check`), not its mutants.
 - Routing, `top_layer` (`tool:`): the item counts the nets between each bond
   pad and its I/O cell, whose pins lie on TopMetal2 in the kit's pad cells,

@@ -37,8 +37,8 @@ extraction with a hold margin of 0.10 ns, gates the stage so that a database
 with any negative slack never reaches finish, and draws its gap fill as
 spaced rectangles (runs/r36). These changes are release 1.0.1 once one `make
 signoff` from a clean checkout of one commit passes with them. Run 37, from
-commit `05a587a`, was to be that run; it had not ended when this was written,
-so release 1.0.1 is not named (runs/r37). Run 37 found why two clean runs of
+commit `05a587a`, was to be that run; it was stopped in its ECO stage when
+this work was landed, so release 1.0.1 is not named (runs/r37). Run 37 found why two clean runs of
 one commit part in detailed routing: the tree stage numbered the SRAMs' leaf
 buffers in the order of the macros' database handles, which differs from
 process to process. It now takes them by name (commit `c7ec4ae`), and release

@@ -90,6 +90,7 @@ The electrical session's read-back, added after run 35, did its work here:
 the session's sizing took six bank data inputs below the 0.10 ns hold margin,
 the worst bank 8's ``A_DIN[15]`` at -0.105 ns, the very endpoint of run 35's
 miss, and each took a delay cell at its pin before the session routed its
-nets. The stage was still in that session's
-route when the work was landed; the test-mode hold session, the closing
+nets. The test-mode hold session then put 18 delay cells in front of 18 pins
+below the margin in capture at fast (worst -0.046 ns) and routed them with no
+router violation. The stage was there when the work was landed; its closing
 rounds, the gate, finish, GDS and the sign-off did not run.

@@ -255,6 +255,10 @@ Known weaknesses, listed and not closed:
   does. It accepts an output change up to 3 ns after a rising `vid_clk` edge,
   and covers neither the `test_mode` gating of the clear term nor a
   `dp_reset` during `dp_hold`.
+- The sign-off's mutant run on the patched copy of release 1.1 (run 38)
+  caught 30 of 30 mutants and 19 of 20 control mutants; the survivor is in
+  `engine_prefetch.sv` line 151 (`!need_b` stuck at 0), which no better test
+  has answered yet.
 - The clear-path report of release 1.1 searches only from `dp_reset` and
   `dp_hold`, in func mode at slow and fast, and takes the 9.16 ns from the
   write edge without `vid_clk`'s own latency.

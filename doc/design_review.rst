@@ -327,11 +327,16 @@ capture (runs/r29).
      - ``make eco-bench-fail``: the run fails on the 1.0 RTL and on the patch
        without the clear term in all four cases, fails in the main bench
        without the wrapper ``tb/dp_clear_tb.sv`` that holds the reset off, and
-       passes on the patched RTL. Holding the synchronizer's output reaches
-       inside the design, which the sign-off's bench may not, and as the
-       sign-off's extra bench the wrapper did not build in its mutant run, so
-       the sign-off does not run it. The mutant run on the patched RTL and the
-       run on the ECO netlist are still to do (README, known weaknesses).
+       passes on the patched RTL. ``make eco-bench-netlist`` runs the same
+       wrapper on the final netlists of both levels, with the cells' function
+       taken from Liberty: on run 36's netlist (release 1.0.1) it fails in all
+       four cases as the 1.0 RTL does, and on run 38's ECO netlist it passes.
+       Holding the synchronizer's output reaches inside the design, which the
+       sign-off's bench may not, and as the sign-off's extra bench the wrapper
+       did not build in its mutant run, so the sign-off does not run it, and
+       ``make eco-signoff`` runs the netlist check beside it. The patch without
+       the clear term is the mutant that ties the clear term to 0, and
+       ``make eco-bench-fail`` kills it (README, known weaknesses).
    * - E3
      - The 1.0.1 database has a fill cell in every empty site, so legalizing the
        new gates would move fill cells, and stripping all fill would change tens

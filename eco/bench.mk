@@ -13,3 +13,11 @@ ECO_BENCH_FAIL_WORK ?= build/eco_bench_fail
 # hold-off can pass.
 eco-bench-fail:
 	$(PYTHON) eco/check_clear_bench.py --work $(ECO_BENCH_FAIL_WORK) --jobs 2
+
+# Run dp_clear in the wrapper on the final netlists of both levels. It must
+# fail on release 1.0.1, whose video outputs clear when the held-off reset
+# lets go, and pass on release 1.1.
+.PHONY: eco-bench-netlist
+eco-bench-netlist:
+	$(PYTHON) eco/check_clear_bench.py --work $(ECO_BUILD)/bench_netlist --jobs 2 \
+	  --netlist-old $(FLOW_RESULTS)/final.v --netlist-new $(ECO_RESULTS)/final.v

@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -47,6 +48,14 @@ endmodule
 module sg13g2_IOPadIOVdd;
 endmodule
 module sg13g2_IOPadIOVss;
+endmodule
+module bondpad_70x70 (input pad);
+endmodule
+module sg13g2_Corner;
+endmodule
+module sg13g2_Filler400;
+endmodule
+module sg13g2_Filler2000;
 endmodule
 """
 
@@ -101,7 +110,19 @@ def prepare(work, rtl_patch):
     return None
 
 
-def build(work, wrapped, jobs, timeout):
+# Net driven by the datapath reset synchronizer's test bypass in a netlist
+def reset_net(netlist):
+    text = netlist.read_text(errors="replace")
+    match = re.search(r"\\u_core/u_rst_dp/bypass\s*\((.*?)\);", text, re.S)
+    if match is None:
+        return None, f"no instance u_core/u_rst_dp/bypass in {netlist}"
+    pin = re.search(r"\.X\(\s*([A-Za-z_][A-Za-z0-9_$]*)\s*\)", match.group(1))
+    if pin is None:
+        return None, f"the X pin of u_core/u_rst_dp/bypass in {netlist} is not on a plain net name"
+    return pin.group(1), None
+
+
+def build(work, wrapped, jobs, timeout, netlist=None):
     design = json.loads((ROOT / "design.json").read_text())
     pads = work / "pads.v"
     pads.write_text(PADS)
@@ -110,10 +131,31 @@ def build(work, wrapped, jobs, timeout):
 
     # Delay cells of the bench come first, so they replace the kit's
     sources = sorted((work / "tb" / "models").glob("*.v")) + kit_models() + [pads]
-    sources += [work / name for name in design["files"]] + [work / name for name in bench_files]
+    defines = []
+    if netlist is None:
+        sources += [work / name for name in design["files"]]
+    else:
+        net, problem = reset_net(netlist)
+        if problem is not None:
+            return None, problem
+        progress(f"{work.name}: the datapath reset is net {net} of {netlist}")
+        defines = [f"-DDP_RESET_NET=bench.dut.{net}"]
+
+        # Take the cells' function from Liberty, since Verilator does not run
+        # the kit models' sequential primitives; the kit's clock gate model,
+        # which Liberty leaves without a function, comes after and fills in.
+        liberty = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
+        cells = work / "cells.v"
+        status = run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cells}"],
+                     work / "cells.log", 600)
+        if status != 0 or not cells.is_file():
+            return None, f"the cell models were not written from {liberty}, see {work / 'cells.log'}"
+        delay_models = sorted((work / "tb" / "models").glob("*.v"))
+        sources = delay_models + [cells] + sources[len(delay_models):] + [netlist]
+    sources += [work / name for name in bench_files]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
-               "-Wno-SPECIFYIGN", "-DFUNCTIONAL", "-O1", "-j", str(jobs), "--Mdir", work / "obj",
+               "-Wno-SPECIFYIGN", "-DFUNCTIONAL"] + defines + ["-O1", "-j", str(jobs), "--Mdir", work / "obj",
                "--top-module", top, "-o", "bench"] + sources
     progress(f"building {work.name} with top {top}, verilator -j {jobs}")
     started = time.time()
@@ -144,24 +186,42 @@ def main():
     parser.add_argument("--work", default="build/clear_bench")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--netlist-old", type=Path, help="release 1.0.1 final netlist, on which dp_clear must fail")
+    parser.add_argument("--netlist-new", type=Path, help="release 1.1 final netlist, on which dp_clear must pass")
     args = parser.parse_args()
+
+    # The netlists replace the RTL copies when given
+    copies = [copy + (None,) for copy in COPIES]
+    if args.netlist_old or args.netlist_new:
+        if not (args.netlist_old and args.netlist_new):
+            fail("give both --netlist-old and --netlist-new")
+        if shutil.which("yosys") is None:
+            fail("yosys not found")
+        for netlist in (args.netlist_old, args.netlist_new):
+            if not netlist.is_file():
+                fail(f"missing netlist {netlist}")
+        copies = [
+            ("netlist-1.0.1", None, True, PHASES, ["output changes away from a rising vid_clk edge"],
+             args.netlist_old.resolve()),
+            ("netlist-1.1", None, True, None, [], args.netlist_new.resolve()),
+        ]
 
     if shutil.which("verilator") is None:
         fail("verilator not found")
     if shutil.which("patch") is None:
         fail("patch not found")
-    for patch in [BENCH_PATCH] + [copy[1] for copy in COPIES if copy[1] is not None]:
+    for patch in [BENCH_PATCH] + [copy[1] for copy in copies if copy[1] is not None]:
         if not patch.is_file():
             fail(f"missing {patch}")
     work_root = (ROOT / args.work).resolve()
 
     failed = []
-    for name, rtl_patch, wrapped, failing_phases, messages in COPIES:
+    for name, rtl_patch, wrapped, failing_phases, messages, netlist in copies:
         work = work_root / name
         problem = prepare(work, rtl_patch)
         binary = None
         if problem is None:
-            binary, problem = build(work, wrapped, args.jobs, args.timeout)
+            binary, problem = build(work, wrapped, args.jobs, args.timeout, netlist)
         if problem is not None:
             print(f"{name}: {problem}", flush=True)
             failed.append(name)
@@ -204,8 +264,12 @@ def main():
 
     if failed:
         fail("copies not as expected: " + " ".join(failed))
-    print("check_clear_bench: PASS, dp_clear failed on RTL 1.0, on the pins moved without the clear and in the "
-          "main bench without its wrapper, and passed in the wrapper on the release 1.1 RTL", flush=True)
+    if args.netlist_old:
+        print("check_clear_bench: PASS, dp_clear failed on the release 1.0.1 netlist and passed on the release 1.1 "
+              "netlist", flush=True)
+    else:
+        print("check_clear_bench: PASS, dp_clear failed on RTL 1.0, on the pins moved without the clear and in the "
+              "main bench without its wrapper, and passed in the wrapper on the release 1.1 RTL", flush=True)
 
 
 if __name__ == "__main__":

@@ -7,7 +7,7 @@ ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_CONFIG := signoff/banburyn_eco1.toml
 
-.PHONY: eco-src eco-synth eco-bench-check
+.PHONY: eco-src eco-synth eco-bench-check eco-mutants
 
 # Patch a copy of the RTL and testbench; files whose content is unchanged keep
 # their dates
@@ -25,6 +25,9 @@ eco-src:
 # until then eco-src leaves an empty list in their place.
 eco-bench-check: eco-src cases
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco-bench
+
+eco-mutants: eco-src cases
+	signoff run $(ECO_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/eco-mutants
 
 # Synthesize the patched copy with the release's synthesis settings
 ECO_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -120,18 +123,22 @@ eco-own-checks: eco-src
 	@$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
 
 # Sign off the ECO level with its own checks
-# The LVS stand-in reads this level's report, and the clear-path report must
-# find no clear path to the video pads.
+# The LVS stand-in reads this level's report, the clear-path report must find
+# no clear path to the video pads, and dp_clear runs on both final netlists.
 ECO_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 .PHONY: eco-signoff
 eco-signoff: eco-final
 	@mkdir -p $(ECO_BUILD)/checks; \
 	$(MAKE) --no-print-directory eco-own-checks > $(ECO_BUILD)/checks/own-checks.log 2>&1 & \
 	own=$$!; \
+	$(MAKE) --no-print-directory eco-bench-netlist > $(ECO_BUILD)/checks/bench-netlist.log 2>&1 & \
+	netlist=$$!; \
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || status=1; \
 	cat $(ECO_BUILD)/checks/own-checks.log; \
+	wait $$netlist || status=1; \
+	cat $(ECO_BUILD)/checks/bench-netlist.log; \
 	$(MAKE) --no-print-directory lvs-shorts $(ECO_CHECKS) LVS_SHORTS_REPORT=build/signoff/banburyn_eco1/report.json || status=1; \
 	$(MAKE) --no-print-directory eco-clear-paths ECO_CLEAR_LEVEL=1.1 || status=1; \
 	exit $$status

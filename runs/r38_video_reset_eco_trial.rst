@@ -247,10 +247,29 @@ that run 36 found with the fill before the grid step are gone. The main deck,
 which runs on one thread for about two hours, had not ended when this was
 written.
 
+dp_clear on the final netlists
+------------------------------
+
+``make eco-bench-netlist`` later ran the wrapper bench on the final netlists of
+run 36 (the release 1.0.1 stand-in) and of this trial, with the cells'
+function read from the typical Liberty by Yosys, since Verilator does not run
+the kit models' sequential primitives (a first build with the kit models left
+the chip without a printed line). The hold-off forces the net that the
+datapath synchronizer's bypass mux drives (``net9053`` in both netlists).
+Each build took 12 to 13 minutes on two threads and each run under 45 s:
+
+.. code-block:: text
+
+   netlist-1.0.1: dp_reset written on a rising vid_div edge: 3 output changes away from a rising
+     vid_clk edge, first lv 1111 data 000c at 310301.665 ns, 5.000 ns after the last rising vid_clk edge
+   netlist-1.0.1: failed as expected, 4 phases
+   netlist-1.1: passed as expected, 4 phases
+   check_clear_bench: PASS, dp_clear failed on the release 1.0.1 netlist and passed on the release 1.1 netlist
+
 What was not run
 ----------------
 
 Of the ECO level's sign-off only frozen, goals, equiv, lock, design, bench,
 coverage, mutants and all but the main deck of the DRC have run; LVS,
-gatesim, slack, electrical and the rest did not run. ``test=dp_clear`` did not run on the ECO netlist. The
-two-level ``make signoff`` has not run.
+gatesim, slack, electrical and the rest did not run. The two-level ``make
+signoff`` has not run.

@@ -109,6 +109,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 | `make eco-signoff` | the ECO level's sign-off (`signoff/banburyn_eco1.toml`) with its own checks, LVS stand-in and clear-path report; `make signoff` starts it beside release 1.0.1's sign-off |
 | `make eco-clear-paths ECO_CLEAR_LEVEL=1.0.1` or `1.1` | the paths from `dp_reset` and `dp_hold` to the video pads with the timer's preset and clear arcs: on 1.0.1 it must find the clear path over the 9.16 ns that the window allows, on 1.1 none, and it times the clear term to the 20 D pins |
 | `make eco-bench-fail` | the bench run `test=dp_clear` of the testbench patch on the 1.0 RTL and on a patch without the clear term, which must fail, and on the 1.1 RTL, which must pass |
+| `make eco-bench-netlist` | the same run on the final netlists of both levels, with the cells' function taken from Liberty: it must fail on release 1.0.1 and pass on release 1.1; `make eco-signoff` runs it |
 | `make eco-handoff`, `make eco-handoff-checks-fail` | the release 1.1 hand-off views with an early Liberty view beside each late one, read back; shows each early check failing on a bad copy |
 | `make eco-gate-fail` | turns the delay cells in front of the bank inputs of the ECO database into buffers and shows the ECO stage's gate failing on the hold miss |
 | `make clock-picture` | draws the clock nets over the floorplan from the tree stage's database |
@@ -247,18 +248,21 @@ Known weaknesses, listed and not closed:
   holding off the datapath synchronizer's output reaches inside the design,
   which the sign-off's bench may not; a bench of its own as the sign-off's
   extra bench did not build in its mutant run, whose netlist has other names.
-  So the run lives in the wrapper `tb/dp_clear_tb.sv` of the testbench patch
-  and in `make eco-bench-fail`, and a mutant of the clear term is expected to
-  survive the sign-off's mutant run (not yet run on the patched RTL). In the
-  phase where the write falls on a rising `vid_div` edge, the run holds the
-  reset off to 5 ns after the next rising edge, longer than the reset tree
-  does. It accepts an output change up to 3 ns after a rising `vid_clk` edge,
-  and covers neither the `test_mode` gating of the clear term nor a
-  `dp_reset` during `dp_hold`.
+  So the run lives in the wrapper `tb/dp_clear_tb.sv` of the testbench patch,
+  in `make eco-bench-fail` on RTL and in `make eco-bench-netlist` on the final
+  netlists (it passes on run 38's ECO netlist and fails on run 36's), and the
+  sign-off's mutant run on the patched RTL cannot kill a mutant of the clear
+  term. The patch without the clear term, which is the mutant that ties it to
+  0, is killed by `make eco-bench-fail`. In the phase where the write falls on
+  a rising `vid_div` edge, the run holds the reset off to 5 ns after the next
+  rising edge, longer than the reset tree does. It accepts an output change up
+  to 3 ns after a rising `vid_clk` edge, and covers neither the `test_mode`
+  gating of the clear term nor a `dp_reset` during `dp_hold`.
 - The sign-off's mutant run on the patched copy of release 1.1 (run 38)
-  caught 30 of 30 mutants and 19 of 20 control mutants; the survivor is in
-  `engine_prefetch.sv` line 151 (`!need_b` stuck at 0), which no better test
-  has answered yet.
+  caught 30 of 30 mutants and 19 of 20 control mutants. The survivor is
+  release 1.0's walk-done survivor (`engine_prefetch.sv` line 151, `!need_b`
+  stuck at 0), which `make mutant-kill` kills at the engine and the chip bench
+  cannot show (runs/r23).
 - The clear-path report of release 1.1 searches only from `dp_reset` and
   `dp_hold`, in func mode at slow and fast, and takes the 9.16 ns from the
   write edge without `vid_clk`'s own latency.

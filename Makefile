@@ -40,14 +40,37 @@ floorplan-check: place
 	$(FLOW_CHECK_FLOORPLAN)
 
 # Continuous integration
-CHECK_STEPS := model-selftest bench-check coverage mutants eco-bench-check early floorplan-check
+# Three lanes run side by side on threads of their own: the flow to placement,
+# the sign-off groups of release 1.0.1 and those of the release 1.1 patched
+# copy. Each lane runs its steps in order, even after a failure, and every
+# step's log is printed when all have ended.
+CHECK_LANES := flow sources eco
+CHECK_flow := model-selftest early floorplan-check
+CHECK_sources := bench-check coverage mutants
+CHECK_eco := eco-bench-check eco-mutants
+CHECK_STEPS := $(foreach lane,$(CHECK_LANES),$(CHECK_$(lane)))
+CHECK_CORES ?= 5
+CHECK_BUILD := build/check
 
-# Run every step, even after a failure, and count the steps that passed
-check:
-	@passed=0; failed=""; \
+.PHONY: check-lane
+check-lane:
+	@for step in $(CHECK_$(LANE)); do \
+	  start=$$(date +%s); \
+	  echo "check: $$step started"; \
+	  if $(MAKE) --no-print-directory $$step SIGNOFF_CORES=$(CHECK_CORES) > $(CHECK_BUILD)/$$step.log 2>&1; \
+	  then result=pass; else result=FAIL; fi; \
+	  echo "$$step $$result $$(( $$(date +%s) - start ))" >> $(CHECK_BUILD)/results.txt; \
+	  echo "check: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done
+
+check: cases
+	@rm -rf $(CHECK_BUILD) && mkdir -p $(CHECK_BUILD) && touch $(CHECK_BUILD)/results.txt; \
+	for lane in $(CHECK_LANES); do $(MAKE) --no-print-directory check-lane LANE=$$lane & done; \
+	wait; \
+	for step in $(CHECK_STEPS); do echo "== $$step"; cat $(CHECK_BUILD)/$$step.log; done; \
+	passed=0; failed=""; \
 	for step in $(CHECK_STEPS); do \
-	  echo "check: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	  if grep -q "^$$step pass " $(CHECK_BUILD)/results.txt; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
 	done; \
 	echo "check: $$passed of $(words $(CHECK_STEPS)) steps passed"; \
 	if [ -n "$$failed" ]; then echo "check: failed:$$failed"; exit 1; fi

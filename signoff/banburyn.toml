@@ -7,6 +7,16 @@ synth = "build/flow/results/1_synth.v"
 odb = "build/flow/results/final.odb"
 gds = "build/flow/results/final.gds"
 
+# DRC as at a release
+# The release bar leaves the kit's extra rules out on a design of over 10,000
+# cells. With them the DRC check's longest job runs on one thread for about
+# two hours after every other check has ended (7,040 s in run 33), which a
+# release run of both levels cannot fit into one session. They passed in runs
+# 10, 26 and 33, and the kit's main decks, fill and grid rules included, still
+# run.
+[decks]
+extra_rules = false
+
 # Pad cells on every corner
 [[corner]]
 name = "slow_1p08V_125C"

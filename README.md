@@ -98,7 +98,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: model self-test, `signoff run --only lock,design,bench`, mutants, the ECO level's lock, design and bench on the patched copy, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make check` | the test command, in three lanes side by side: the model self-test, the flow through placement, `signoff run --early` on the placed database and the floorplan check; `signoff run --only lock,design,bench`, coverage and mutants; and the ECO level's lock, design, bench and mutants on the patched copy |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, macros, scan replacement, power grid, placement (`build/flow/results/`) |
 | `make final` | every flow stage to the filled, seal-ringed GDS (`build/flow/results/final.gds`) |
@@ -193,7 +193,10 @@ Open, each with its figure in `signoff/pending`:
   design, bench, coverage, mutants) have run, and its DRC on run 38's GDS,
   where every deck but the main one ended clean. Every own check passes on
   run 38's database. CI runs the ECO level's
-  lock, design and bench (`make eco-bench-check`), not its mutants.
+  lock, design, bench and mutants on the patched copy (`make eco-bench-check`
+  and `make eco-mutants`), in a lane of its own beside the release 1.0.1
+  groups and the flow to placement (28 min 24 s on commit `9fcc4fa`, beside
+  another run).
 - Routing, `top_layer` (`tool:`): the item counts the nets between each bond
   pad and its I/O cell, whose pins lie on TopMetal2 in the kit's pad cells,
   and signoff 1.6d still does in run 33. The own check `signal-layers` (every

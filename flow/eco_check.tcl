@@ -141,6 +141,13 @@ set timer_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_v
 if {$read_count != $timer_count} {
   error "ECO check: read $read_count violations from $report, the timer counts $timer_count"
 }
+
+# Add the violations to the closing session's list
+set list [open $list_dir/$check_name.txt a]
+foreach pin $electrical {
+  puts $list "electrical $pin 0"
+}
+close $list
 puts [format "%s %s: %d hold and %d setup endpoints below their margins (%.2f, %.2f ns), %d electrical violations beyond the listed pad pins, list in %s" \
   $check_mode $check_corner $hold_count $setup_count $hold_margin $close_setup_margin [llength $electrical] $list_dir/$check_name.txt]
 

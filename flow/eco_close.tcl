@@ -14,6 +14,7 @@ set delay_per_cell {fast 0.23 slow 0.70}
 set need [dict create]
 set test_room [dict create]
 set setup_misses {}
+set electrical [dict create]
 foreach mode {func shift capture} {
   foreach corner {slow typical fast} {
     set path $reports_dir/eco_check_${mode}_$corner.txt
@@ -41,6 +42,9 @@ foreach mode {func shift capture} {
             dict lappend test_room $pin $slack
           }
         }
+        electrical {
+          dict set electrical $pin 1
+        }
         default {
           error "ECO close: unread line in $path: $line"
         }
@@ -49,8 +53,8 @@ foreach mode {func shift capture} {
     close $file
   }
 }
-puts "ECO close, round $round: [dict size $need] pins below the hold margin, [llength $setup_misses] setup endpoints below [format %.2f $close_setup_margin] ns"
-if {[dict size $need] == 0 && [llength $setup_misses] == 0} {
+puts "ECO close, round $round: [dict size $need] pins below the hold margin, [llength $setup_misses] setup endpoints below [format %.2f $close_setup_margin] ns, [dict size $electrical] pins over a slew or capacitance limit"
+if {[dict size $need] == 0 && [llength $setup_misses] == 0 && [dict size $electrical] == 0} {
   puts "ECO close: nothing to repair, 5_3_eco left as it is"
   exit
 }
@@ -90,6 +94,54 @@ foreach miss $setup_misses {
 }
 if {$func_setup > 0} {
   repair_timing -setup -setup_margin $close_setup_margin -sequence "sizeup"
+  estimate_parasitics -placement
+  read_extracted
+}
+
+# Repair the pins over their slew or capacitance limits
+# Routes of the later sessions can put a pin that the electrical session left
+# just under its limit over it (run 39: an SRAM output at 66 fF against 64 fF
+# at slow). A bank pin gets a buf_4 beside it and a cell's driver the next
+# stronger size, as in the electrical session, and hold is read again below.
+set bank_buffers 0
+set resized 0
+dict for {name flag} $electrical {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "ECO close: listed pin $name is not in the database"
+  }
+  set db_pin [sta::sta_to_db_pin $pin]
+  set inst [$db_pin getInst]
+  lassign [$db_pin getAvgXY] found x y
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    incr bank_buffers
+    set location [eco_beside_bank $inst $x $y]
+    if {[$db_pin getIoType] eq "INPUT"} {
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -location $location \
+        -buffer_name eco_close_routed_${round}_$bank_buffers -net_name eco_close_routed_net_${round}_$bank_buffers
+    } else {
+      insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 -location $location \
+        -buffer_name eco_close_routed_${round}_$bank_buffers -net_name eco_close_routed_net_${round}_$bank_buffers
+    }
+    puts "ECO close: buf_4 beside $name"
+    continue
+  }
+  set driver [expr {[$db_pin getIoType] eq "OUTPUT" ? $db_pin : [[$db_pin getNet] getFirstOutput]}]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE" || [[$driver getInst] isDoNotTouch]} {
+    error "ECO close: $name is over its limit and its driver is not a cell that may change"
+  }
+  set cell [[[$driver getInst] getMaster] getName]
+  set stronger [eco_stronger_cell $cell]
+  if {$stronger eq ""} {
+    error "ECO close: $name is over its limit and its driver $cell has no stronger size"
+  }
+  replace_cell [get_cells [[$driver getInst] getName]] [lindex [get_lib_cells */$stronger] 0]
+  incr resized
+  puts "ECO close: [[$driver getInst] getName] $cell to $stronger"
+}
+if {[dict size $electrical] > 0} {
+  puts "ECO close: $bank_buffers bank pins buffered, $resized drivers resized"
+  eco_legalize
   estimate_parasitics -placement
   read_extracted
 }

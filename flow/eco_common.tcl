@@ -118,6 +118,39 @@ proc eco_changed_nets {} {
   return $changed
 }
 
+# Find a place two rows off a bank's edge
+proc eco_beside_bank {inst x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set box [$inst getBBox]
+  if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+    set y [expr {[$box yMin] - 2 * $row_height}]
+  } else {
+    set y [expr {[$box yMax] + 2 * $row_height}]
+  }
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Find the next stronger size of a cell
+proc eco_stronger_cell {cell} {
+  if {![regexp {^(.*)_([0-9]+)$} $cell -> base drive] || [string match sg13g2_dlygate* $cell]} {
+    return ""
+  }
+  set step [expr {[regexp {^sg13g2_(buf|inv)$} $base] ? 4 : 2}]
+  foreach size {2 4 8 16} {
+    if {$size >= $drive * $step && [get_lib_cells -quiet */${base}_$size] ne ""} {
+      return ${base}_$size
+    }
+  }
+  foreach size {2 4 8 16} {
+    if {$size > $drive && [get_lib_cells -quiet */${base}_$size] ne ""} {
+      return ${base}_$size
+    }
+  }
+  return ""
+}
+
 # Put delay cells in front of one pin
 proc eco_delay_pin {pin cells prefix} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

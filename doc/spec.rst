@@ -705,8 +705,13 @@ routed again (run 32).
 The stage ends on its own extracted result. A checking session for each of
 func, shift and capture at each of the slow, typical and fast corners reads the
 final extraction with one corner loaded, as the sign-off does, and lists every
-endpoint below the hold margin (0.10 ns) or below a setup margin of 0.1 ns. A
-closing session then sizes the drivers of func setup misses, puts delay cells
+endpoint below the hold margin (0.10 ns) or below a setup margin of 0.1 ns, and
+every pin over a slew or capacitance limit other than the listed output pads.
+A closing session then gives each listed bank pin a ``buf_4`` beside it and
+each other listed pin's driver the next stronger size, as the electrical
+session does, since the routes of the later sessions can put a pin that the
+electrical session left just under its limit over it (run 39: an SRAM output
+at 66 fF against 64 fF at slow). It sizes the drivers of func setup misses, puts delay cells
 in front of each listed hold pin (as many as 0.23 ns a cell at fast needs, capped
 by slow setup in func and in each test mode that times the pin), reads func hold
 again on the changed cells and repairs any pin that the change took below the
@@ -1186,33 +1191,42 @@ Release runs
 ~~~~~~~~~~~~
 
 A release run is one ``make signoff`` from a clean checkout. Its length is set
-by the chain to the GDS and then by the sign-off's DRC, whose main deck runs
-on one thread (7,040 s in run 33). The other checks of the sign-off and the
-own checks run beside it. The table gives the measured times on 15 cores; run
-33 had the machine to itself, and run 37 shared it with other runs.
+by the chain to the GDS and then by the sign-off. The table gives the measured
+times on 15 cores. Run 33 had the machine to itself, run 37 shared it with
+other runs, and run 39 shared its route stage with two bench builds and a CI
+run, and its detailed routing took 1.6 times run 33's processor time for each
+iteration. The sign-off's DRC without the extra rules took 2,354 s on run
+38's GDS beside run 39's ECO stage.
 
 .. table::
 
    ===========================================  ==================  ======================
    stage                                        measured            run
    ===========================================  ==================  ======================
-   synthesis to placement                       8 to 16 min         33, 37
-   scan stitching and clock tree                4 to 7 min          33, 37
-   route                                        98 to 193 min       33, 37
-   ECO (closing rounds and gate)                64 to 86 min        33, 36
+   synthesis to placement                       8 to 16 min         33, 37, 39
+   scan stitching and clock tree                4 to 7 min          33, 37, 39
+   route                                        98 to 193 min       33, 37, 39 (155 min)
+   ECO (closing rounds and gate)                64 to 105 min       33, 36, 39
    finish and GDS                               10 min              33
-   release 1.0.1 sign-off and own checks        133 min             33
+   sign-off with the kit's extra DRC rules      133 min             33
+   sign-off without them, own checks beside it  about 45 min        estimate, run 33's LVS
    ECO stages of release 1.1 (``eco-final``)    62 min              38, beside other runs
-   ECO level's sign-off and own checks          about 135 min       estimate, as run 33's
    ===========================================  ==================  ======================
 
-With the machine to itself, release 1.0.1 alone (``make signoff ECO_LEVEL=0``)
-takes about 5 h 40 min. Both levels take about 3 h 30 min to the release
+With the kit's extra rules, the DRC check's longest job ran on one thread for
+7,040 s in run 33 and ended long after every other check, so release 1.0.1
+alone took about 5 h 40 min and both levels about 6 h 45 min, more than a
+session allows. The release bar leaves those rules out on a design of over
+10,000 cells, and both levels' sign-off configurations now do the same. The
+sign-off then ends with its LVS check (2,496 s in run 33). Release 1.0.1 alone
+(``make signoff ECO_LEVEL=0``) takes about 3 h 30 min to the GDS and 45 min
+more, 4 h 15 min in all. Both levels take about 3 h 30 min to the release
 1.0.1 GDS, then 1 h for the ECO stages, which start as soon as the release
 1.0.1 final database exists and run beside its sign-off on ``ECO_CORES``
-threads, then 2 h 15 min for the ECO level's sign-off, which overlaps the end
-of the first: about 6 h 45 min. The two-level run has not been made, and
-these figures are the sum of the stages' measured times.
+threads, then about 45 min for the ECO level's sign-off: about 5 h 15 min.
+These figures are sums of stage times measured with the machine to itself,
+and a run that shares the machine takes longer, so nothing else runs beside a
+release run.
 
 Release 1.1 ECO
 ---------------

@@ -49,6 +49,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    36     route again, new ECO     +0.240       0            +0.100 f  0          n/a (c)    61%         r36_repeat_route_and_closing_eco.rst
    37     make signoff, stopped    -5.394 (d)   n/a          n/a       0          n/a        61%         r37_release_1_0_1_attempt.rst
    38     1.1 ECO trial (run 36)   +0.242       0            +0.100 f  0          n/a        61%         r38_video_reset_eco_trial.rst
+   39     make signoff, gate fail  +0.310       0            +0.101 f  0          n/a        61%         r39_release_1_0_1_second_attempt.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
@@ -103,7 +104,10 @@ markers, fixed since. Run 37 is a clean ``make signoff`` of commit
 database before the ECO, and it parted from run 33 in detailed routing through
 the numbering of the SRAM leaf buffers, since fixed. Run 38 is the release 1.1
 ECO run by hand on run 36's final database, with the gate's figures on its
-extraction. Run 21's figures are tree
+extraction; the sign-off's DRC of its GDS without the extra rules passed. Run
+39 is a clean ``make signoff ECO_LEVEL=0`` of commit ``efb74c5`` whose ECO gate
+failed on one SRAM output over its capacitance limit, with the gate's figures.
+Run 21's figures are tree
 attempt E5's at global route after repair and antenna repair, on run 18's
 placement; its record also gives the ECO's pin-side buffers on run 18's routed
 database. Runs 14, 15, 19, 23, 24, 25, 27, 30 and 34 are bench, proof and hand-off runs

@@ -240,12 +240,23 @@ DRC of the new fill
 
 The sign-off's DRC ran on run 38's GDS, the first with the fill drawn in to
 the 5 nm grid (commit ``0ec4b45``). The density deck, the front-end, wells and
-back-end decks and the five extra decks ended without a marker but the back
+back-end decks and five of the six jobs of the extra rules ended without a marker but the back
 end's 1,034 recommended pad-metal items (``Pad.fR_M2`` to ``Pad.fR_TM2``),
 the same counts as in run 33, whose DRC passed. The 34 Metal3 Offgrid markers
-that run 36 found with the fill before the grid step are gone. The main deck,
-which runs on one thread for about two hours, had not ended when this was
-written.
+that run 36 found with the fill before the grid step are gone. The sixth job
+of the extra rules, the kit's maximal rule set on one thread for about two
+hours, had not ended when this was written.
+
+Later, with the sign-off configurations changed to leave the extra rules out
+as at a release, the ECO level's DRC ran again on the same GDS (``signoff run
+signoff/banburyn_eco1.toml --only drc -j 8``, beside run 39's ECO stage) and
+passed in 2,354 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2354 s
+         note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+         note: not counted: 1034 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
 
 dp_clear on the final netlists
 ------------------------------
@@ -270,6 +281,6 @@ What was not run
 ----------------
 
 Of the ECO level's sign-off only frozen, goals, equiv, lock, design, bench,
-coverage, mutants and all but the main deck of the DRC have run; LVS,
+coverage, mutants and the DRC (without the extra rules) have run; LVS,
 gatesim, slack, electrical and the rest did not run. The two-level ``make
 signoff`` has not run.

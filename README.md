@@ -36,14 +36,23 @@ hold again after every change of the ECO, closes the stage on its own
 extraction with a hold margin of 0.10 ns, gates the stage so that a database
 with any negative slack never reaches finish, and draws its gap fill as
 spaced rectangles (runs/r36). These changes are release 1.0.1 once one `make
-signoff` from a clean checkout of one commit passes with them. Run 37, from
-commit `05a587a`, was to be that run; it was stopped in its ECO stage when
-this work was landed, so release 1.0.1 is not named (runs/r37). Run 37 found why two clean runs of
-one commit part in detailed routing: the tree stage numbered the SRAMs' leaf
-buffers in the order of the macros' database handles, which differs from
-process to process. It now takes them by name (commit `c7ec4ae`), and release
-1.0.1 is to be a run with that fix, `make signoff ECO_LEVEL=0` for the release
-1.0.1 level alone.
+signoff` from a clean checkout of one commit passes with them. Run 37 found why
+two clean runs of one commit part in detailed routing: the tree stage numbered
+the SRAMs' leaf buffers in the order of the macros' database handles, which
+differs from process to process, and it now takes them by name (commit
+`c7ec4ae`, runs/r37). Runs 37 and 39 were each to be release 1.0.1. Run 37
+shared the machine with other work and did not end inside its session. Run 39
+(commit `efb74c5`) ended its ECO stage with every slack at or above its margin
+(func hold +0.268 ns at slow and +0.101 ns at fast), but bank 10's `A_DOUT[9]`
+at 66 fF against its 64 fF limit at slow, a pin that the routes after the
+electrical session had put over it, and the stage's gate failed it, so nothing
+reached finish (runs/r39). The closing session now repairs such pins too.
+The sign-off's DRC with the kit's extra rules ran about two hours after every
+other check in run 33. The release bar leaves those rules out on a design of
+this size, and both levels' sign-off configurations now do too, so release
+1.0.1 alone takes about 4 h 15 min by the stage times measured with the
+machine to itself (specification, section Release runs). Release 1.0.1 is not
+named yet.
 
 Release 1.1 changes the video outputs after a datapath reset: they clear at
 their own `vid_clk` edge instead of asynchronously, so they never change
@@ -173,16 +182,16 @@ slow), and the ECO's test-mode hold session closes hold in shift and capture
 Open, each with its figure in `signoff/pending`:
 
 - Release 1.0.1: the ECO stage's closing rounds and gate and the new gap fill
-  have run on run 33's databases (runs/r36), and run 37, one `make signoff`
-  from a clean checkout of `05a587a`, had not ended when this was written
-  (runs/r37). Run 37 found the cause of the parting of clean runs and the tree
-  stage is fixed, so the release run is to be made again with the fix. On run
-  36 every check of the sign-off that had ended passed (slack 60 of 60, LVS 22
-  of 22), and the DRC had not ended. The sign-off's DRC of run 33's layout
-  with the new fill found 34 Offgrid markers on Metal3 at the die's corner;
-  the script now draws each rectangle in to the grid, and the sign-off's DRC
-  of run 38's GDS with it found no such marker in any deck but the main one,
-  which had not ended (runs/r38).
+  have run on run 33's databases (runs/r36) and in run 39, one `make
+  signoff ECO_LEVEL=0` from a clean checkout of `efb74c5`, whose gate failed
+  on one SRAM output over its capacitance limit (runs/r39). On run 36 every check of the
+  sign-off that had ended passed (slack 60 of 60, LVS 22 of 22). The
+  sign-off's DRC of run 33's layout with the new fill found 34 Offgrid
+  markers on Metal3 at the die's corner; the script now draws each rectangle
+  in to the grid, and the sign-off's DRC of run 38's GDS with it found no such
+  marker in any deck but the extra rules' longest, which had not ended
+  (runs/r38). The release run is still to be made, now without the extra
+  rules, as at a release.
 - Release 1.1: the ECO stages ran by hand on run 36's database (runs/r38):
   the gate passes in every mode and corner, the frozen check passes with 45
   cells added and 2 removed, the equivalence check passes, and the clear-path

@@ -134,12 +134,31 @@ database, in run 39's clone with the three changed scripts
 
 The new buffer sped up one path below the hold margin, and the hold read
 that follows every change put a delay cell in front of it. The two rounds and
-the gate took 20 minutes. Finish, GDS and the sign-off were not run on the
-repaired database, and the change has not been through a ``make signoff``.
+the gate took 20 minutes. The finish session then ran by hand on the repaired
+database (3.5 minutes), and the sign-off's timing groups on the result:
+
+.. code-block:: text
+
+   signoff run signoff/banburyn.toml --only slack,electrical,clocks -j 10 --out build/signoff/r40-timing
+   PASS  electrical   28 of 28 items passed, 410 s
+   PASS  slack        60 of 60 items passed, 411 s
+   PASS  clocks       21 of 21 items passed, 602 s
+   figures: period_ns=8.33 setup_slack_ns=0.30982 hold_slack_ns=0.10085
+   SIGNOFF PARTIAL banburyn (not signed off): 3 passed; not run: ...
+
+.. figure:: images/final_r39.png
+   :width: 100%
+
+   Run 39's database after the closing repair and the finish session (DEF of
+   the final database).
+
+The GDS, the rest of the sign-off and the own checks were not run on it, and
+the change has not been through a ``make signoff``.
 
 What was not run
 ----------------
 
-Finish, GDS, the sign-off, the own checks and the hand-off did not run on
-this run. No second run of ``efb74c5`` has been made, so whether two clean
+Finish, GDS, the sign-off, the own checks and the hand-off did not run in
+the make run; only the finish session and the three timing groups above ran
+by hand after the repair. No second run of ``efb74c5`` has been made, so whether two clean
 runs of one commit now repeat from detailed routing on is not known.

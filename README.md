@@ -46,7 +46,10 @@ shared the machine with other work and did not end inside its session. Run 39
 (func hold +0.268 ns at slow and +0.101 ns at fast), but bank 10's `A_DOUT[9]`
 at 66 fF against its 64 fF limit at slow, a pin that the routes after the
 electrical session had put over it, and the stage's gate failed it, so nothing
-reached finish (runs/r39). The closing session now repairs such pins too.
+reached finish (runs/r39). The closing session now repairs such pins too. On
+run 39's database it buffered the pin and the gate passed, and after the finish
+session the sign-off's slack, electrical and clocks checks passed (setup
++0.310 ns, hold +0.101 ns); the change has not been through a `make signoff`.
 The sign-off's DRC with the kit's extra rules ran about two hours after every
 other check in run 33. The release bar leaves those rules out on a design of
 this size, and both levels' sign-off configurations now do too, so release

@@ -207,8 +207,8 @@ Open, each with its figure in `signoff/pending`:
   run 38's database. CI runs the ECO level's
   lock, design, bench and mutants on the patched copy (`make eco-bench-check`
   and `make eco-mutants`), in a lane of its own beside the release 1.0.1
-  groups and the flow to placement (28 min 24 s on commit `9fcc4fa`, beside
-  another run).
+  groups and the flow to placement (21 min 59 s on commit `e9e903b` with the
+  machine to itself).
 - Routing, `top_layer` (`tool:`): the item counts the nets between each bond
   pad and its I/O cell, whose pins lie on TopMetal2 in the kit's pad cells,
   and signoff 1.6d still does in run 33. The own check `signal-layers` (every

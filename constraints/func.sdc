@@ -4,6 +4,9 @@ source constraints/board.sdc
 
 # Mode
 # Functional mode selects core_clk and img_clk and keeps every scan flop on its D input.
+# scan_en reaches the scan flops and clock gates only through its AND with
+# test_mode (u_core/u_scan_enable), so the case on scan_en holds by construction
+# whatever the pad does.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -67,8 +70,8 @@ set_max_delay 8.33 -ignore_clock_latency -to [get_ports {spi_miso irq}]
 
 # Scan chain heads
 # After stitching, img_data[0..7] also reach the SCD pin of each chain's first
-# flop. SCD is sampled only while scan_en is 1, which never holds in this mode,
-# but the timer does not prune the arc by SCE. Those pins get one test period
+# flop. SCD is sampled only while SCE is 1, which test_mode at 0 rules out in
+# this mode, but the timer does not prune the arc by SCE. Those pins get one test period
 # instead of the link's core period. Before stitching there are no such pins.
 set chain_heads {}
 foreach bit {0 1 2 3 4 5 6 7} {

@@ -15,10 +15,15 @@ set twins {
 }
 
 # Find the scan enable
-# It is the core side of the scan_en pad, which also drives the clock gates' SCE.
-set scan_enable [[[$block findInst pad_scan_en] findITerm p2c] getNet]
+# It is the output of the gate that qualifies scan_en with test_mode, which
+# also drives the clock gates' SCE.
+set scan_gate [$block findInst u_core/u_scan_enable]
+if {$scan_gate eq "NULL"} {
+  error "no scan enable gate u_core/u_scan_enable"
+}
+set scan_enable [[$scan_gate findITerm X] getNet]
 if {$scan_enable eq "NULL"} {
-  error "pad_scan_en/p2c drives no net"
+  error "u_core/u_scan_enable/X drives no net"
 }
 puts "scan enable net: [$scan_enable getName]"
 

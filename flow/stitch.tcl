@@ -120,32 +120,65 @@ foreach name $plain_left {
 puts "plain flops kept out of the chains: [llength $plain_left]"
 
 # Check the scan enable
-# Every SCE pin must reach the scan_en pad through buffers only.
-set scan_enable [[[$block findInst pad_scan_en] findITerm p2c] getNet]
-set enable_nets [list $scan_enable]
-set index 0
-while {$index < [llength $enable_nets]} {
-  foreach iterm [[lindex $enable_nets $index] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL" && $output ni $enable_nets} {
-        lappend enable_nets $output
+# Every scan flop's and clock gate's SCE must reach the gate that qualifies
+# scan_en with test_mode through buffers only, and the gate's inputs must reach
+# the two pads the same way. The stagger gates alone have SCE tied low.
+proc buffer_tree {net} {
+  set nets [list $net]
+  set index 0
+  while {$index < [llength $nets]} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && $output ni $nets} {
+          lappend nets $output
+        }
       }
     }
+    incr index
   }
-  incr index
+  return $nets
 }
+
+set scan_gate [$block findInst u_core/u_scan_enable]
+if {$scan_gate eq "NULL"} {
+  error "no scan enable gate u_core/u_scan_enable"
+}
+foreach {pin pad} {A pad_scan_en B pad_test_mode} {
+  set pad_tree [buffer_tree [[[$block findInst $pad] findITerm p2c] getNet]]
+  if {[[$scan_gate findITerm $pin] getNet] ni $pad_tree} {
+    error "u_core/u_scan_enable/$pin is not on the $pad tree"
+  }
+}
+set enable_nets [buffer_tree [[$scan_gate findITerm X] getNet]]
 set off_enable 0
+set gates 0
+set tied 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters && [[$inst findITerm SCE] getNet] ni $enable_nets} {
-    incr off_enable
+  set master [[$inst getMaster] getName]
+  if {$master in $scan_masters} {
+    if {[[$inst findITerm SCE] getNet] ni $enable_nets} {
+      incr off_enable
+    }
+  } elseif {[string match sg13g2_slgcp_* $master]} {
+    set net [[$inst findITerm SCE] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+    if {$net in $enable_nets} {
+      incr gates
+    } elseif {[string match *stagger* [$inst getName]] && $driver ne "NULL" &&
+              [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      incr tied
+    } else {
+      puts "clock gate [plain_name $inst] has SCE off the scan enable tree"
+      incr off_enable
+    }
   }
 }
 if {$off_enable > 0} {
-  error "$off_enable scan flops have SCE off the scan_en tree"
+  error "$off_enable scan flops or clock gates have SCE off the scan enable tree"
 }
-puts "every SCE pin is on the scan_en tree ([llength $enable_nets] nets)"
+puts "every SCE pin is on the scan enable tree ([llength $enable_nets] nets, $gates clock gates, $tied stagger gates tied low)"
 
 # Length of every chain in every group
 # Each group is spread over the chains as evenly as it divides, and the

@@ -25,6 +25,17 @@ module banburyn_core #(
   output logic        irq
 );
 
+  // Qualify scan enable with test_mode
+  // Every clock gate's SCE and every scan flop's SE take this net, so scan_en
+  // does nothing while test_mode is low.
+  logic scan_enable;
+
+  sg13g2_and2_1 u_scan_enable (
+    .A (scan_en),
+    .B (test_mode),
+    .X (scan_enable)
+  );
+
   // clocks
   logic [3:0] clk_g;
   logic       img_clk_int;
@@ -41,7 +52,7 @@ module banburyn_core #(
     .img_clk     (img_clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
-    .scan_en     (scan_en),
+    .scan_en     (scan_enable),
     .clk_g       (clk_g),
     .img_clk_int (img_clk_int),
     .vid_div_clk (vid_div_clk),
@@ -85,9 +96,19 @@ module banburyn_core #(
   logic rst_fifo_rd_n;
   logic rst_link_n;
 
+  logic mbist_hold;
+  logic datapath_clear;
+
   // Ignore the control resets in test modes, where their registers shift scan data
-  assign dp_reset_raw_n = rst_n & (test_mode | ~(dp_reset | dp_hold));
+  // The datapath stays in reset until an aborted MBIST has left the BIST ports,
+  // because the macros ignore their functional ports while A_BIST_EN is high.
+  assign dp_reset_raw_n = rst_n & (test_mode | ~(dp_reset | dp_hold | mbist_hold));
   assign link_reset_raw_n = rst_n & (test_mode | ~(dp_reset | dp_hold | link_reset));
+
+  // Mask datapath outputs while its reset asserts
+  // Registers outside rst_dp_n take datapath outputs only through this term,
+  // because the reset clears their sources at a time that is not timed.
+  assign datapath_clear = ~test_mode & (dp_reset | dp_hold);
 
   reset_sync u_rst_dp (
     .clk       (clk_g[0]),
@@ -238,7 +259,7 @@ module banburyn_core #(
       .rd_en       (bank_rd_en[k]),
       .rd_addr     (bank_rd_addr[k]),
       .rd_data     (bank_rd_data[k]),
-      .func_enable (~mbist_busy),
+      .func_enable (~(mbist_busy | datapath_clear)),
       .bist_en     (bist_en),
       .bist_men    (bist_men),
       .bist_wen    (bist_wen),
@@ -373,7 +394,8 @@ module banburyn_core #(
 
   video_out u_video_out (
     .vid_clk_div (vid_div_clk),
-    .rst_n       (rst_dp_n),
+    .rst_n       (rst_sys_n),
+    .clear       (datapath_clear),
     .lv          (engine_lv),
     .symbol      (engine_symbol),
     .vid_lv      (vid_lv),
@@ -428,7 +450,8 @@ module banburyn_core #(
     .clk         (clk_g[0]),
     .rst_n       (rst_dp_n),
     .mem_rst_n   (rst_sys_n),
-    .scan_en     (scan_en),
+    .func_enable (~datapath_clear),
+    .scan_en     (scan_enable),
     .test_mode   (test_mode),
     .ev_valid    (ev_valid),
     .ev_sensor   (ev_sensor),
@@ -477,12 +500,13 @@ module banburyn_core #(
   ) u_mbist (
     .clk           (clk_g[1]),
     .rst_n         (rst_sys_n),
-    .scan_en       (scan_en),
+    .scan_en       (scan_enable),
     .start         (mbist_start),
     .dp_hold       (dp_hold),
     .link_ready    (link_ready),
     .refused       (mbist_refused),
     .busy          (mbist_busy),
+    .hold          (mbist_hold),
     .done          (mbist_done),
     .pass          (mbist_pass),
     .fail          (mbist_fail),
@@ -521,7 +545,8 @@ module banburyn_core #(
   ctrl_regs u_ctrl_regs (
     .clk                  (clk_g[0]),
     .rst_n                (rst_sys_n),
-    .scan_en              (scan_en),
+    .scan_en              (scan_enable),
+    .datapath_clear       (datapath_clear),
     .reg_addr             (reg_addr),
     .reg_write            (reg_write),
     .reg_wdata            (reg_wdata),

@@ -4,6 +4,7 @@ module ctrl_regs (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
+  input  logic                   datapath_clear,
   input  logic [6:0]             reg_addr,
   input  logic                   reg_write,
   input  logic [31:0]            reg_wdata,
@@ -87,6 +88,7 @@ module ctrl_regs (
   logic        image_done_seen;
   logic [FLAG_BITS-1:0] flags;
   logic [FLAG_BITS-1:0] flag_set;
+  logic [FLAG_BITS-2:0] datapath_flags;
   logic [FLAG_BITS-1:0] clear_request;
   logic [FLAG_BITS-1:0] clear_now;
   logic [FLAG_BITS-1:0] irq_mask;
@@ -136,7 +138,7 @@ module ctrl_regs (
   assign word_write[1] = reg_write & (reg_addr == ADDR_LAMBDA);
   assign word_write[2] = reg_write & (reg_addr == ADDR_INV_LAMBDA);
   assign word_write[3] = reg_write & (reg_addr == ADDR_COV_INIT);
-  assign word_write[4] = coef_done;
+  assign word_write[4] = coef_done & ~datapath_clear;
 
   // Open every gate while reset is asserted, so that the registers behind it
   // see clock edges in reset even when the reset was already low at power-up.
@@ -318,6 +320,8 @@ module ctrl_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       image_done_seen <= 1'b0;
+    end else if (datapath_clear) begin
+      image_done_seen <= 1'b0;
     end else if (image_done) begin
       image_done_seen <= 1'b1;
     end else if (print_start || dp_reset || dp_hold) begin
@@ -329,7 +333,9 @@ module ctrl_regs (
   // The units keep their own sticky copies. A write of ones first clears the units,
   // and the bits here clear one cycle later, when the units' outputs show the result.
   assign write_flags = reg_write & (reg_addr == ADDR_FLAGS);
-  assign flag_set = {mbist_refused, est_reinit_flag, mark_overflow_flag, early_bd_flag, range_flag, underrun_flag};
+  // The datapath's flags are masked while its reset clears them.
+  assign datapath_flags = {est_reinit_flag, mark_overflow_flag, early_bd_flag, range_flag, underrun_flag};
+  assign flag_set = {mbist_refused, datapath_flags & ~{(FLAG_BITS - 1){datapath_clear}}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -44,7 +44,9 @@ module line_writer #(
   end
 
   assign start_line = !active & ({1'b0, writer_line} <= line_limit);
-  assign pop        = active & !fifo_empty;
+  // Pop nothing while the link reset clears the FIFO read side, whose empty
+  // flag and head word then change at a time that is not timed
+  assign pop        = active & !fifo_empty & !link_rewind;
   assign last_pop   = pop & (word == 9'(LAST_WORD));
   assign fifo_pop   = pop;
 
@@ -87,7 +89,9 @@ module line_writer #(
         bank_wr_en[k] <= pop & (bank == 4'(k));
       end
       bank_wr_addr <= word;
-      bank_wr_data <= fifo_data;
+      if (pop) begin
+        bank_wr_data <= fifo_data;
+      end
       last_write   <= last_pop;
     end
   end

@@ -11,6 +11,7 @@ module mbist #(
   input  logic                        link_ready,
   output logic                        refused,
   output logic                        busy,
+  output logic                        hold,
   output logic                        done,
   output logic                        pass,
   output logic [13:0]                 fail,
@@ -233,6 +234,17 @@ module mbist #(
   end
 
   assign busy = (state != IDLE);
+
+  // Hold the datapath reset for the whole run
+  // This comes from a register so that the asynchronous reset input sees no
+  // glitch while the state changes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= awake;
+    end
+  end
 
   // Report the result
   always_ff @(posedge clk or negedge rst_n) begin

@@ -4,6 +4,7 @@ module rls_estimator (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  mem_rst_n,
+  input  logic                  func_enable,
   input  logic                  scan_en,
   input  logic                  test_mode,
 
@@ -105,7 +106,7 @@ module rls_estimator (
 
   sram_512x32 u_sram (
     .clk       (clk),
-    .men       (men_q),
+    .men       (men_q & func_enable),
     .wen       (wen_q),
     .ren       (ren_q),
     .addr      (addr_q),
@@ -129,7 +130,7 @@ module rls_estimator (
       if (bist_en) begin
         read_sampled_q <= bist_men & bist_ren & ~test_mode;
       end else begin
-        read_sampled_q <= men_q & ren_q & ~test_mode;
+        read_sampled_q <= men_q & ren_q & func_enable & ~test_mode;
       end
       if (read_sampled_q) begin
         rdata_q <= dout;

@@ -65,9 +65,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # Scan added by the flow
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { test_mode = 0 }
 stage = "layout"
-reason = "the flow replaces the flops by scan flops, stitches eight chains and multiplexes the scan outputs onto vid_data[0..7] after synthesis; functional mode holds scan_en and test_mode low"
+reason = "the flow replaces the flops by scan flops, stitches eight chains and multiplexes the scan outputs onto vid_data[0..7] after synthesis; functional mode holds test_mode low, and every SCE takes scan_en only through its AND with test_mode, so scan_en needs no hold"
 
 # Clock-domain crossings
 # The reset synchronizers pass rst_n straight through while test_mode is high,

@@ -30,7 +30,6 @@ include flow/backend.mk
 include scripts/own_checks.mk
 include tb/bench.mk
 include formal/formal.mk
-include eco/eco.mk
 
 # Constraints and taps on the placed database
 early: place
@@ -39,15 +38,28 @@ early: place
 floorplan-check: place
 	$(FLOW_CHECK_FLOORPLAN)
 
+# Show the floorplan check failing on a placed copy with one scan flop's SCE
+# on the raw scan_en
+.PHONY: floorplan-check-fail
+floorplan-check-fail: place
+	@mkdir -p build/check_fail
+	@ODB=$(FLOW_PLACED_ODB) OUT=build/check_fail/bad_scan_enable.odb openroad -no_init -exit \
+	  tests/cases/bad_scan_enable.tcl > build/check_fail/bad_scan_enable.log 2>&1
+	@if openroad -python -no_init -exit scripts/check_floorplan.py build/check_fail/bad_scan_enable.odb \
+	  > build/check_fail/floorplan_bad.log 2>&1; then \
+	  echo "floorplan-check-fail: FAIL, the check passed a flop off the scan enable tree"; exit 1; fi
+	@grep -q "FAIL  every scan flop's SCE is on the scan enable tree" build/check_fail/floorplan_bad.log || \
+	  { echo "floorplan-check-fail: FAIL, the check failed for another reason"; exit 1; }
+	@echo "floorplan-check-fail: PASS, the check failed on a flop off the scan enable tree"
+
 # Continuous integration
 # Three lanes run side by side on threads of their own: the flow to placement,
-# the sign-off groups of release 1.0.1 and those of the release 1.1 patched
-# copy. Each lane runs its steps in order, even after a failure, and every
-# step's log is printed when all have ended.
-CHECK_LANES := flow sources eco
-CHECK_flow := model-selftest early floorplan-check
-CHECK_sources := bench-check coverage mutants
-CHECK_eco := eco-bench-check eco-mutants
+# the bench and coverage, and the mutants. Each lane runs its steps in order,
+# even after a failure, and every step's log is printed when all have ended.
+CHECK_LANES := flow sources mutants
+CHECK_flow := model-selftest early floorplan-check floorplan-check-fail
+CHECK_sources := bench-check coverage
+CHECK_mutants := mutants
 CHECK_STEPS := $(foreach lane,$(CHECK_LANES),$(CHECK_$(lane)))
 CHECK_CORES ?= 5
 CHECK_BUILD := build/check
@@ -75,23 +87,13 @@ check: cases
 	echo "check: $$passed of $(words $(CHECK_STEPS)) steps passed"; \
 	if [ -n "$$failed" ]; then echo "check: failed:$$failed"; exit 1; fi
 
-# Full sign-off of both levels from a clean checkout, and the own checks
-# The ECO level starts as soon as the release 1.0.1 final database exists and
-# runs beside that level's sign-off; the sign-offs overlap, since the DRC of
-# each takes about two hours on one core. The own checks read the final
-# extraction at every corner and print their log when the sign-off ends. The
-# LVS stand-in reads the sign-off's report and runs last, and the clear-path
-# report must find release 1.0.1's clear path to the video pads.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv for both levels, and
-# ECO_LEVEL=0 signs off release 1.0.1 alone.
-ECO_LEVEL ?= 1
+# Full sign-off from a clean checkout, and the own checks
+# The own checks read the final extraction at every corner and print their log
+# when the sign-off ends. The LVS stand-in reads the sign-off's report and runs
+# last, beside the clear-path report. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 signoff: cases final
-	@mkdir -p $(CHECKS_BUILD) $(ECO_BUILD)/logs; \
-	eco=""; \
-	if [ "$(ECO_LEVEL)" = 1 ]; then \
-	  $(MAKE) --no-print-directory eco-signoff > $(ECO_BUILD)/logs/eco-signoff.log 2>&1 & \
-	  eco=$$!; \
-	fi; \
+	@mkdir -p $(CHECKS_BUILD); \
 	$(MAKE) own-checks CHECKS_SPEF=build/flow/results/final.spef > $(CHECKS_BUILD)/own-checks.log 2>&1 & \
 	own=$$!; \
 	status=0; \
@@ -99,11 +101,7 @@ signoff: cases final
 	wait $$own || status=1; \
 	cat $(CHECKS_BUILD)/own-checks.log; \
 	$(MAKE) --no-print-directory lvs-shorts || status=1; \
-	$(MAKE) --no-print-directory eco-clear-paths ECO_CLEAR_LEVEL=1.0.1 || status=1; \
-	if [ -n "$$eco" ]; then \
-	  wait $$eco || status=1; \
-	  cat $(ECO_BUILD)/logs/eco-signoff.log; \
-	fi; \
+	$(MAKE) --no-print-directory clear-paths || status=1; \
 	exit $$status
 
 clean:

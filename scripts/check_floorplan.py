@@ -228,14 +228,45 @@ left = [name for name, inst in insts.items() if inst.getMaster().getName() in PL
 check(len(scan) > 0, f"scan flops present ({len(scan)})")
 check(all("stagger_code" in name for name in left) and len(left) <= 4,
       f"only the stagger code flops are plain ({len(left)}: {left[:3]})")
-scan_enable = insts["pad_scan_en"].findITerm("p2c").getNet() if "pad_scan_en" in insts else None
-unhooked = []
-for name in scan:
-    net = insts[name].findITerm("SCE").getNet()
-    if net is None:
-        unhooked.append(name)
-check(not unhooked, f"every scan flop has its scan enable connected ({len(unhooked)} open)")
-check(scan_enable is not None, "scan_en pad drives a net")
+
+
+def buffer_tree(net):
+    """Ids of a net and of every net that buffers drive from it."""
+    nets = [net]
+    seen = {net.getId()}
+    for current in nets:
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and inst.getMaster().getName().startswith("sg13g2_buf_"):
+                output = inst.findITerm("X").getNet()
+                if output is not None and output.getId() not in seen:
+                    seen.add(output.getId())
+                    nets.append(output)
+    return seen
+
+
+def net_id(net):
+    """A net's id, or None for an open pin."""
+    return net.getId() if net is not None else None
+
+
+# Scan enable qualified with test_mode
+# Every scan flop's SCE must hang on the AND of scan_en and test_mode, so that
+# scan_en does nothing while test_mode is low.
+gate = insts.get("u_core/u_scan_enable")
+check(gate is not None and gate.getMaster().getName().startswith("sg13g2_and2_"),
+      "scan enable gate u_core/u_scan_enable is an AND")
+enable_nets = set()
+if gate is not None:
+    for pin, pad in (("A", "pad_scan_en"), ("B", "pad_test_mode")):
+        source = insts[pad].findITerm("p2c").getNet() if pad in insts else None
+        check(source is not None and net_id(gate.findITerm(pin).getNet()) in buffer_tree(source),
+              f"u_core/u_scan_enable/{pin} comes from {pad}")
+    output = gate.findITerm("X").getNet()
+    enable_nets = buffer_tree(output) if output is not None else set()
+off_tree = [name for name in scan if net_id(insts[name].findITerm("SCE").getNet()) not in enable_nets]
+check(enable_nets and not off_tree,
+      f"every scan flop's SCE is on the scan enable tree ({len(off_tree)} off it{': ' + off_tree[0] if off_tree else ''})")
 
 print(f"check_floorplan: {len(failures)} failure(s)", flush=True)
 sys.exit(1 if failures else 0)

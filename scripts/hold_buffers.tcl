@@ -1,7 +1,11 @@
 # Hold buffer area
 
 set limit_pct 10.0
-set pattern {^hold[0-9]+$}
+# Hold delay cells by the names that each stage gives them: the resizer
+# (holdN), the SRAM input delays of the route stage, the ECO's repair, test-mode
+# hold, electrical and closing sessions, and the release 1.1 ECO route. The
+# stagger segments' delay cells are not hold buffers and match none of these.
+set pattern {^(hold[0-9]+|(sram|eco|eco_test|eco_electrical|eco_close|eco1)_hold_[0-9]+)$}
 if {[info exists ::env(HOLD_PATTERN)] && $::env(HOLD_PATTERN) ne ""} {
   set pattern $::env(HOLD_PATTERN)
 }
@@ -11,14 +15,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Sum the standard cell area
-# Fill and decap cells are left out, as in sign-off's cell area. Repair
-# buffers keep the name that the resizer gave them (hold1234), so they are
-# found by the leaf name.
+# Fill and decap cells are left out, as in sign-off's cell area. Hold cells
+# keep the name that their stage gave them, so they are found by the leaf name.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
 set cells 0
 set hold_masters {}
+set hold_names {}
 set other_inserted {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -35,6 +39,7 @@ foreach inst [$block getInsts] {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     dict incr hold_masters $master_name
+    dict incr hold_names [regsub {[0-9]+$} $leaf N]
   } elseif {[regexp {^(rebuffer|split|clone|wire|fanout|input|output|place|clkbuf|clkload|delay)[0-9_]} $leaf -> prefix]} {
     dict incr other_inserted $prefix
   }
@@ -46,6 +51,7 @@ puts [format "hold buffers (%s): %d, %.1f um2" $pattern $hold_count $hold_area]
 dict for {master count} $hold_masters {
   puts "  $master $count"
 }
+puts "hold buffers by name: $hold_names"
 puts "other inserted cells by name: $other_inserted"
 if {$cells == 0} {
   puts "hold_buffers: FAIL (no standard cells in the database)"

@@ -80,6 +80,37 @@ LVS_SHORTS = $(PYTHON) scripts/lvs_shorts.py --odb $(CHECKS_ODB)
 lvs-shorts:
 	$(LVS_SHORTS) --report $(LVS_SHORTS_REPORT) --gds $(CHECKS_GDS) --work $(CHECKS_BUILD)/lvs_shorts
 
+# Datapath clear paths to the video outputs
+# The final database has no SPEF of its own at the slow and fast corners, so it
+# is timed with the ECO stage's corner extractions, which have the same nets
+# (finish adds fill cells only). Slow: no clear path to the pads and clear term
+# setup. Fast: clear term hold.
+CLEAR_PATHS_SPEF ?= $(dir $(CHECKS_ODB))5_3_eco
+CLEAR_PATHS_DIR ?= $(CHECKS_BUILD)/clear_paths
+
+.PHONY: clear-paths
+clear-paths:
+	@mkdir -p $(CLEAR_PATHS_DIR)
+	@echo "clear-paths: $(CHECKS_ODB)"
+	@failed=""; pids=""; \
+	for corner in slow fast; do \
+	  NUM_CORES=1 CLEAR_CORNER=$$corner CLEAR_ODB=$(CHECKS_ODB) CLEAR_SPEF=$(CLEAR_PATHS_SPEF)_$$corner.spef \
+	    CLEAR_REPORT=$(CLEAR_PATHS_DIR)/clear_paths_$$corner.rpt \
+	    openroad -no_init -threads 1 -exit scripts/clear_paths.tcl > $(CLEAR_PATHS_DIR)/clear_paths_$$corner.log 2>&1 & \
+	  pids="$$pids $$!:$$corner"; \
+	done; \
+	for entry in $$pids; do \
+	  corner=$${entry#*:}; log=$(CLEAR_PATHS_DIR)/clear_paths_$$corner.log; \
+	  wait $${entry%%:*} || failed="$$failed $$corner"; \
+	  grep -E "^clear paths|^Error" $$log || failed="$$failed $$corner"; \
+	  grep -q "^clear paths: $$corner corner PASS" $$log || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "clear-paths: FAIL at:$$(echo $$failed | tr ' ' '\n' | sort -u | tr '\n' ' ')"; \
+	  exit 1; \
+	fi; \
+	echo "clear-paths: PASS, reports in $(CLEAR_PATHS_DIR)"
+
 # Show the LVS stand-in failing on bad inputs
 # The first report claims a short between two far nets with no cuts near each
 # other, and the second run reads a GDS in which a Metal2 bridge joins them.
@@ -132,6 +163,7 @@ check-scripts-fail:
 	@rm -rf $(CHECKS_BAD)/rtl && cp -r rtl $(CHECKS_BAD)/rtl
 	@patch -s -d $(CHECKS_BAD) -p1 < tests/cases/bad_four_state_reset.patch
 	@ODB=$(CHECKS_ODB) OUT=$(CHECKS_BAD)/hold.odb $(CHECKS_OPENROAD) tests/cases/bad_hold_buffers.tcl
+	@ODB=$(CHECKS_ODB) OUT=$(CHECKS_BAD)/hold_flow.odb $(CHECKS_OPENROAD) tests/cases/bad_hold_buffers_flow.tcl
 	@ODB=$(CHECKS_ODB) OUT=$(CHECKS_BAD)/grid.odb $(CHECKS_OPENROAD) tests/cases/bad_ir_grid.tcl
 	@awk '/^NETS /{n=1} n && !done && sub(/NEW Metal3 /,"NEW TopMetal1 "){done=1} {print}' \
 	  $(CHECKS_DEF) > $(CHECKS_BAD)/top_metal.def
@@ -152,6 +184,7 @@ check-scripts-fail:
 	expect_fail shift-groups-no-tree $(PYTHON) scripts/clock_targets.py --odb $(CHECKS_PLACED_ODB) \
 	  --only shift_groups --corners typical --work $(CHECKS_BAD)/shift_groups; \
 	expect_fail hold-buffers-too-many env ODB=$(CHECKS_BAD)/hold.odb $(CHECKS_OPENROAD) scripts/hold_buffers.tcl; \
+	expect_fail hold-buffers-flow-names env ODB=$(CHECKS_BAD)/hold_flow.odb $(CHECKS_OPENROAD) scripts/hold_buffers.tcl; \
 	expect_fail ir-drop-narrow-straps $(PYTHON) scripts/ir_drop.py --odb $(CHECKS_BAD)/grid.odb --workloads shift \
 	  --work $(CHECKS_BAD)/ir_drop; \
 	if [ -n "$$failed" ]; then echo "check-scripts-fail: FAIL ($$failed )"; exit 1; fi; \

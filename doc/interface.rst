@@ -145,7 +145,9 @@ All times are at the pads and refer to the rising edge of ``img_clk``.
    ``img_data``, ``img_valid``  change only within 9 ns after a rising edge, then stable
                                 until the next rising edge (11 ns of setup, 0 ns of hold)
    ``img_ready``                changes no earlier than a rising edge and is stable from 11
-                                ns after it, that is 9 ns before the next rising edge
+                                ns after it, that is 9 ns before the next rising edge. A
+                                reset of the link path (``rst_n``, link reset or datapath
+                                reset) lowers it at once, at any point in the cycle.
    ===========================  ===========================================================
 
 
@@ -165,7 +167,8 @@ you set ``CONTROL.link_enable``, because each such reset clears that bit (see
 `Resets`_). ``img_ready`` falls when the FIFO has 2 free words left, which
 covers the transfers still in flight, so a transfer is never lost while
 ``img_ready`` is high. It also falls while the line writer waits for a bank,
-because the FIFO then fills. A source at full rate delivers a line in 38.4 us,
+because the FIFO then fills. It falls after at most 26 transfers of the line
+that the writer waits to start. A source at full rate delivers a line in 38.4 us,
 and the chip needs 4 lines in each line time of 256 us.
 
 ``STATUS.link_ready`` shows ``img_ready`` through a synchronizer. It can fall
@@ -298,7 +301,8 @@ print 4 lines per facet, and the base line advances by 4 at each accepted ``bd``
 of a print after the first one. ``BASE_LINE`` shows it. The line writer may
 start line n only when n <= base + LINE_BANKS - RANGE - 1 (base + 9 with 12
 banks). The source can therefore run at most 4 lines ahead of the last line that
-a beam may still read.
+a beam may still read. A line is complete in the store within 10 core cycles
+after its last transfer.
 
 Lines outside 0 to ``IMAGE_LINES`` - 1 print as blank (pixel 0) and do not set
 the underrun flag. A line inside the image that is not complete in the store
@@ -306,7 +310,8 @@ when a beam needs it reads as blank for that beam and sets
 ``FLAGS.underrun[b]``.
 
 The flag is set when the engine prepares the line and fetches its first words,
-about 250 core cycles before the ``bd`` edge that starts it. A ``FLAGS`` read
+about 250 core cycles before the ``bd`` edge that starts it.
+``FLAGS.range[b]`` can likewise be set from the prepare on. A ``FLAGS`` read
 just after a line has been printed can therefore already show the underrun of
 the next line.
 
@@ -337,7 +342,8 @@ current facet number and the mark time. The mark time is the number of core
 cycles from the last accepted ``bd`` to the mark, saturating at 65,535. The
 ``bd`` and ``mark`` synchronizers have the same length. If you drive both edges
 just after rising edges of ``core_clk``, the mark time equals the number of core
-cycles between the two edges, with no offset.
+cycles between the two edges, with no offset. A mark in the same core cycle as
+an accepted ``bd`` belongs to the new facet, with mark time 0.
 
 Events wait in a queue of 8. An event that finds the queue full is dropped and
 sets ``FLAGS.mark_overflow``. Edges on several sensors in the same core cycle
@@ -347,7 +353,9 @@ Sensor k measures beam k. An event of sensor k in facet f stores its measurement
 for set s = 8k + f. Each group of ``MARKS_PER_REV`` marks (all sensors together,
 dropped ones included, so that the count stays aligned with the belt) ends a
 belt revolution, and the estimator then updates all 32 sets. ``MARKS_PER_REV`` =
-0 never ends a revolution. While ``CONTROL.est_enable`` is 0 the measurements
+0 never ends a revolution. While it is 0 the count stays at 0. After a write the
+count goes on, and if it has already reached the new value, the next mark ends
+the revolution and the count starts again at 0. While ``CONTROL.est_enable`` is 0 the measurements
 are still stored but no update runs. The first update after you set
 ``est_enable`` uses the latest measurement of each set, which may be older, so
 clear them with a datapath reset if that matters. The last of the 32 sets is

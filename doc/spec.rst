@@ -338,8 +338,8 @@ stored 2-bit value:
 - no bank has its complete flag set with tag L (not in the store).
 
 The last case also sets the beam's underrun flag. It is checked for each line
-that the engine addresses, at any pixel j, and lines outside the image never set
-it. The output pixel and symbol are::
+that the engine addresses, at any pixel j, also where q(j) >= 15,360, and lines
+outside the image never set it. The output pixel and symbol are::
 
     p      = (pA * (16 - w) + pB * w + 8) >> 4      (0 .. 3)
     symbol = p * 4 + phase
@@ -504,10 +504,12 @@ valid bit is 1 it runs the update below with phi = ``PHI[k]``, k = s / 8. It
 then writes all 16 words back with the valid bit cleared. A set without a valid
 measurement is written back unchanged.
 
-"In effect" means that the last word of set 31 is written. From the ``mark`` pad
-edge that ends the revolution this takes about 150 cycles per set (16 reads, 52
-products on one pipelined multiplier, a 32-step reciprocal, 16 writes) times 32,
-plus synchronizer and queue, about 4,900 cycles against the limit of 30,000.
+"In effect" means that the last word of set 31 is written. With all 32 sets
+measured, the update takes about 250 cycles per set (16 reads, 52 products on
+one pipelined multiplier, a 32-step reciprocal, 16 writes), and set 31 is
+written 4,383 to 7,976 cycles after the ``mark`` pad edge that ends the
+revolution, against the limit of 30,000. A set without a valid measurement
+takes only its reads and writes.
 Each engine takes the new set at its next prepare.
 
 Estimator numerics

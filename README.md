@@ -89,7 +89,7 @@ Every figure is from run 33 (runs/r33) unless it names another run.
 | power | reported | 103.57 mW at typical on the bench's workload, pads included; 76.31 mW printing and 68.82 mW shift for the core in the own IR check's window | sign-off, own check |
 | line time | <= 30,720 core cycles | 30,720 | sign-off bench |
 | beam detect to first pixel | <= 12 core cycles | 11 to the sampling edge of `vid_clk` at slow with pad delays and the bench's 7 (84.95 ns); 9 to the change of `vid_lv` (70.86 ns) | `make bd-latency`, integration notes |
-| last mark to all 32 sets in effect | <= 30,000 core cycles | 1,817 | sign-off bench |
+| last mark to all 32 sets in effect | <= 30,000 core cycles | 4,383 to 7,976 with all 32 sets measured (four sensors, eight facets); 1,817 in the bench's revolution, in which few sets carry a measurement | RTL at the ports; sign-off bench |
 | coverage | 90% lines and branches | pass (3 of 3 items) | sign-off |
 | mutants | sign-off bars | pass (2 of 2 items); one control survivor, killed at the engine by `make mutant-kill` | sign-off, runs/r23 |
 | hand-off views | read back | 45 of 45 items | `make handoff` |

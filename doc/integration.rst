@@ -359,10 +359,9 @@ before the next one.
 The skew is the spread of the late clock arrivals at the 20 registers that
 launch the video outputs.
 
-After a datapath reset, release 1.1 clears the video outputs at the first
-rising ``vid_clk`` edge after the register write, and releases 1.0 and 1.0.1
-clear them asynchronously, so that the first sample after the write must be
-discarded (interface document, section Datapath reset at the video pads).
+After a datapath reset the chip clears the video outputs at the first rising
+``vid_clk`` edge after the register write, so every sample stays valid
+(interface document, section Datapath reset at the video pads).
 
 The chip gives the receiver no hold time beyond the 0 ns at its pads. Any hold
 time that the laser driver needs must come from the board, for example by
@@ -778,47 +777,14 @@ over the 20 outputs, the sign-off's in func mode, and the model minus netlist
 column the largest difference. At fast, hold is 0.020 ns in the sign-off
 against 0.298 ns through the model.
 
-Release 1.1 views
-~~~~~~~~~~~~~~~~~
+Hold through the views
+~~~~~~~~~~~~~~~~~~~~~~
 
-The statements above hold for the views of releases 1.0 and 1.0.1, whose arcs
-hold the latest arrival alone. A hold check with those views at fast uses the
-latest output delay and is optimistic. Release 1.1 adds an early view to each
-corner, written by ``make eco-handoff`` from the ECO database beside the late
-views of the same scripts. Each late view is then timed with its own corner's
-extraction (``banburyn_slow.spef``, ``banburyn.spef`` for typical and
-``banburyn_fast.spef``), where the 1.0 and 1.0.1 views used the typical
-extraction at every corner.
-
-The late view, ``banburyn_<corner>.lib``, holds the latest arrivals without
-derates. The early view, ``banburyn_<corner>_early.lib``, holds the earliest
-clock-to-output arrivals with the constraints' 0.95 early derate, and input
-hold requirements taken with the earliest data against the latest capture
-clock. Read both views of a corner, the late one as the max library and the
-early one as the min library (in OpenSTA ``read_liberty -max
-banburyn_<corner>.lib`` and ``read_liberty -min banburyn_<corner>_early.lib``).
-
-.. table:: Which view serves which check
-
-   =======  =======  ======================================  ======================================
-   check    corner   launch at the chip's outputs, and       capturing ``vid_clk`` edge at the
-                     the chip's input arcs                   board
-   =======  =======  ======================================  ======================================
-   setup    slow     ``banburyn_slow.lib``                   ``banburyn_slow_early.lib``
-   hold     fast     ``banburyn_fast_early.lib``             ``banburyn_fast.lib``
-   =======  =======  ======================================  ======================================
-
-The typical views serve the same roles at typical. The early views carry
-their derate already, so put no early derate on the chip's instance. The late
-views carry none, so give the instance the 5% late derate
-(``set_timing_derate -late -cell_delay 1.05``). The late views' input setup
-arcs carry no derate either, and at slow they are 0.14 to 0.26 ns short of
-the sign-off's, which the instance's derate does not reach (a weakness
-listed in the README). Timed through the views in this way, the video outputs
-show 0.12 ns (fast) to 0.28 ns (slow) less slack than the chip's own timing,
-because a model cannot credit the clock path that ``vid_clk`` and the video
-data share. These figures come from the stand-in views of run 36's database;
-the views of a release 1.1 run must be written from its own database.
+The views' arcs hold the latest arrival alone, timed with the typical
+extraction at every corner. A hold check with them at fast therefore uses the
+latest output delay and is optimistic (a weakness listed in the README). Give
+the chip's instance the 5% late derate (``set_timing_derate -late -cell_delay
+1.05``) and no early derate.
 
 The views declare the slew thresholds of the pad library, 10 and 90%, because
 every transition in them comes from the output pads' tables. The kit's core

@@ -675,21 +675,11 @@ cells in front of their pads in 11.49 ns at slow, within the same bound.
 Datapath reset at the video pads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.1 a datapath reset (``COMMAND.dp_reset`` or ``CONTROL.dp_hold``)
-clears ``vid_lv`` and ``vid_data`` synchronously. The outputs go low at the
-first rising ``vid_clk`` edge after the ``core_clk`` edge of the register
-write, and stay low until a line starts. They change
-only just after rising ``vid_clk`` edges, so every sample is valid.
-``vid_clk`` keeps running.
-
-Releases 1.0 and 1.0.1 clear the outputs asynchronously from the ``core_clk``
-edge at which the register write takes effect. The clear reaches the pads up
-to 14.1 ns after that edge (run 38's report of release 1.0.1's layout at slow,
-14.08 ns, and 12.97 ns in run 12), so it can fall anywhere in a ``vid_clk``
-cycle, including the 7.5 ns before a rising edge. With those releases the
-outputs sampled at the first rising ``vid_clk`` edge after the write are
-undefined, and the receiver must discard them. From the second rising edge on,
-``vid_lv`` and ``vid_data`` are low until a line starts.
+A datapath reset (``COMMAND.dp_reset`` or ``CONTROL.dp_hold``) clears
+``vid_lv`` and ``vid_data`` synchronously. The outputs go low at the first
+rising ``vid_clk`` edge after the ``core_clk`` edge of the register write, and
+stay low until a line starts. They change only just after rising ``vid_clk``
+edges, so every sample is valid. ``vid_clk`` keeps running.
 
 Link reset
 ~~~~~~~~~~
@@ -785,7 +775,9 @@ does not start, ``FLAGS.mbist_refused`` is set and the ``STATUS`` bits keep
 their values. A ``mbist_start`` while the test runs is ignored. If ``dp_hold``
 is cleared or ``link_ready`` rises during the test, the test is aborted and ends
 with ``mbist_done`` = 1 and ``mbist_pass`` = 0. ``rst_n`` aborts it too and
-clears the result.
+clears the result. After an abort by ``dp_hold`` the datapath stays in reset
+until the test has left the memories, a few core cycles later, and the
+estimator then initializes all 32 sets as in step 6.
 
 
 Test mode

@@ -431,8 +431,9 @@ Resets in the data path
   flags together, and the source restarts the image from line 0. The engines,
   sequencer, mark timer and estimator restart, and the estimator initializes all
   32 sets after release.
-- **Link reset alone.** It clears the link path and both FIFO pointers, and the
-  writer rewinds to word 0 of its current line, which stays incomplete. Base and
+- **Link reset alone.** It clears the link path and both FIFO pointers. The
+  writer takes no word while the request is 1 and then rewinds to word 0 of its
+  current line, which stays incomplete. Base and
   the other complete flags are kept and printing goes on. ``WRITER_LINE`` gives
   that line over SPI. ``img_ready`` stays low until the host sets
   ``CONTROL.link_enable`` again, and the source must restart from
@@ -777,10 +778,11 @@ two-flop ``reset_sync``. While ``test_mode`` is high the synchronizers pass
    =================  ===========  ==========================  ====================================
    ``rst_sys_n``      core (G0)    ``rst_n``                   SPI slave, registers, divider and
                                                                ``vid_clk`` flop, stagger and
-                                                               calibration, MBIST, bank wrappers
+                                                               calibration, MBIST, bank wrappers,
+                                                               video output
    ``rst_dp_n``       core         ``rst_n``, datapath reset   line writer, crossbar, engines,
-                                   pulse, ``dp_hold``          sequencer, video output, mark timer,
-                                                               estimator
+                                   pulse, ``dp_hold``, MBIST   sequencer, mark timer, estimator
+                                   run
    ``rst_fifo_rd_n``  core         as ``rst_dp_n``, and the    FIFO read side
                                    link reset
    ``rst_link_n``     ``img_clk``  as ``rst_fifo_rd_n``        link receiver, FIFO write side
@@ -795,10 +797,23 @@ so it stays low until both sides are out of reset and the host has set
 ``link_enable``. The stagger code registers are reset by ``rst_n`` only while
 ``test_mode`` is low.
 
-The table holds for releases 1.0 and 1.0.1. In release 1.1 the video output
-registers are reset by ``rst_sys_n`` and cleared at their own ``vid_div`` edge
-while the datapath is held (section Release 1.1 ECO), so ``rst_dp_n`` no longer
-resets them.
+The assertion of a reset is not timed, so no register outside a reset samples
+logic that the reset clears while it asserts. While ``dp_reset`` (the stretched
+pulse) or ``dp_hold`` is set and ``test_mode`` is low, a clear term from those
+two ``ctrl_regs`` flops takes the place of the datapath's outputs: the video
+output registers load 0 at their own ``vid_div`` edge, the functional ports of
+the line banks and of the estimator store are held off, and the sticky flags,
+the image-done bit and the coefficient read register ignore the datapath. The
+clear term is an ordinary timed path in func mode and is 0 in the test modes.
+The line writer likewise takes nothing from the FIFO while
+``CONTROL.link_reset`` is 1, because ``rst_fifo_rd_n`` is then clearing the
+FIFO's read side.
+
+The macros ignore their functional ports while ``A_BIST_EN`` is high, and MBIST
+keeps it high for a few cycles after an abort. A registered copy of the MBIST
+run therefore holds ``rst_dp_n`` asserted until the run has left the BIST
+ports, so the estimator's initialization after a ``dp_hold`` abort loses no
+write.
 
 
 Scan and shift stagger
@@ -904,14 +919,17 @@ of successive groups.
 scan_en window
 ~~~~~~~~~~~~~~
 
-``scan_en`` drives the select of the four group multiplexers (together with
-``test_mode``), so a change while one of their inputs is high gives that group a
-runt or an extra edge. It may change only while every group clock is low.
+``scan_en`` reaches the design only through its AND with ``test_mode``
+(``u_core/u_scan_enable``), so it is ignored while ``test_mode`` is low. The
+AND drives the select of the four group multiplexers, the SCE of every clock
+gate and the SCE tree of every scan flop, so a change while one of the group
+clocks is high gives that group a runt or an extra edge. It may change only while every group clock is low.
 ``test_clk`` is high for the first 20 ns of its 40 ns period. G3 falls last, at
 20 ns + 3 segments. At the budget's longest segment of 2.75 ns that is 28.25 ns,
 and at the specification's limit of 3.0 ns it is 29.0 ns. The window starts at
 29.0 ns, which keeps 0.75 ns for a ``scan_en`` path from its pad to the group
-multiplexers that is shorter than the path of ``test_clk`` to the stagger input.
+multiplexers, AND included, that is shorter than the path of ``test_clk`` to the
+stagger input.
 It ends at the next rising edge less 2.0 ns, which covers the setup of the
 multiplexer select and the ``scan_en`` tree to all scan flops against the
 earliest group (G0).
@@ -1212,116 +1230,16 @@ iteration. The sign-off's DRC without the extra rules took 2,354 s on run
    finish and GDS                               10 min              33
    sign-off with the kit's extra DRC rules      133 min             33
    sign-off without them, own checks beside it  about 45 min        estimate, run 33's LVS
-   ECO stages of release 1.1 (``eco-final``)    62 min              38, beside other runs
    ===========================================  ==================  ======================
 
 With the kit's extra rules, the DRC check's longest job ran on one thread for
-7,040 s in run 33 and ended long after every other check, so release 1.0.1
-alone took about 5 h 40 min and both levels about 6 h 45 min, more than a
-session allows. The release bar leaves those rules out on a design of over
-10,000 cells, and both levels' sign-off configurations now do the same. The
-sign-off then ends with its LVS check (2,496 s in run 33). Release 1.0.1 alone
-(``make signoff ECO_LEVEL=0``) takes about 3 h 30 min to the GDS and 45 min
-more, 4 h 15 min in all. Both levels take about 3 h 30 min to the release
-1.0.1 GDS, then 1 h for the ECO stages, which start as soon as the release
-1.0.1 final database exists and run beside its sign-off on ``ECO_CORES``
-threads, then about 45 min for the ECO level's sign-off: about 5 h 15 min.
-These figures are sums of stage times measured with the machine to itself,
+7,040 s in run 33 and ended long after every other check, so a release run took
+about 5 h 40 min. The release bar leaves those rules out on a design of over
+10,000 cells, and the sign-off configuration does the same. The sign-off then
+ends with its LVS check (2,496 s in run 33), and a release run takes about
+3 h 30 min to the GDS and 45 min more, 4 h 15 min in all. These figures are sums of stage times measured with the machine to itself,
 and a run that shares the machine takes longer, so nothing else runs beside a
 release run.
-
-Release 1.1 ECO
----------------
-
-Release 1.1 changes the 20 video output registers (``vid_lv`` and the
-functional ``vid_data``) as an ECO on the routed final database of release
-1.0.1. The RTL, testbench, constraints and flow stages of 1.0.1 stay as they
-are, so ``make`` still rebuilds that database, and the change lives in
-``eco/``: the RTL and testbench patches, which ``make eco-src`` applies to a
-copy in ``build/eco1/src``, and the ECO stages.
-
-Function
-~~~~~~~~
-
-The video output registers take ``rst_sys_n`` on their reset pins in place of
-``rst_dp_n``. While ``dp_reset`` (the stretched 32-cycle pulse) or
-``dp_hold`` is set and ``test_mode`` is low, they load 0 at their own
-``vid_div`` edge. The clear term comes from the two ``ctrl_regs`` flops and
-reaches the D pins as an ordinary ``core_clk`` to ``vid_div`` path, timed in
-func mode. ``rst_dp_n`` still resets the engines and the rest of the data
-path, but no longer reaches the video pads. Scan, the chain order and the
-scan ports are unchanged, and the clear term is 0 in the test modes.
-
-Cone copy
-~~~~~~~~~
-
-``make eco-synth`` synthesizes the patched copy with the release's settings,
-and its netlist is the ECO level's synthesis netlist. Both netlists are
-flattened, and ``eco/cones.py`` compares the input pins of every register,
-latch, clock gate, memory and pad by a hash of the logic that drives them,
-with the synthesis buffers taken as wires. A changed pin that
-``eco/changes.txt`` names (the D and reset pins of the video registers) gets
-its new cone copied down to registers, pads and the cells that the RTL
-instantiates, which are matched by name. A changed pin outside that list keeps
-its logic, since resynthesis also restructures logic that the change does not
-touch, and the equivalence check against the patched synthesis must prove it.
-
-``eco/patch.tcl`` creates the copied cells with the prefix ``eco1`` and
-connects each input to the net that carries its source. Where the pin being
-changed already hangs on a net of the source's buffer tree, that net is kept,
-with the delay in front of the pin; otherwise the nearest buffered net with
-room for one more load (the library's fanout limit is 8) is taken. Logic left
-without loads is removed, upstream first, but never a register, memory, pad
-or RTL cell.
-
-Placement and repair
-~~~~~~~~~~~~~~~~~~~~
-
-Every site of the 1.0.1 database holds a cell, so a new or resized cell goes
-on the nearest stretch of fill cells, and only the fill cells under it are
-removed. No other cell moves. Each new cell first moves ten times to the mean
-of the nets around it, so that a chain of new gates spreads between its old
-pins and no weak old driver is left with the long wire. Finish fills the gaps
-that are left.
-
-Timing is predicted as in the main flow's ECO stage: the changed nets are
-routed globally and their estimates replace their old wires in the 1.0.1
-extraction, scaled by 1.12 at slow and 0.88 at fast. Slow setup and fast hold
-are judged in sessions with one corner loaded, because ``vid_div`` is a
-divided clock. Only drivers of changed nets are repaired: a new net over the
-fanout limit has its new loads split behind buffers in groups of seven, a new
-cell over its slew or capacitance limit takes a stronger size, and an old
-driver drives the new loads through a buffer of their own. A changed endpoint
-below the hold margin takes delay cells, capped by its predicted slow setup.
-The changed nets are then routed in detail, and each pin over its antenna
-ratio gets a diode on free sites beside it. The extraction, the closing
-rounds and the gate of the main flow's ECO stage follow, with the same
-margins (section Timing repair), so a failing database never reaches finish.
-
-Frozen figures
-~~~~~~~~~~~~~~
-
-The ECO level's sign-off compares the final database with the 1.0.1 final
-database: ports, pins, pin order, outline, clock tree and placement must be
-unchanged but for the listed exceptions. ``eco/frozen.py`` lists the 1.0.1
-logic cells that the ECO removed, resized or moved, and reports the fill
-cells apart, since the check leaves them out. The bounds of the frozen
-figures follow from the change:
-
-.. table::
-
-   ==================  =====  ==========================================================
-   figure              bound  reason
-   ==================  =====  ==========================================================
-   cells added         65     42 copied gates, 3 split buffers and at most one cell in
-                              front of each of the 20 D pins; diodes are not counted
-   cells removed       20     at most one cell of the old reset branch for each reset
-                              pin that left it
-   cells moved         0      no cell of the start moves
-   cells resized       40     at most one for each changed pin, by the closing repair
-   nets rerouted       200    about 100 nets change their pins, and their routes may
-                              move as many neighbours
-   ==================  =====  ==========================================================
 
 Verification
 ------------

@@ -110,20 +110,16 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, in three lanes side by side: the model self-test, the flow through placement, `signoff run --early` on the placed database and the floorplan check; `signoff run --only lock,design,bench`, coverage and mutants; and the ECO level's lock, design, bench and mutants on the patched copy |
+| `make check` | the test command, in three lanes side by side: the model self-test, the flow through placement, `signoff run --early` on the placed database, the floorplan check and its failing case; `signoff run --only lock,design,bench` and coverage; and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, macros, scan replacement, power grid, placement (`build/flow/results/`) |
 | `make final` | every flow stage to the filled, seal-ringed GDS (`build/flow/results/final.gds`) |
 | `make handoff` | the hand-off views in `build/flow/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
-| `make signoff` | rebuilds everything, runs the full sign-off and, beside it, the project's own checks (`make own-checks`), then `make lvs-shorts` on the sign-off's report |
+| `make signoff` | rebuilds everything, runs the full sign-off and, beside it, the project's own checks (`make own-checks`), then `make lvs-shorts` on the sign-off's report and `make clear-paths` |
+| `make clear-paths` | the paths from `dp_reset` and `dp_hold` to the video pads with the timer's preset and clear arcs, which must find none, and the clear term to the 20 video D pins, setup at slow and hold at fast |
 | `make lvs-shorts`, `make lvs-shorts-fail` | traces both nets of each short that the sign-off's LVS reports in the drawn layers of the final GDS, and passes only where they are apart and have cuts 0.22 um or closer, which the sign-off's extraction merges; shows it failing on an unexplained short, a drawn bridge, an unread list and a missing report |
-| `make eco-final` | the release 1.1 ECO on the release 1.0.1 final database: patched RTL and synthesis, cone copy, patch, predicted repair, route, closing and gate, finish, GDS and the frozen exceptions (`build/eco1/`) |
-| `make eco-signoff` | the ECO level's sign-off (`signoff/banburyn_eco1.toml`) with its own checks, LVS stand-in and clear-path report; `make signoff` starts it beside release 1.0.1's sign-off |
-| `make eco-clear-paths ECO_CLEAR_LEVEL=1.0.1` or `1.1` | the paths from `dp_reset` and `dp_hold` to the video pads with the timer's preset and clear arcs: on 1.0.1 it must find the clear path over the 9.16 ns that the window allows, on 1.1 none, and it times the clear term to the 20 D pins |
-| `make eco-bench-fail` | the bench run `test=dp_clear` of the testbench patch on the 1.0 RTL and on a patch without the clear term, which must fail, and on the 1.1 RTL, which must pass |
-| `make eco-bench-netlist` | the same run on the final netlists of both levels, with the cells' function taken from Liberty: it must fail on release 1.0.1 and pass on release 1.1; `make eco-signoff` runs it |
-| `make eco-handoff`, `make eco-handoff-checks-fail` | the release 1.1 hand-off views with an early Liberty view beside each late one, read back; shows each early check failing on a bad copy |
-| `make eco-gate-fail` | turns the delay cells in front of the bank inputs of the ECO database into buffers and shows the ECO stage's gate failing on the hold miss |
+| `make eco-gate-fail` | turns the delay cells in front of the bank inputs of the ECO stage's database into buffers and shows the stage's gate failing on the hold miss |
+| `make floorplan-check-fail` | shows the floorplan check failing on a placed copy with one scan flop's SCE on the raw `scan_en` |
 | `make clock-picture` | draws the clock nets over the floorplan from the tree stage's database |
 | `make handoff-check`, `make handoff-checks-fail` | reads every hand-off view back; shows each check failing on a damaged view |
 | `make shift-group-report` | the shift-group timing report from the final database |
@@ -159,7 +155,7 @@ section Flow).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `banburyn` is the chip with its pads |
-| `eco/` | the release 1.1 ECO: RTL and testbench patches, the cone comparison and the ECO stages |
+| `eco/` | the release 1.1 ECO of the video output change, kept outside the build now that the change is in the RTL: patches, cone comparison, ECO stages and their checks, which run at commit `4584448` (`make eco-signoff` there) |
 | `tb/` | the self-checking chip testbench and simulation models of the delay cells |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the func, shift and capture modes |

@@ -22,15 +22,18 @@ proc report_timing_state {title} {
 }
 
 # Layer capacity
-# Crowding Metal2 slows detailed routing most on this kit, so the lower layers
-# keep a large share of their tracks free. The banks block Metal1 to Metal4,
-# and everything that crosses them runs on Metal5, which keeps nearly all of
-# its tracks: with 0.65, 0.5 and 0.15 on Metal4 and Metal5, overflow stayed in
-# the bank channel beside the clock corridor after 50 iterations.
+# Crowding Metal2 slows detailed routing most on this kit, so it keeps half of
+# its tracks free. The banks block Metal1 to Metal4, and everything that
+# crosses them runs on Metal5, which keeps all of its tracks: with 0.65, 0.5
+# and 0.15 on Metal4 and Metal5, overflow stayed in the bank channel beside the
+# clock corridor after 50 iterations. The crossbar's horizontal routes turn
+# out of the corridors into the channel between the bank rows on Metal3 and
+# Metal5, and with 0.3 and 0.05 there one placement left 175 overflows at the
+# mouths of that channel beside banks 2 and 6 after 50 iterations (run 40).
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal5 0.0
 
 # Global route
 # The stage stops here if any overflow is left, keeping the database for a look.

@@ -28,6 +28,7 @@ mutants: cases
 include flow/flow.mk
 include flow/backend.mk
 include scripts/own_checks.mk
+include scripts/clear.mk
 include tb/bench.mk
 include formal/formal.mk
 include eco/eco.mk
@@ -46,7 +47,7 @@ floorplan-check: place
 # step's log is printed when all have ended.
 CHECK_LANES := flow sources eco
 CHECK_flow := model-selftest early floorplan-check
-CHECK_sources := bench-check coverage mutants
+CHECK_sources := bench-check coverage mutants clear-bench
 CHECK_eco := eco-bench-check eco-mutants
 CHECK_STEPS := $(foreach lane,$(CHECK_LANES),$(CHECK_$(lane)))
 CHECK_CORES ?= 5

@@ -21,6 +21,10 @@ CHECK_four-state = $(PYTHON) scripts/four_state_sim.py --rtl $(CHECKS_RTL) --wor
 CHECK_four-state-netlist = $(PYTHON) scripts/four_state_sim.py --netlist $(CHECKS_NETLIST) \
   --work $(CHECKS_BUILD)/four_state_netlist
 
+# dp_clear in its wrapper on the netlist
+CHECK_clear-bench-netlist = $(CLEAR_BENCH) --netlist $(CLEAR_BENCH_NETLIST) \
+  --work $(CHECKS_BUILD)/clear_bench_netlist
+
 # Shift through every chain, with scan_en at both ends of its window
 CHECK_scan-shift = $(PYTHON) scripts/scan_shift_sim.py --netlist $(CHECKS_NETLIST) \
   --chains $(CHECKS_SCAN_CHAINS) --work $(CHECKS_BUILD)/scan_shift
@@ -107,7 +111,8 @@ lvs-shorts-fail:
 	if [ -n "$$failed" ]; then echo "lvs-shorts-fail: FAIL ($$failed )"; exit 1; fi; \
 	echo "lvs-shorts-fail: PASS, the check failed on every bad input"
 
-OWN_CHECKS := signal-layers four-state four-state-netlist scan-shift clock-targets shift-groups hold-buffers ir-drop
+OWN_CHECKS := signal-layers four-state four-state-netlist clear-bench-netlist scan-shift clock-targets shift-groups \
+  hold-buffers ir-drop
 
 .PHONY: own-checks check-scripts-fail bd-latency bd-latency-fail pad-timing pad-timing-fail \
   lvs-shorts lvs-shorts-fail $(OWN_CHECKS)
@@ -145,6 +150,8 @@ check-scripts-fail:
 	expect_fail four-state-reset-removed $(PYTHON) scripts/four_state_sim.py --rtl $(CHECKS_BAD)/rtl \
 	  --work $(CHECKS_BAD)/four_state_rtl; \
 	expect_fail four-state-no-reset $(PYTHON) scripts/four_state_sim.py --no-reset --work $(CHECKS_BAD)/four_state; \
+	expect_fail clear-bench-netlist-missing $(CLEAR_BENCH) --netlist $(CHECKS_BAD)/missing.v \
+	  --work $(CHECKS_BAD)/clear_bench_netlist; \
 	expect_fail scan-shift-early-scan-en $(PYTHON) scripts/scan_shift_sim.py --netlist $(CHECKS_NETLIST) \
 	  --chains $(CHECKS_SCAN_CHAINS) --edges 29.0,21.0 --work $(CHECKS_BAD)/scan_shift; \
 	expect_fail clock-targets-no-tree $(PYTHON) scripts/clock_targets.py --odb $(CHECKS_PLACED_ODB) \

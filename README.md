@@ -110,7 +110,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, in three lanes side by side: the model self-test, the flow through placement, `signoff run --early` on the placed database and the floorplan check; `signoff run --only lock,design,bench`, coverage and mutants; and the ECO level's lock, design, bench and mutants on the patched copy |
+| `make check` | the test command, in three lanes side by side: the model self-test, the flow through placement, `signoff run --early` on the placed database and the floorplan check; `signoff run --only lock,design,bench`, coverage, mutants and `make clear-bench`; and the ECO level's lock, design, bench and mutants on the patched copy |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, macros, scan replacement, power grid, placement (`build/flow/results/`) |
 | `make final` | every flow stage to the filled, seal-ringed GDS (`build/flow/results/final.gds`) |
@@ -127,6 +127,8 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 | `make clock-picture` | draws the clock nets over the floorplan from the tree stage's database |
 | `make handoff-check`, `make handoff-checks-fail` | reads every hand-off view back; shows each check failing on a damaged view |
 | `make shift-group-report` | the shift-group timing report from the final database |
+| `make clear-bench` | the bench run `test=dp_clear` in the wrapper `tb/dp_clear_tb.sv` on `rtl/`, which must pass in all four phases, on copies of `rtl/` with the video output clear removed (`tests/cases/bad_video_clear_removed.patch`) or tied to 0 (`tests/cases/bad_video_clear_tied_off.patch`), which must fail in all four, and in the main bench alone, which must stop without the hold-off (about 15 minutes on two threads, nearly all of it in the four builds) |
+| `make clear-bench-netlist` | the same wrapper run on the final netlist (`CLEAR_BENCH_NETLIST`, by default `build/flow/results/final.v`) with the cells' function taken from Liberty, which must pass; an own check, and it fails on a missing netlist |
 | `make check-bench-fail` | shows the bench's video window and reset checks failing on a patched bench |
 | `make bd-latency`, `make bd-latency-fail` | the beam-detect to first-pixel bound at the pads from the final database at slow; shows it failing on bad inputs |
 | `make pad-timing RUN=<n>`, `make pad-timing-fail` | the timing tables at the pads for the integration notes, written to `doc/pad_timing.rst` from run n's final database at slow and fast; shows the timing script and the table writer failing on bad inputs, from the figures of the last `make pad-timing` |

@@ -70,8 +70,8 @@ def fail(message):
 def run(command, log, timeout, cwd=ROOT):
     try:
         with open(log, "w") as handle:
-            return subprocess.run([str(part) for part in command], stdout=handle, stderr=subprocess.STDOUT,
-                                  timeout=timeout, cwd=cwd).returncode
+            return subprocess.run([str(part) for part in command], stdin=subprocess.DEVNULL, stdout=handle,
+                                  stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd).returncode
     except subprocess.TimeoutExpired:
         return None
 
@@ -105,7 +105,8 @@ def prepare(work, rtl_patch):
         return None
     progress(f"patching {work.name} with {rtl_patch.relative_to(ROOT)}")
     log = work / "patch.log"
-    if run(["patch", "-s", "-p1", "-d", work, "-i", rtl_patch], log, 60) != 0:
+    # Refuse fuzz, so that a patch cannot land on changed lines elsewhere
+    if run(["patch", "-s", "--batch", "--fuzz=0", "-p1", "-d", work, "-i", rtl_patch], log, 60) != 0:
         return f"the patch {rtl_patch.relative_to(ROOT)} does not apply to rtl/, see {log}"
     return None
 

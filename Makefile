@@ -28,6 +28,7 @@ mutants: cases
 include flow/flow.mk
 include flow/backend.mk
 include scripts/own_checks.mk
+include scripts/clear.mk
 include tb/bench.mk
 include formal/formal.mk
 
@@ -54,11 +55,11 @@ floorplan-check-fail: place
 
 # Continuous integration
 # Three lanes run side by side on threads of their own: the flow to placement,
-# the bench and coverage, and the mutants. Each lane runs its steps in order,
+# the bench, coverage and the video clear bench, and the mutants. Each lane runs its steps in order,
 # even after a failure, and every step's log is printed when all have ended.
 CHECK_LANES := flow sources mutants
 CHECK_flow := model-selftest early floorplan-check floorplan-check-fail
-CHECK_sources := bench-check coverage
+CHECK_sources := bench-check coverage clear-bench
 CHECK_mutants := mutants
 CHECK_STEPS := $(foreach lane,$(CHECK_LANES),$(CHECK_$(lane)))
 CHECK_CORES ?= 5

@@ -470,6 +470,68 @@ def video():
     return case
 
 
+# Memory test aborted by dp_hold
+
+def mbist_abort():
+    case = Case("mbist_abort")
+    settings = model.Settings()
+    # Sweep beam 0 down from +2.37 lines through the line at a pitch of 0.9375, so
+    # that the facet 0 line depends on every coefficient of its set.
+    settings.nominal = [0x025F668E, u32(-0x0B000000), 0x00000400, 0x3C000000]
+    settings.cov_init = 0x00028000
+    image_lines = 8
+    case.value("image_lines", image_lines)
+    case.value("nominal", *settings.nominal)
+    case.value("cov_init", settings.cov_init)
+    estimator = model.Estimator(settings)
+    case.comment("every set after its initialization")
+    case.value("set", *estimator.sets[0].words())
+
+    # Keep apart the line of a set whose R, S and B were left at an MBIST background
+    case.comment("facet 0 at base 0, after the last aborted test")
+    flags = print_facet(case, "mbist_abort.p0", estimator, 0, 0, image_lines)
+    case.value("flags", flags)
+    good = case_signature(case, "line.mbist_abort.p0.0")
+    for background in (0x00000000, 0xFFFFFFFF, 0x55555555, 0xAAAAAAAA):
+        coef = (background, background, background, settings.nominal[3])
+        if model.signature(model.beam_line(coef, 0, 0, image_lines).symbols) == good:
+            raise SystemExit("mbist_abort: background %08x prints the nominal line" % background)
+    return case
+
+
+# Scan enable high or toggling in func mode
+
+def scan_enable():
+    case = Case("scan_enable")
+    settings = model.Settings()
+    # Tilt every beam from +0.75 lines to +0.36 with a slight bow at a pitch of 63/64
+    settings.nominal = [0x00C00000, u32(-0x02000000), 0x00000200, 0x3F000000]
+    image_lines = 8
+    case.value("image_lines", image_lines)
+    case.value("nominal", *settings.nominal)
+    estimator = model.Estimator(settings)
+    if print_facet(case, "scan_enable.p0", estimator, 0, 2, image_lines):
+        raise SystemExit("scan_enable: the image must not set flags")
+    return case
+
+
+# Link resets with the FIFO state random while they clear it
+
+def link_clear():
+    case = Case("link_clear")
+    settings = model.Settings()
+    estimator = model.Estimator(settings)
+    image_lines = 16
+    case.value("image_lines", image_lines)
+    case.comment("every beam on its nominal line at a pitch of 1, so each printed line shows all 480 words")
+    flags = print_facet(case, "link_clear.p0", estimator, 0, 2, image_lines)
+    flags |= print_facet(case, "link_clear.p4", estimator, 4, 3, image_lines)
+    flags |= print_facet(case, "link_clear.p8", estimator, 8, 4, image_lines)
+    if flags:
+        raise SystemExit("link_clear: complete lines must not set flags")
+    return case
+
+
 GENERATORS = {
     "workload": workload,
     "reset": reset,
@@ -480,6 +542,9 @@ GENERATORS = {
     "video": video,
     "underrun": underrun,
     "dip": dip,
+    "mbist_abort": mbist_abort,
+    "scan_enable": scan_enable,
+    "link_clear": link_clear,
 }
 
 

@@ -79,7 +79,9 @@
       "+test=start",
       "+test=video",
       "+test=underrun",
-      "+test=dip"
+      "+test=dip",
+      "+test=mbist_abort",
+      "+test=scan_enable"
     ]
   },
   "spec": "doc/spec.rst",

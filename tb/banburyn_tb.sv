@@ -1889,6 +1889,212 @@ module banburyn_tb;
     note($sformatf("dp_clear: %0d lines cut, %0d symbols checked at the vid_clk phase", cut_lines, monitor.symbols));
   endtask
 
+  // Expect the words that an initialization writes
+  task automatic expect_initialized(int set, int first, int last, string what);
+    for (int word = first; word <= last; word++)
+      expect_store(16 * set + word, get("set", word), what);
+  endtask
+
+  // Abort a memory test by clearing dp_hold
+  // The 40th spi_sclk edges of the start and of the clear lie a set number of
+  // core cycles apart, so the abort falls at the same element of the test in
+  // every build. The next frame can end no sooner than 498 cycles after the start.
+  task automatic abort_mbist(string when, int after_cycles, logic [31:0] release_value);
+    realtime start_edge;
+    logic [31:0] value;
+    int polls;
+
+    note($sformatf("mbist_abort: %s abort, dp_hold cleared %0d core cycles after mbist_start", when, after_cycles));
+    set_control(DP_HOLD);
+    expect_reg(STATUS, LINK_READY | PRINTING, 0, {when, " abort: link_ready and printing under dp_hold"});
+    start_edge = $realtime + 5000.0;
+    wait_frame_start(start_edge);
+    command(MBIST_START);
+    if (after_cycles > 1500)
+      expect_reg(STATUS, MBIST_BUSY | MBIST_DONE | MBIST_PASS, MBIST_BUSY, {when, " abort: status of a running test"});
+    wait_frame_start(start_edge + real'(after_cycles) * period);
+    set_control(release_value);
+
+    // Wait for the end of the test and the initialization
+    value = '0;
+    polls = 0;
+    while ((value & (MBIST_BUSY | COEFF_READY)) != COEFF_READY && polls < 8) begin
+      read_reg(STATUS, value);
+      polls++;
+    end
+    if ((value & (MBIST_BUSY | MBIST_DONE | MBIST_PASS | COEFF_READY)) != (MBIST_DONE | COEFF_READY))
+      error($sformatf("mbist_abort: %s abort: STATUS %08h, expected mbist_done and coeff_ready without mbist_pass",
+                      when, value));
+  endtask
+
+  // Memory test aborted early, in the middle and late, then facet 0 printed
+  task automatic run_mbist_abort();
+    longint b [3];
+    int image_lines;
+
+    deadline = 2.0e6;
+    load_case("mbist_abort");
+    power_up();
+    image_lines = int'(get("image_lines"));
+    for (int i = 0; i < 4; i++)
+      write_reg(NOMINAL_R + 7'(i), get("nominal", i));
+    write_reg(COV_INIT, get("cov_init"));
+    write_reg(IMAGE_LINES, 32'(image_lines));
+    datapath_reset();
+
+    // Abort in the first element, in the middle and in the last element of the
+    // checkerboard pass, which ends about 10,245 cycles after the start. The
+    // middle one also sets link_enable, so link_ready may rise as the test ends.
+    abort_mbist("early", 520, 0);
+    expect_initialized(0, 0, 3, "early abort: set 0");
+    expect_initialized(1, 0, 3, "early abort");
+    expect_initialized(31, 0, 3, "early abort");
+
+    abort_mbist("middle", 5000, LINK_ENABLE);
+    expect_initialized(0, 0, 3, "middle abort: set 0");
+    expect_initialized(9, 0, 3, "middle abort");
+    expect_initialized(16, 0, 3, "middle abort");
+
+    // Print facet 0 from the sets that the late abort leaves, and read the store
+    // while the source fills the lines and the beams print
+    abort_mbist("late", 10200, 0);
+    note("mbist_abort: printing facet 0 with the sets left by the late abort");
+    clear_flags();
+    start_source(0, image_lines, 0);
+    set_control(LINK_ENABLE);
+    command(PRINT_START);
+    b[1] = cycle + 2200;
+    b[2] = b[1] + BD_PERIOD;
+    schedule_index(b[1] - 2000);
+    schedule_bd(b[1]);
+    schedule_bd(b[2], "mbist_abort.p0");
+    expect_initialized(0, 0, 15, "late abort: set 0");
+    expect_initialized(7, 0, 4, "late abort");
+    expect_initialized(24, 0, 4, "late abort");
+    wait_group("mbist_abort.p0", 4);
+    command(PRINT_STOP);
+    expect_reg(FLAGS, 32'hFFF, get("flags"), "flags after facet 0");
+  endtask
+
+  // Wide registers
+  localparam int WIDE_COUNT = 32;
+
+  function automatic logic [6:0] wide_address(int index);
+    if (index < 3)
+      return LAMBDA + 7'(index);
+    if (index < 7)
+      return NOMINAL_R + 7'(index - 3);
+    if (index < 23)
+      return PHI + 7'(index - 7);
+    if (index < 27)
+      return T_NOM0 + 7'(index - 23);
+    if (index < 31)
+      return BEAM_OFFSET0 + 7'(index - 27);
+    return IMAGE_LINES;
+  endfunction
+
+  function automatic logic [31:0] wide_value(int index, int round);
+    logic [31:0] value;
+    if (wide_address(index) == IMAGE_LINES && round == 0)
+      return 32'h2407;
+    value = 32'(index) * 32'h9E3779B1 + 32'(round) * 32'h7F4A7C15 + 32'h6A09E667;
+    value = value ^ (value >> 13);
+    value = value * 32'h5BD1E995;
+    return (value ^ (value >> 15)) & writable(wide_address(index));
+  endfunction
+
+  // Toggle scan_en at random times
+  bit toggling = 1'b0;
+  int toggles = 0;
+
+  task automatic toggle_scan_enable();
+    fork
+      begin
+        while (toggling) begin
+          #(real'($urandom_range(3000, 20)));
+          if (toggling) begin
+            scan_en = ~scan_en;
+            toggles++;
+          end
+        end
+      end
+    join_none
+  endtask
+
+  // Write wide registers with other writes among them, then read them back
+  task automatic wide_round(int first, int last, int round, string what);
+    for (int index = first; index <= last; index++) begin
+      write_reg(wide_address(index), wide_value(index, round));
+      if (index % 4 == 3) begin
+        case (index / 4 % 3)
+          0: write_reg(MARKS_PER_REV, 32'(index + round));
+          1: write_reg(COEF_ADDR, 32'(16 * index + round));
+          default: write_reg(IRQ_MASK, 32'(index + 2 * round));
+        endcase
+      end
+    end
+    for (int index = first; index <= last; index++)
+      expect_reg(wide_address(index), 32'hFFFFFFFF, wide_value(index, round), what);
+  endtask
+
+  // scan_en high and toggling with test_mode low
+  // The estimator registers take their rounds while the image prints, because
+  // with est_enable at 0 nothing reads them then. The printing registers take
+  // theirs before print_start.
+  task automatic run_scan_enable();
+    longint b [3];
+    int image_lines;
+    logic [31:0] value;
+
+    deadline = 1.5e6;
+    load_case("scan_enable");
+    power_up();
+    value = '0;
+    for (int poll = 0; poll < 4 && (value & CAL_DONE) == 0; poll++)
+      read_reg(STATUS, value);
+    if ((value & CAL_DONE) == 0)
+      error("cal_done did not rise after the power-up reset");
+
+    note("scan_enable: scan_en held high with test_mode low");
+    scan_en = 1'b1;
+    image_lines = int'(get("image_lines"));
+    for (int i = 0; i < 4; i++)
+      write_reg(NOMINAL_R + 7'(i), get("nominal", i));
+    datapath_reset();
+    start_source(0, image_lines, 0);
+    set_control(LINK_ENABLE);
+    wide_round(27, 31, 0, "register with scan_en high");
+    for (int beam = 0; beam < 4; beam++)
+      write_reg(BEAM_OFFSET0 + 7'(beam), 0);
+    write_reg(IMAGE_LINES, 32'(image_lines));
+
+    note("scan_enable: printing an image, first with scan_en high");
+    clear_flags();
+    command(PRINT_START);
+    b[1] = cycle + 200;
+    b[2] = b[1] + BD_PERIOD;
+    schedule_bd(b[1]);
+    schedule_bd(b[2], "scan_enable.p0");
+    wide_round(0, 26, 0, "register with scan_en high");
+    expect_reg(MARKS_PER_REV, 32'hFFFFFFFF, 32'd15, "MARKS_PER_REV with scan_en high");
+    expect_reg(COEF_ADDR, 32'hFFFFFFFF, 32'd304, "COEF_ADDR with scan_en high");
+    expect_reg(IRQ_MASK, 32'hFFFFFFFF, 32'd23, "IRQ_MASK with scan_en high");
+
+    note("scan_enable: scan_en toggling at random times");
+    toggling = 1'b1;
+    toggle_scan_enable();
+    wide_round(0, 26, 1, "register with scan_en toggling");
+    wait_group("scan_enable.p0", 4);
+    command(PRINT_STOP);
+    expect_reg(FLAGS, 32'hFFF, 0, "flags after the image");
+    expect_reg(IMAGE_LINES, 32'hFFFFFFFF, 32'(image_lines), "IMAGE_LINES after the image");
+    for (int beam = 0; beam < 4; beam++)
+      expect_reg(BEAM_OFFSET0 + 7'(beam), 32'hFFFFFFFF, 0, "BEAM_OFFSET after the image");
+    toggling = 1'b0;
+    scan_en = 1'b0;
+    note($sformatf("scan_enable: scan_en toggled %0d times", toggles));
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
@@ -1905,6 +2111,8 @@ module banburyn_tb;
       "underrun": run_underrun();
       "dip": run_dip();
       "dp_clear": run_dp_clear();
+      "mbist_abort": run_mbist_abort();
+      "scan_enable": run_scan_enable();
       default: error({"unknown test ", test_name});
     endcase
     finish_run();

@@ -2095,6 +2095,244 @@ module banburyn_tb;
     note($sformatf("scan_enable: scan_en toggled %0d times", toggles));
   endtask
 
+  // Link reset hooks
+  // The link_clear run needs the line writer's state and the line store's flags,
+  // which this bench does not reach. link_clear_tb wraps the bench: it sets
+  // link_clear_ready, makes the writer's FIFO inputs random in every cycle in
+  // which link_reset is 1, and fills in the records below.
+  localparam int BANKS = 12;
+  localparam int LAST_WORD = 479;
+
+  bit      link_clear_ready = 1'b0;
+  int      requests = 0;
+  realtime request_time = 0.0;
+  int      request_word = 0;
+  int      request_line = 0;
+  bit      request_active = 1'b0;
+  int      forced_cycles = 0;
+  realtime last_word_time = 0.0;
+  logic [BANKS-1:0]       store_complete = '0;
+  logic [BANKS-1:0][15:0] store_line = '0;
+
+  // Time the last transfer of each line
+  realtime last_transfer_time = 0.0;
+
+  always @(source.accepted)
+    if (source.accept_transfer == LINE_TRANSFERS - 1)
+      last_transfer_time = source.accept_time;
+
+  function automatic bit line_complete(int line);
+    return store_complete[line % BANKS] && store_line[line % BANKS] == 16'(line);
+  endfunction
+
+  // Check that lines up to a limit are complete and the next one is not
+  task automatic expect_complete(int next_line, string what);
+    for (int line = next_line - BANKS + 1; line < next_line; line++)
+      if (line >= 0 && !line_complete(line))
+        error($sformatf("link_clear: %s: line %0d is not complete in bank %0d (flag %b, tag %0d)",
+                        what, line, line % BANKS, store_complete[line % BANKS], store_line[line % BANKS]));
+    if (line_complete(next_line))
+      error($sformatf("link_clear: %s: line %0d is already complete", what, next_line));
+  endtask
+
+  // Link reset and recovery
+  // Write link_reset with its 40th spi_sclk edge at a given time, clear it, read
+  // WRITER_LINE, restart the source at that line and set link_enable.
+  task automatic link_clear(string what, realtime fortieth_edge, int expected_line, int pause_line,
+                            output int restart_line);
+    logic [31:0] value;
+    int before_requests;
+    int before_forced;
+    string state;
+
+    before_requests = requests;
+    before_forced = forced_cycles;
+    wait_frame_start(fortieth_edge);
+    set_control(LINK_RESET);
+    set_control(0);
+    read_reg(WRITER_LINE, value);
+    restart_line = int'(value[15:0]);
+    state = request_active ? "" : ", idle,";
+    note($sformatf("link_clear: %s: writer at line %0d word %0d%s at the request, WRITER_LINE reads %0d",
+                   what, request_line, request_word, state, restart_line));
+    if (requests != before_requests + 1)
+      error($sformatf("link_clear: %s: %0d link reset requests seen, expected 1", what, requests - before_requests));
+    if (forced_cycles - before_forced < 100)
+      error($sformatf("link_clear: %s: the FIFO inputs were random in %0d cycles only", what,
+                      forced_cycles - before_forced));
+    if (restart_line != expected_line)
+      error($sformatf("link_clear: %s: WRITER_LINE reads %0d, expected %0d", what, restart_line, expected_line));
+    expect_complete(restart_line, what);
+
+    // Restart the source, paused before the last transfer of a line if asked
+    source.pause_at = pause_line >= 0 ? pause_line * LINE_TRANSFERS + LINE_TRANSFERS - 1 : -1;
+    source.restart(restart_line);
+    set_control(LINK_ENABLE);
+  endtask
+
+  // Wait until the source has offered every transfer before its pause
+  task automatic wait_pause(int line);
+    wait_source_line(line, 200.0);
+    while (source.position() < line * LINE_TRANSFERS + LINE_TRANSFERS - 1)
+      #(200.0);
+    wait_us(1.0);
+  endtask
+
+  // Wait until the source is past a transfer of a line
+  task automatic wait_transfer(int line, int transfer);
+    realtime limit;
+    limit = $realtime + 200000.0;
+    while ((source.line < line || (source.line == line && source.transfer < transfer)) && $realtime < limit)
+      #(50.0);
+    if (source.line != line || source.transfer < transfer)
+      error($sformatf("link_clear: the source is at line %0d transfer %0d, not at transfer %0d of line %0d",
+                      source.line, source.transfer, transfer, line));
+  endtask
+
+  // Link resets while the writer fills lines, then three facets printed
+  task automatic run_link_clear();
+    longint  b [5];
+    realtime fortieth;
+    realtime accept_at;
+    real     latency;
+    real     pop_delay;
+    int      line;
+    int      next_line;
+    int      hits;
+    int      attempts;
+    int      offset;
+
+    deadline = 3.0e6;
+    load_case("link_clear");
+    power_up();
+    if (!link_clear_ready) begin
+      error("link_clear: no bench makes the FIFO inputs random; the run needs link_clear_tb as its top");
+      return;
+    end
+    write_reg(IMAGE_LINES, get("image_lines"));
+
+    // Number the core_clk edges
+    @(negedge core_clk);
+    origin_cycle = cycle;
+    origin_time = $realtime - 0.5 * period;
+
+    note("link_clear: line 0 at full rate");
+    start_source(0, 14, 0);
+    set_control(LINK_ENABLE);
+    wait_transfer(1, 120);
+    pop_delay = last_word_time - last_transfer_time;
+    note($sformatf("link_clear: word 479 of line 0 popped %0.2f core cycles after its last transfer",
+                   pop_delay / period));
+    expect_complete(1, "line 0 sent");
+
+    // Measure the request latency on the first reset
+    note("link_clear: reset early in line 1");
+    fortieth = edge_time(cycle + 600) + 2.0;
+    link_clear("early in line 1", fortieth, 1, -1, next_line);
+    latency = request_time - fortieth;
+    note($sformatf("link_clear: link_reset rises %0.2f core cycles after the 40th spi_sclk edge", latency / period));
+
+    note("link_clear: reset in the middle of line 2 and late in line 3");
+    wait_transfer(2, 960);
+    link_clear("middle of line 2", edge_time(cycle + 600) + 2.0, 2, -1, next_line);
+    wait_transfer(3, 1600);
+    link_clear("late in line 3", edge_time(cycle + 600) + 2.0, 3, 3, next_line);
+
+    // The source holds the last transfer back, so word 479 never comes
+    note("link_clear: resets with the writer waiting for word 479 of line 3");
+    for (int round = 0; round < 4; round++) begin
+      wait_pause(3);
+      link_clear($sformatf("writer waiting for word 479 of line 3, round %0d", round), edge_time(cycle + 600) + 2.0,
+                 3, 3, next_line);
+    end
+
+    // Let the last transfer go so that word 479 reaches the FIFO just before the
+    // request, and count the resets that meet the writer still at word 479 after
+    // the transfer was taken
+    note("link_clear: resets racing the pop of word 479");
+    hits = 0;
+    attempts = 0;
+    line = 3;
+    while (hits < 3 && attempts < 10) begin
+      int expected;
+      wait_pause(line);
+      fortieth = edge_time(cycle + 600) + 2.0;
+      offset = attempts % 3;
+      accept_at = source.edge_after(fortieth + latency + real'(offset) * period - pop_delay - 10.0);
+      fork
+        begin
+          #(accept_at - 38.0 - $realtime);
+          source.pause_at = -1;
+        end
+      join_none
+      wait_frame_start(fortieth);
+      set_control(LINK_RESET);
+      if (last_transfer_time != accept_at)
+        error($sformatf("link_clear: the last transfer of line %0d was not taken at %0.1f ns", line, accept_at));
+
+      // The writer either popped word 479 before the request or must not pop it at all
+      expected = request_line;
+      set_control(0);
+      attempts++;
+      if (request_active && request_word == LAST_WORD && last_transfer_time < request_time) begin
+        hits++;
+        note($sformatf("link_clear: request %0.2f core cycles after the last transfer of line %0d, writer at word 479",
+                       (request_time - last_transfer_time) / period, line));
+      end else begin
+        note($sformatf("link_clear: request %0.2f core cycles after the last transfer of line %0d, writer at line %0d word %0d",
+                       (request_time - last_transfer_time) / period, line, request_line, request_word));
+      end
+      begin
+        logic [31:0] value;
+        read_reg(WRITER_LINE, value);
+        next_line = int'(value[15:0]);
+      end
+      if (next_line != expected)
+        error($sformatf("link_clear: race at the end of line %0d: WRITER_LINE reads %0d, expected %0d",
+                        line, next_line, expected));
+      expect_complete(next_line, $sformatf("race at the end of line %0d", line));
+      line = next_line;
+      source.pause_at = line * LINE_TRANSFERS + LINE_TRANSFERS - 1;
+      source.restart(line);
+      set_control(LINK_ENABLE);
+    end
+    if (hits < 3)
+      error($sformatf("link_clear: %0d of %0d resets met the writer at word 479 after the last transfer, expected 3",
+                      hits, attempts));
+
+    note("link_clear: filling lines up to 9");
+    source.pause_at = -1;
+    wait_source_line(10, 600.0);
+    wait_us(2.0);
+    expect_complete(10, "lines 0 to 9 sent");
+
+    note("link_clear: printing bases 0, 4 and 8");
+    command(PRINT_START);
+    b[1] = cycle + 200;
+    for (int k = 2; k <= 4; k++)
+      b[k] = b[k - 1] + BD_PERIOD;
+    schedule_bd(b[1]);
+    schedule_bd(b[2], "link_clear.p0");
+    schedule_bd(b[3], "link_clear.p4");
+    schedule_bd(b[4], "link_clear.p8");
+    wait_group("link_clear.p0", 4);
+
+    // Printing goes on through a link reset
+    note("link_clear: reset in the middle of line 11 while base 4 prints");
+    wait_transfer(11, 600);
+    link_clear("middle of line 11", edge_time(cycle + 600) + 2.0, 11, -1, next_line);
+    wait_group("link_clear.p4", 4);
+
+    // Stop before base 12 is prepared, whose lines 14 and 15 are never sent
+    wait_until_cycle(b[4] + 15000);
+    command(PRINT_STOP);
+    wait_group("link_clear.p8", 4);
+    expect_reg(FLAGS, 32'hFFF, 0, "flags after printing");
+    expect_reg(WRITER_LINE, 32'hFFFF, 14, "writer line at the end");
+    expect_complete(14, "lines up to 13 sent");
+    note($sformatf("link_clear: %0d link reset requests, FIFO inputs random in %0d cycles", requests, forced_cycles));
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
@@ -2113,6 +2351,7 @@ module banburyn_tb;
       "dp_clear": run_dp_clear();
       "mbist_abort": run_mbist_abort();
       "scan_enable": run_scan_enable();
+      "link_clear": run_link_clear();
       default: error({"unknown test ", test_name});
     endcase
     finish_run();

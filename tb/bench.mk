@@ -20,3 +20,24 @@ dip-bench-fail:
 # sign-off's mutant run of run 25 left as a survivor
 stage-free-bench-fail:
 	$(PYTHON) tb/check_bench_fail.py --set stage-free --work build/stage_free_fail --jobs 2
+
+.PHONY: mend-bench mend-bench-fail link-clear-bench link-clear-bench-fail
+
+# Build the main bench on the RTL before the mends (72f33af^ with the video
+# output change of eco/rtl.patch), and show mbist_abort and scan_enable failing
+# there. A video run on the same build must pass. mend-bench runs the same
+# three on rtl/, where all must pass.
+mend-bench:
+	$(PYTHON) tb/check_mend_bench.py --set mend --jobs 2
+
+mend-bench-fail:
+	$(PYTHON) tb/check_mend_bench.py --set mend-fail --jobs 2
+
+# Build link_clear_tb, which wraps the main bench and makes the line writer's
+# FIFO inputs random while link_reset is 1, and run link_clear. It must pass on
+# rtl/ and fail on the RTL before the mends.
+link-clear-bench:
+	$(PYTHON) tb/check_mend_bench.py --set link-clear --jobs 2
+
+link-clear-bench-fail:
+	$(PYTHON) tb/check_mend_bench.py --set link-clear-fail --jobs 2

@@ -2090,6 +2090,7 @@ module banburyn_tb;
     expect_reg(IMAGE_LINES, 32'hFFFFFFFF, 32'(image_lines), "IMAGE_LINES after the image");
     for (int beam = 0; beam < 4; beam++)
       expect_reg(BEAM_OFFSET0 + 7'(beam), 32'hFFFFFFFF, 0, "BEAM_OFFSET after the image");
+    wide_round(27, 31, 1, "register with scan_en toggling");
     toggling = 1'b0;
     scan_en = 1'b0;
     note($sformatf("scan_enable: scan_en toggled %0d times", toggles));

@@ -26,7 +26,8 @@ stage-free-bench-fail:
 # Build the main bench on the RTL before the mends (72f33af^ with the video
 # output change of eco/rtl.patch), and show mbist_abort and scan_enable failing
 # there. A video run on the same build must pass. mend-bench runs the same
-# three on rtl/, where all must pass.
+# three on rtl/, where all must pass, and link_clear without its wrapper,
+# which must fail.
 mend-bench:
 	$(PYTHON) tb/check_mend_bench.py --set mend --jobs 2
 

@@ -28,15 +28,19 @@ MEND_RUNS = [
     ("video", ["+test=video"], False, []),
 ]
 LINK_RUNS_FAIL = [
-    ("link_clear", ["+test=link_clear"], True, ["WRITER_LINE reads", "line of link_clear.p0 differs from the model"]),
+    ("link_clear", ["+test=link_clear"], True, ["WRITER_LINE reads", "differs from the model"]),
 ]
 LINK_RUNS = [
     ("link_clear", ["+test=link_clear"], False, []),
 ]
 
+# link_clear must also fail in the main bench alone, which cannot make the FIFO
+# inputs random
+UNWRAPPED_RUN = ("link_clear-unwrapped", ["+test=link_clear"], True, ["the run needs link_clear_tb as its top"])
+
 # Each set: RTL (mended or before the mends), whether the bench is the wrapper, runs
 SETS = {
-    "mend": ("mended", False, [(name, plusargs, False, []) for name, plusargs, _, _ in MEND_RUNS]),
+    "mend": ("mended", False, [(name, plusargs, False, []) for name, plusargs, _, _ in MEND_RUNS] + [UNWRAPPED_RUN]),
     "mend-fail": ("premend", False, MEND_RUNS),
     "link-clear": ("mended", True, LINK_RUNS),
     "link-clear-fail": ("premend", True, LINK_RUNS_FAIL),
@@ -190,7 +194,7 @@ def main():
         if must_fail:
             missing = [message for message in messages if not any(message in line for line in errors)]
             if verdict == "pass":
-                print(f"{name}: passed on the RTL before the mends", flush=True)
+                print(f"{name}: passed where it must fail", flush=True)
                 failed.append(name)
             elif verdict != "fail" or missing:
                 print(f"{name}: did not fail as expected ({verdict}, missing: {'; '.join(missing) or 'none'})",

@@ -2249,7 +2249,9 @@ module banburyn_tb;
 
     // Let the last transfer go so that word 479 reaches the FIFO just before the
     // request, and count the resets that meet the writer still at word 479 after
-    // the transfer was taken
+    // the transfer was taken. The pop is aimed 2, 3 and 1 cycles after the
+    // request, because the measured pop delay is good to about one cycle and the
+    // earliest aim lets some pops win the race.
     note("link_clear: resets racing the pop of word 479");
     hits = 0;
     attempts = 0;
@@ -2258,7 +2260,7 @@ module banburyn_tb;
       int expected;
       wait_pause(line);
       fortieth = edge_time(cycle + 600) + 2.0;
-      offset = attempts % 3;
+      offset = 1 + (attempts + 1) % 3;
       accept_at = source.edge_after(fortieth + latency + real'(offset) * period - pop_delay - 10.0);
       fork
         begin

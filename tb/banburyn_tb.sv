@@ -1898,7 +1898,8 @@ module banburyn_tb;
   // Abort a memory test by clearing dp_hold
   // The 40th spi_sclk edges of the start and of the clear lie a set number of
   // core cycles apart, so the abort falls at the same element of the test in
-  // every build. The next frame can end no sooner than 498 cycles after the start.
+  // every build. The 40th edge of the next frame comes 498 cycles after the
+  // start's at the earliest.
   task automatic abort_mbist(string when, int after_cycles, logic [31:0] release_value);
     realtime start_edge;
     logic [31:0] value;
@@ -1942,9 +1943,10 @@ module banburyn_tb;
     write_reg(IMAGE_LINES, 32'(image_lines));
     datapath_reset();
 
-    // Abort in the first element, in the middle and in the last element of the
-    // checkerboard pass, which ends about 10,245 cycles after the start. The
-    // middle one also sets link_enable, so link_ready may rise as the test ends.
+    // Abort in the second element of the solid pass, at the end of that pass in
+    // the middle of the test, and in the last element of the checkerboard pass,
+    // which ends about 10,245 cycles after the start. The middle abort also sets
+    // link_enable, so link_ready may rise as the test ends.
     abort_mbist("early", 520, 0);
     expect_initialized(0, 0, 3, "early abort: set 0");
     expect_initialized(1, 0, 3, "early abort");

@@ -1889,6 +1889,455 @@ module banburyn_tb;
     note($sformatf("dp_clear: %0d lines cut, %0d symbols checked at the vid_clk phase", cut_lines, monitor.symbols));
   endtask
 
+  // Expect the words that an initialization writes
+  task automatic expect_initialized(int set, int first, int last, string what);
+    for (int word = first; word <= last; word++)
+      expect_store(16 * set + word, get("set", word), what);
+  endtask
+
+  // Abort a memory test by clearing dp_hold
+  // The 40th spi_sclk edges of the start and of the clear lie a set number of
+  // core cycles apart, so the abort falls at the same element of the test in
+  // every build. The 40th edge of the next frame comes 498 cycles after the
+  // start's at the earliest.
+  task automatic abort_mbist(string when, int after_cycles, logic [31:0] release_value);
+    realtime start_edge;
+    logic [31:0] value;
+    int polls;
+
+    note($sformatf("mbist_abort: %s abort, dp_hold cleared %0d core cycles after mbist_start", when, after_cycles));
+    set_control(DP_HOLD);
+    expect_reg(STATUS, LINK_READY | PRINTING, 0, {when, " abort: link_ready and printing under dp_hold"});
+    start_edge = $realtime + 5000.0;
+    wait_frame_start(start_edge);
+    command(MBIST_START);
+    if (after_cycles > 1500)
+      expect_reg(STATUS, MBIST_BUSY | MBIST_DONE | MBIST_PASS, MBIST_BUSY, {when, " abort: status of a running test"});
+    wait_frame_start(start_edge + real'(after_cycles) * period);
+    set_control(release_value);
+
+    // Wait for the end of the test and the initialization
+    value = '0;
+    polls = 0;
+    while ((value & (MBIST_BUSY | COEFF_READY)) != COEFF_READY && polls < 8) begin
+      read_reg(STATUS, value);
+      polls++;
+    end
+    if ((value & (MBIST_BUSY | MBIST_DONE | MBIST_PASS | COEFF_READY)) != (MBIST_DONE | COEFF_READY))
+      error($sformatf("mbist_abort: %s abort: STATUS %08h, expected mbist_done and coeff_ready without mbist_pass",
+                      when, value));
+  endtask
+
+  // Memory test aborted early, in the middle and late, then facet 0 printed
+  task automatic run_mbist_abort();
+    longint b [3];
+    int image_lines;
+
+    deadline = 2.0e6;
+    load_case("mbist_abort");
+    power_up();
+    image_lines = int'(get("image_lines"));
+    for (int i = 0; i < 4; i++)
+      write_reg(NOMINAL_R + 7'(i), get("nominal", i));
+    write_reg(COV_INIT, get("cov_init"));
+    write_reg(IMAGE_LINES, 32'(image_lines));
+    datapath_reset();
+
+    // Abort in the second element of the solid pass, at the end of that pass in
+    // the middle of the test, and in the last element of the checkerboard pass,
+    // which ends about 10,245 cycles after the start. The middle abort also sets
+    // link_enable, so link_ready may rise as the test ends.
+    abort_mbist("early", 520, 0);
+    expect_initialized(0, 0, 3, "early abort: set 0");
+    expect_initialized(1, 0, 3, "early abort");
+    expect_initialized(31, 0, 3, "early abort");
+
+    abort_mbist("middle", 5000, LINK_ENABLE);
+    expect_initialized(0, 0, 3, "middle abort: set 0");
+    expect_initialized(9, 0, 3, "middle abort");
+    expect_initialized(16, 0, 3, "middle abort");
+
+    // Print facet 0 from the sets that the late abort leaves, and read the store
+    // while the source fills the lines and the beams print
+    abort_mbist("late", 10200, 0);
+    note("mbist_abort: printing facet 0 with the sets left by the late abort");
+    clear_flags();
+    start_source(0, image_lines, 0);
+    set_control(LINK_ENABLE);
+    command(PRINT_START);
+    b[1] = cycle + 2200;
+    b[2] = b[1] + BD_PERIOD;
+    schedule_index(b[1] - 2000);
+    schedule_bd(b[1]);
+    schedule_bd(b[2], "mbist_abort.p0");
+    expect_initialized(0, 0, 15, "late abort: set 0");
+    expect_initialized(7, 0, 4, "late abort");
+    expect_initialized(24, 0, 4, "late abort");
+    wait_group("mbist_abort.p0", 4);
+    command(PRINT_STOP);
+    expect_reg(FLAGS, 32'hFFF, get("flags"), "flags after facet 0");
+  endtask
+
+  // Wide registers
+  localparam int WIDE_COUNT = 32;
+
+  function automatic logic [6:0] wide_address(int index);
+    if (index < 3)
+      return LAMBDA + 7'(index);
+    if (index < 7)
+      return NOMINAL_R + 7'(index - 3);
+    if (index < 23)
+      return PHI + 7'(index - 7);
+    if (index < 27)
+      return T_NOM0 + 7'(index - 23);
+    if (index < 31)
+      return BEAM_OFFSET0 + 7'(index - 27);
+    return IMAGE_LINES;
+  endfunction
+
+  function automatic logic [31:0] wide_value(int index, int round);
+    logic [31:0] value;
+    if (wide_address(index) == IMAGE_LINES && round == 0)
+      return 32'h2407;
+    value = 32'(index) * 32'h9E3779B1 + 32'(round) * 32'h7F4A7C15 + 32'h6A09E667;
+    value = value ^ (value >> 13);
+    value = value * 32'h5BD1E995;
+    return (value ^ (value >> 15)) & writable(wide_address(index));
+  endfunction
+
+  // Toggle scan_en at random times
+  bit toggling = 1'b0;
+  int toggles = 0;
+
+  task automatic toggle_scan_enable();
+    fork
+      begin
+        while (toggling) begin
+          #(real'($urandom_range(3000, 20)));
+          if (toggling) begin
+            scan_en = ~scan_en;
+            toggles++;
+          end
+        end
+      end
+    join_none
+  endtask
+
+  // Write wide registers with other writes among them, then read them back
+  task automatic wide_round(int first, int last, int round, string what);
+    for (int index = first; index <= last; index++) begin
+      write_reg(wide_address(index), wide_value(index, round));
+      if (index % 4 == 3) begin
+        case (index / 4 % 3)
+          0: write_reg(MARKS_PER_REV, 32'(index + round));
+          1: write_reg(COEF_ADDR, 32'(16 * index + round));
+          default: write_reg(IRQ_MASK, 32'(index + 2 * round));
+        endcase
+      end
+    end
+    for (int index = first; index <= last; index++)
+      expect_reg(wide_address(index), 32'hFFFFFFFF, wide_value(index, round), what);
+  endtask
+
+  // scan_en high and toggling with test_mode low
+  // The estimator registers take their rounds while the image prints, because
+  // with est_enable at 0 nothing reads them then. The printing registers take
+  // theirs before print_start.
+  task automatic run_scan_enable();
+    longint b [3];
+    int image_lines;
+    logic [31:0] value;
+
+    deadline = 1.5e6;
+    load_case("scan_enable");
+    power_up();
+    value = '0;
+    for (int poll = 0; poll < 4 && (value & CAL_DONE) == 0; poll++)
+      read_reg(STATUS, value);
+    if ((value & CAL_DONE) == 0)
+      error("cal_done did not rise after the power-up reset");
+
+    note("scan_enable: scan_en held high with test_mode low");
+    scan_en = 1'b1;
+    image_lines = int'(get("image_lines"));
+    for (int i = 0; i < 4; i++)
+      write_reg(NOMINAL_R + 7'(i), get("nominal", i));
+    datapath_reset();
+    start_source(0, image_lines, 0);
+    set_control(LINK_ENABLE);
+    wide_round(27, 31, 0, "register with scan_en high");
+    for (int beam = 0; beam < 4; beam++)
+      write_reg(BEAM_OFFSET0 + 7'(beam), 0);
+    write_reg(IMAGE_LINES, 32'(image_lines));
+
+    note("scan_enable: printing an image, first with scan_en high");
+    clear_flags();
+    command(PRINT_START);
+    b[1] = cycle + 200;
+    b[2] = b[1] + BD_PERIOD;
+    schedule_bd(b[1]);
+    schedule_bd(b[2], "scan_enable.p0");
+    wide_round(0, 26, 0, "register with scan_en high");
+    expect_reg(MARKS_PER_REV, 32'hFFFFFFFF, 32'd15, "MARKS_PER_REV with scan_en high");
+    expect_reg(COEF_ADDR, 32'hFFFFFFFF, 32'd304, "COEF_ADDR with scan_en high");
+    expect_reg(IRQ_MASK, 32'hFFFFFFFF, 32'd23, "IRQ_MASK with scan_en high");
+
+    note("scan_enable: scan_en toggling at random times");
+    toggling = 1'b1;
+    toggle_scan_enable();
+    wide_round(0, 26, 1, "register with scan_en toggling");
+    wait_group("scan_enable.p0", 4);
+    command(PRINT_STOP);
+    expect_reg(FLAGS, 32'hFFF, 0, "flags after the image");
+    expect_reg(IMAGE_LINES, 32'hFFFFFFFF, 32'(image_lines), "IMAGE_LINES after the image");
+    for (int beam = 0; beam < 4; beam++)
+      expect_reg(BEAM_OFFSET0 + 7'(beam), 32'hFFFFFFFF, 0, "BEAM_OFFSET after the image");
+    wide_round(27, 31, 1, "register with scan_en toggling");
+    toggling = 1'b0;
+    scan_en = 1'b0;
+    note($sformatf("scan_enable: scan_en toggled %0d times", toggles));
+  endtask
+
+  // Link reset hooks
+  // The link_clear run needs the line writer's state and the line store's flags,
+  // which this bench does not reach. link_clear_tb wraps the bench: it sets
+  // link_clear_ready, makes the writer's FIFO inputs random in every cycle in
+  // which link_reset is 1, and fills in the records below.
+  localparam int BANKS = 12;
+  localparam int LAST_WORD = 479;
+
+  bit      link_clear_ready = 1'b0;
+  int      requests = 0;
+  realtime request_time = 0.0;
+  int      request_word = 0;
+  int      request_line = 0;
+  bit      request_active = 1'b0;
+  int      forced_cycles = 0;
+  realtime last_word_time = 0.0;
+  logic [BANKS-1:0]       store_complete = '0;
+  logic [BANKS-1:0][15:0] store_line = '0;
+
+  // Time the last transfer of each line
+  realtime last_transfer_time = 0.0;
+
+  always @(source.accepted)
+    if (source.accept_transfer == LINE_TRANSFERS - 1)
+      last_transfer_time = source.accept_time;
+
+  function automatic bit line_complete(int line);
+    return store_complete[line % BANKS] && store_line[line % BANKS] == 16'(line);
+  endfunction
+
+  // Check that lines up to a limit are complete and the next one is not
+  task automatic expect_complete(int next_line, string what);
+    for (int line = next_line - BANKS + 1; line < next_line; line++)
+      if (line >= 0 && !line_complete(line))
+        error($sformatf("link_clear: %s: line %0d is not complete in bank %0d (flag %b, tag %0d)",
+                        what, line, line % BANKS, store_complete[line % BANKS], store_line[line % BANKS]));
+    if (line_complete(next_line))
+      error($sformatf("link_clear: %s: line %0d is already complete", what, next_line));
+  endtask
+
+  // Link reset and recovery
+  // Write link_reset with its 40th spi_sclk edge at a given time, clear it, read
+  // WRITER_LINE, restart the source at that line and set link_enable.
+  task automatic link_clear(string what, realtime fortieth_edge, int expected_line, int pause_line,
+                            output int restart_line);
+    logic [31:0] value;
+    int before_requests;
+    int before_forced;
+    string state;
+
+    before_requests = requests;
+    before_forced = forced_cycles;
+    wait_frame_start(fortieth_edge);
+    set_control(LINK_RESET);
+    set_control(0);
+    read_reg(WRITER_LINE, value);
+    restart_line = int'(value[15:0]);
+    state = request_active ? "" : ", idle,";
+    note($sformatf("link_clear: %s: writer at line %0d word %0d%s at the request, WRITER_LINE reads %0d",
+                   what, request_line, request_word, state, restart_line));
+    if (requests != before_requests + 1)
+      error($sformatf("link_clear: %s: %0d link reset requests seen, expected 1", what, requests - before_requests));
+    if (forced_cycles - before_forced < 100)
+      error($sformatf("link_clear: %s: the FIFO inputs were random in %0d cycles only", what,
+                      forced_cycles - before_forced));
+    if (restart_line != expected_line)
+      error($sformatf("link_clear: %s: WRITER_LINE reads %0d, expected %0d", what, restart_line, expected_line));
+    expect_complete(restart_line, what);
+
+    // Restart the source, paused before the last transfer of a line if asked
+    source.pause_at = pause_line >= 0 ? pause_line * LINE_TRANSFERS + LINE_TRANSFERS - 1 : -1;
+    source.restart(restart_line);
+    set_control(LINK_ENABLE);
+  endtask
+
+  // Wait until the source has offered every transfer before its pause
+  task automatic wait_pause(int line);
+    wait_source_line(line, 200.0);
+    while (source.position() < line * LINE_TRANSFERS + LINE_TRANSFERS - 1)
+      #(200.0);
+    wait_us(1.0);
+  endtask
+
+  // Wait until the source is past a transfer of a line
+  task automatic wait_transfer(int line, int transfer);
+    realtime limit;
+    limit = $realtime + 200000.0;
+    while ((source.line < line || (source.line == line && source.transfer < transfer)) && $realtime < limit)
+      #(50.0);
+    if (source.line != line || source.transfer < transfer)
+      error($sformatf("link_clear: the source is at line %0d transfer %0d, not at transfer %0d of line %0d",
+                      source.line, source.transfer, transfer, line));
+  endtask
+
+  // Link resets while the writer fills lines, then three facets printed
+  task automatic run_link_clear();
+    longint  b [5];
+    realtime fortieth;
+    realtime accept_at;
+    real     latency;
+    real     pop_delay;
+    int      line;
+    int      next_line;
+    int      hits;
+    int      attempts;
+    int      offset;
+
+    deadline = 3.0e6;
+    load_case("link_clear");
+    power_up();
+    if (!link_clear_ready) begin
+      error("link_clear: no bench makes the FIFO inputs random; the run needs link_clear_tb as its top");
+      return;
+    end
+    write_reg(IMAGE_LINES, get("image_lines"));
+
+    // Number the core_clk edges
+    @(negedge core_clk);
+    origin_cycle = cycle;
+    origin_time = $realtime - 0.5 * period;
+
+    note("link_clear: line 0 at full rate");
+    start_source(0, 14, 0);
+    set_control(LINK_ENABLE);
+    wait_transfer(1, 120);
+    pop_delay = last_word_time - last_transfer_time;
+    note($sformatf("link_clear: word 479 of line 0 popped %0.2f core cycles after its last transfer",
+                   pop_delay / period));
+    expect_complete(1, "line 0 sent");
+
+    // Measure the request latency on the first reset
+    note("link_clear: reset early in line 1");
+    fortieth = edge_time(cycle + 600) + 2.0;
+    link_clear("early in line 1", fortieth, 1, -1, next_line);
+    latency = request_time - fortieth;
+    note($sformatf("link_clear: link_reset rises %0.2f core cycles after the 40th spi_sclk edge", latency / period));
+
+    note("link_clear: reset in the middle of line 2 and late in line 3");
+    wait_transfer(2, 960);
+    link_clear("middle of line 2", edge_time(cycle + 600) + 2.0, 2, -1, next_line);
+    wait_transfer(3, 1600);
+    link_clear("late in line 3", edge_time(cycle + 600) + 2.0, 3, 3, next_line);
+
+    // The source holds the last transfer back, so word 479 never comes
+    note("link_clear: resets with the writer waiting for word 479 of line 3");
+    for (int round = 0; round < 4; round++) begin
+      wait_pause(3);
+      link_clear($sformatf("writer waiting for word 479 of line 3, round %0d", round), edge_time(cycle + 600) + 2.0,
+                 3, 3, next_line);
+    end
+
+    // Let the last transfer go so that word 479 reaches the FIFO just before the
+    // request, and count the resets that meet the writer still at word 479 after
+    // the transfer was taken. The pop is aimed 2, 3 and 1 cycles after the
+    // request, because the measured pop delay is good to about one cycle and the
+    // earliest aim lets some pops win the race.
+    note("link_clear: resets racing the pop of word 479");
+    hits = 0;
+    attempts = 0;
+    line = 3;
+    while (hits < 3 && attempts < 10) begin
+      int expected;
+      wait_pause(line);
+      fortieth = edge_time(cycle + 600) + 2.0;
+      offset = 1 + (attempts + 1) % 3;
+      accept_at = source.edge_after(fortieth + latency + real'(offset) * period - pop_delay - 10.0);
+      fork
+        begin
+          #(accept_at - 38.0 - $realtime);
+          source.pause_at = -1;
+        end
+      join_none
+      wait_frame_start(fortieth);
+      set_control(LINK_RESET);
+      if (last_transfer_time != accept_at)
+        error($sformatf("link_clear: the last transfer of line %0d was not taken at %0.1f ns", line, accept_at));
+
+      // The writer either popped word 479 before the request or must not pop it at all
+      expected = request_line;
+      set_control(0);
+      attempts++;
+      if (request_active && request_word == LAST_WORD && last_transfer_time < request_time) begin
+        hits++;
+        note($sformatf("link_clear: request %0.2f core cycles after the last transfer of line %0d, writer at word 479",
+                       (request_time - last_transfer_time) / period, line));
+      end else begin
+        note($sformatf("link_clear: request %0.2f core cycles after the last transfer of line %0d, writer at line %0d word %0d",
+                       (request_time - last_transfer_time) / period, line, request_line, request_word));
+      end
+      begin
+        logic [31:0] value;
+        read_reg(WRITER_LINE, value);
+        next_line = int'(value[15:0]);
+      end
+      if (next_line != expected)
+        error($sformatf("link_clear: race at the end of line %0d: WRITER_LINE reads %0d, expected %0d",
+                        line, next_line, expected));
+      expect_complete(next_line, $sformatf("race at the end of line %0d", line));
+      line = next_line;
+      source.pause_at = line * LINE_TRANSFERS + LINE_TRANSFERS - 1;
+      source.restart(line);
+      set_control(LINK_ENABLE);
+    end
+    if (hits < 3)
+      error($sformatf("link_clear: %0d of %0d resets met the writer at word 479 after the last transfer, expected 3",
+                      hits, attempts));
+
+    note("link_clear: filling lines up to 9");
+    source.pause_at = -1;
+    wait_source_line(10, 600.0);
+    wait_us(2.0);
+    expect_complete(10, "lines 0 to 9 sent");
+
+    note("link_clear: printing bases 0, 4 and 8");
+    command(PRINT_START);
+    b[1] = cycle + 200;
+    for (int k = 2; k <= 4; k++)
+      b[k] = b[k - 1] + BD_PERIOD;
+    schedule_bd(b[1]);
+    schedule_bd(b[2], "link_clear.p0");
+    schedule_bd(b[3], "link_clear.p4");
+    schedule_bd(b[4], "link_clear.p8");
+    wait_group("link_clear.p0", 4);
+
+    // Printing goes on through a link reset
+    note("link_clear: reset in the middle of line 11 while base 4 prints");
+    wait_transfer(11, 600);
+    link_clear("middle of line 11", edge_time(cycle + 600) + 2.0, 11, -1, next_line);
+    wait_group("link_clear.p4", 4);
+
+    // Stop before base 12 is prepared, whose lines 14 and 15 are never sent
+    wait_until_cycle(b[4] + 15000);
+    command(PRINT_STOP);
+    wait_group("link_clear.p8", 4);
+    expect_reg(FLAGS, 32'hFFF, 0, "flags after printing");
+    expect_reg(WRITER_LINE, 32'hFFFF, 14, "writer line at the end");
+    expect_complete(14, "lines up to 13 sent");
+    note($sformatf("link_clear: %0d link reset requests, FIFO inputs random in %0d cycles", requests, forced_cycles));
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
@@ -1905,6 +2354,9 @@ module banburyn_tb;
       "underrun": run_underrun();
       "dip": run_dip();
       "dp_clear": run_dp_clear();
+      "mbist_abort": run_mbist_abort();
+      "scan_enable": run_scan_enable();
+      "link_clear": run_link_clear();
       default: error({"unknown test ", test_name});
     endcase
     finish_run();

@@ -23,8 +23,8 @@ stage-free-bench-fail:
 
 .PHONY: mend-bench mend-bench-fail link-clear-bench link-clear-bench-fail
 
-# Build the main bench on the RTL before the mends (72f33af^ with the video
-# output change of eco/rtl.patch), and show mbist_abort and scan_enable failing
+# Build the main bench on the RTL before the mends (rtl/ with
+# tests/cases/rtl_before_mends.patch), and show mbist_abort and scan_enable failing
 # there. A video run on the same build must pass. mend-bench runs the same
 # three on rtl/, where all must pass, and link_clear without its wrapper,
 # which must fail.

@@ -11,12 +11,10 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-ECO_PATCH = ROOT / "eco" / "rtl.patch"
-
-# The mends of the MBIST abort, scan enable and link reset faults are this
-# commit's changes to rtl/. The RTL before it, with the video output change of
-# the ECO patch, is the RTL that had the faults.
-MEND_COMMIT = "72f33af"
+# The patch takes the mends of the MBIST abort, scan enable and link reset
+# faults out of rtl/ and keeps the video output clear, which gives the RTL that
+# had the faults (commit 72f33af^ with eco/rtl.patch).
+BEFORE_PATCH = ROOT / "tests" / "cases" / "rtl_before_mends.patch"
 
 WRAPPER_TOP = "link_clear_tb"
 WRAPPER_FILE = "tb/link_clear_tb.sv"
@@ -100,21 +98,15 @@ def kit_models():
     return models
 
 
-# Extract rtl/ before the mends and apply the video output change
+# Copy rtl/ and take the mends out
 def premend_rtl(work):
     target = work / "premend"
     shutil.rmtree(target, ignore_errors=True)
     target.mkdir(parents=True)
-    archive = work / "premend.tar"
-    progress(f"extracting rtl/ of {MEND_COMMIT}^")
-    status = run(["git", "-C", ROOT, "archive", "-o", archive, f"{MEND_COMMIT}^", "rtl"], work / "archive.log", 120)
-    if status != 0:
-        fail(f"git archive of {MEND_COMMIT}^ failed, see {work / 'archive.log'}")
-    if run(["tar", "-x", "-f", archive, "-C", target], work / "tar.log", 120) != 0:
-        fail(f"the archive does not unpack, see {work / 'tar.log'}")
-    progress(f"patching the copy with {ECO_PATCH.relative_to(ROOT)}")
-    with open(ECO_PATCH) as patch:
-        if run(["patch", "-s", "-p1", "-d", target], work / "patch.log", 60, stdin=patch) != 0:
+    shutil.copytree(ROOT / "rtl", target / "rtl")
+    progress(f"patching the copy with {BEFORE_PATCH.relative_to(ROOT)}")
+    with open(BEFORE_PATCH) as patch:
+        if run(["patch", "-s", "-p1", "-F", "0", "-N", "-d", target], work / "patch.log", 60, stdin=patch) != 0:
             fail(f"the patch does not apply, see {work / 'patch.log'}")
     return target
 
@@ -169,11 +161,11 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
-    for tool in ("verilator", "git", "tar", "patch"):
+    for tool in ("verilator", "patch"):
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
-    if not ECO_PATCH.is_file():
-        fail(f"missing {ECO_PATCH}")
+    if not BEFORE_PATCH.is_file():
+        fail(f"missing {BEFORE_PATCH}")
     rtl, wrapped, runs = SETS[args.set]
     work = (ROOT / (args.work or f"build/mend_bench/{args.set}")).resolve()
     work.mkdir(parents=True, exist_ok=True)

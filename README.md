@@ -135,7 +135,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 | `make pick-valid-sweep`, `make pick-valid-sweep-four` | dips, word steps, pitches, refusals and random lines on engine 3; every pixel must be sent with the underrun flag clear; the second runs it with four word slots and must see pixels lost |
 | `make dip-bench-fail` | the chip bench's `test=dip` on a copy of the RTL with four word slots, which must fail, and `test=video` on the same build, which must pass |
 | `make stage-free-bench-fail` | the same on a copy with the stage-free mutant on engine 3, whose long dip must fail |
-| `make mend-bench`, `make mend-bench-fail` | the chip bench's `test=mbist_abort`, `test=scan_enable` and `test=video` on `rtl/`, where all must pass, and on the RTL before the mends of the MBIST abort, scan enable and link reset faults (`72f33af^` with `eco/rtl.patch`), where the first two must fail and `test=video` must pass; `make mend-bench` also shows `test=link_clear` failing in the main bench without its wrapper |
+| `make mend-bench`, `make mend-bench-fail` | the chip bench's `test=mbist_abort`, `test=scan_enable` and `test=video` on `rtl/`, where all must pass, and on the RTL before the mends of the MBIST abort, scan enable and link reset faults (`tests/cases/rtl_before_mends.patch`, equal to `72f33af^` with `eco/rtl.patch`), where the first two must fail and `test=video` must pass; `make mend-bench` also shows `test=link_clear` failing in the main bench without its wrapper |
 | `make link-clear-bench`, `make link-clear-bench-fail` | `test=link_clear` in the wrapper `tb/link_clear_tb.sv`, which makes the line writer's FIFO inputs random while `link_reset` is 1; it must pass on `rtl/` and fail on the RTL before the mends |
 | `make pick-valid-bmc` | bounded search from reset for a missing pixel (times out before the first line start); `PICK_BMC_TASK=unprepared` drops the ready rule and finds one at step 1, and `PICK_BMC_TASK=ready` finds a ready engine at step 56 |
 | `make missing-pixel-proof`, `make missing-pixel-proof-fail` | unbounded proof that engine 3 sends no missing pixel under the specification's input rules, cut at the position generator's descriptors, as a base case and one induction step for each of its 59 assertions (about 30 minutes); the bound for the next pixels stays undecided, so it fails (runs/r34). The second shows the same assertion failing with four word slots on a pinned dip |

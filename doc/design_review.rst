@@ -6,8 +6,9 @@ Each row below is a case that was shown to fail under the plan, with the fix
 that the specification now carries and the test or run that covers it. Rows R
 are serious and rows M minor. Rows S1 to S4 come from the second review, which
 settled the start, reset and video clock rules, and those rules are now part of
-the specification. Rows E1 to E3 come from the review of the release 1.1 ECO
-plan (specification, section Release 1.1 ECO).
+the specification. Rows E1 and E2 come from the review of the video output
+clear, first planned as an ECO and now in the RTL, and rows F1 to F3 from
+faults found at the chip's ports after release 1.0.
 
 The status column gives the result of each cover and the run that gave it.
 Run 12 was the first ``make signoff`` from a clean checkout, and most rows
@@ -296,25 +297,22 @@ capture (runs/r29).
    * - E1
      - The timer leaves preset and clear arcs out by default, so every path that
        a pad report finds at the video outputs starts at a ``vid_div`` clock
-       pin. The report passes on release 1.0.1, whose outputs are cleared
-       through ``rst_dp_n``, and on an ECO that moves the reset pins without
-       the clear gates.
+       pin. The report passes on a layout whose outputs are cleared through
+       ``rst_dp_n``, and on one that moves the reset pins without the clear
+       gates.
      - serious
-     - ``make eco-clear-paths`` enables the preset and clear arcs, first shows
+     - ``make clear-paths`` enables the preset and clear arcs, first shows
        that it finds the clear path from ``dp_reset`` through the datapath
        synchronizer to an asynchronous pin, and then lists the paths from
-       ``dp_reset`` and ``dp_hold`` to the 20 video pads against the 9.16 ns
-       that the window allows. It also times the clear term to the 20 D pins,
-       setup at slow and hold at fast.
-     - ECO timing report, seen failing on release 1.0.1
-     - Run 38: on run 36's database (release 1.0.1) it finds the clear path
-       to all 20 outputs, 14.084 ns at slow, and fails as expected. On the ECO
-       trial database it finds none; the clear term has +5.301 ns of setup at
-       slow and +0.175 ns of hold at fast. Not yet run on a release 1.1 run.
+       ``dp_reset`` and ``dp_hold`` to the 20 video pads, which must be none.
+       It also times the clear term to the 20 D pins, setup at slow and hold at
+       fast.
+     - clear-path report, seen failing on release 1.0.1
+     - @E1@
    * - E2
      - In zero-delay RTL the engines clear at the write edge, so the video
        registers load 0 at the next rising ``vid_div`` edge with or without the
-       clear term. A bench run passes on a patch that only moves the reset pins,
+       clear term. A bench run passes on RTL that only moves the reset pins,
        and a mutant that ties the clear term to 0 survives.
      - serious
      - The bench run ``test=dp_clear`` writes ``dp_reset`` and ``dp_hold`` at
@@ -322,30 +320,50 @@ capture (runs/r29).
        synchronizer's output high across the next rising ``vid_clk`` edge, and
        requires every output change to follow a rising ``vid_clk`` edge and the
        outputs to be 0 from the first one after the write.
-     - patched testbench run (``make eco-bench-fail``); mutants on the patched
-       RTL
-     - ``make eco-bench-fail``: the run fails on the 1.0 RTL and on the patch
-       without the clear term in all four cases, fails in the main bench
-       without the wrapper ``tb/dp_clear_tb.sv`` that holds the reset off, and
-       passes on the patched RTL. ``make eco-bench-netlist`` runs the same
-       wrapper on the final netlists of both levels, with the cells' function
-       taken from Liberty: on run 36's netlist (release 1.0.1) it fails in all
-       four cases as the 1.0 RTL does, and on run 38's ECO netlist it passes.
-       Holding the synchronizer's output reaches inside the design, which the
-       sign-off's bench may not, and as the sign-off's extra bench the wrapper
-       did not build in its mutant run, so the sign-off does not run it, and
-       ``make eco-signoff`` runs the netlist check beside it. The patch without
-       the clear term is the mutant that ties the clear term to 0, and
-       ``make eco-bench-fail`` kills it (README, known weaknesses).
-   * - E3
-     - The 1.0.1 database has a fill cell in every empty site, so legalizing the
-       new gates would move fill cells, and stripping all fill would change tens
-       of thousands of cells.
-     - minor
-     - New cells go only on stretches of fill cells, whose fill cells are
-       removed, and finish fills the gaps left. The frozen check compares with
-       the 1.0.1 database, and the fill cells are counted apart.
-     - ECO sign-off, frozen check
-     - Run 38: frozen passes against run 36's database with 45 cells added, 2
-       removed, 0 moved and 143 nets rerouted. The check leaves fill cells out;
-       81 were removed under new cells and 112 filled the gaps.
+     - wrapper bench ``tb/dp_clear_tb.sv`` (``make clear-bench``, own check
+       ``clear-bench-netlist``)
+     - ``make clear-bench``: the run passes on the RTL, fails in all four
+       phases with the clear removed and with the clear tied to 0, and fails in
+       the main bench without the wrapper. @E2@ Holding the synchronizer's
+       output reaches inside the design, which the sign-off's bench may not,
+       so the sign-off does not run it, and its mutant that ties the clear term
+       to 0 survives there (README, known weaknesses).
+   * - F1
+     - An MBIST aborted by clearing ``dp_hold`` leaves background words in
+       estimator set 0: ``rst_dp_n`` is released two cycles after ``dp_hold``
+       falls, while ``A_BIST_EN`` stays high for the abort and three drain
+       cycles, so the first initialization writes are lost.
+     - serious
+     - A register of ``mbist`` holds the datapath reset request for the whole
+       run, until the run has left the BIST ports.
+     - ``test=mbist_abort`` (aborts after 520, 5,000 and 10,200 cycles, reads
+       sets 0, 1, 7, 9, 16, 24 and 31, prints facet 0)
+     - Fails before the mend (11 errors, set 0 word 0 reads ``ffffffff``,
+       ``00000000`` and ``55555555``), passes after it (``make
+       mend-bench-fail``, ``make mend-bench``). @F1@
+   * - F2
+     - ``scan_en`` high with ``test_mode`` low corrupts the registers behind
+       clock gates and, in the netlist, shifts every scan flop.
+     - serious
+     - One AND of ``scan_en`` and ``test_mode`` (``u_core/u_scan_enable``)
+       drives every SCE; scan insertion, the stitching check and the floorplan
+       check follow its output.
+     - ``test=scan_enable`` (every wide register read back and one image
+       printed with ``scan_en`` held high and toggling), on RTL and, in the
+       sign-off's gatesim, on the final netlist; ``make floorplan-check-fail``
+     - Fails before the mend (30 errors, ``IMAGE_LINES`` reads 0 for
+       0x2407), passes after it. @F2@
+   * - F3
+     - A link reset lets the line writer sample the FIFO's empty flag and head
+       word while ``rst_fifo_rd_n`` clears them, on an untimed path, so
+       ``WRITER_LINE`` can advance while the bank does not.
+     - serious
+     - The writer pops nothing and loads no data while the link reset request
+       is 1. At the datapath reset, every register outside ``rst_dp_n`` takes
+       datapath outputs through a synchronous mask.
+     - ``test=link_clear`` in the wrapper ``tb/link_clear_tb.sv``, which
+       makes the writer's FIFO inputs random in every cycle of the request
+       (``make link-clear-bench``)
+     - Fails before the mend (13 errors, ``WRITER_LINE`` reads 4 for 3),
+       passes after it (``make link-clear-bench-fail``). The wrapper runs on
+       RTL alone and gives every flop of the writer the same random value.

@@ -115,6 +115,26 @@ clear-paths:
 	fi; \
 	echo "clear-paths: PASS, reports in $(CLEAR_PATHS_DIR)"
 
+# Show the clear-path report failing on a copy whose first vid_lv register
+# takes its D from its own output, so that the clear term misses one D pin.
+# The copy is timed with the final database's extraction.
+CLEAR_PATHS_BAD = $(CHECKS_BAD)/clear_paths
+
+.PHONY: clear-paths-fail
+clear-paths-fail:
+	@mkdir -p $(CLEAR_PATHS_BAD)
+	@ODB=$(CHECKS_ODB) OUT=$(CLEAR_PATHS_BAD)/clear_term.odb $(CHECKS_OPENROAD) tests/cases/bad_clear_term.tcl \
+	  > $(CLEAR_PATHS_BAD)/plant.log 2>&1 || { echo "clear-paths-fail: FAIL, the copy could not be made"; exit 1; }
+	@grep "^planted" $(CLEAR_PATHS_BAD)/plant.log
+	@if $(MAKE) --no-print-directory clear-paths CHECKS_ODB=$(CLEAR_PATHS_BAD)/clear_term.odb \
+	  CLEAR_PATHS_SPEF=$(CLEAR_PATHS_SPEF) CLEAR_PATHS_DIR=$(CLEAR_PATHS_BAD)/report > $(CLEAR_PATHS_BAD)/check.log 2>&1; then \
+	  echo "clear-paths-fail: FAIL, the report passed a copy with a D pin off the clear term"; exit 1; fi
+	@for corner in slow fast; do \
+	  grep -q "clear paths: $$corner corner FAIL, 1 clear term pairs missing" $(CLEAR_PATHS_BAD)/check.log || \
+	    { cat $(CLEAR_PATHS_BAD)/check.log; echo "clear-paths-fail: FAIL, the $$corner session failed for another reason"; exit 1; }; \
+	done
+	@echo "clear-paths-fail: PASS, both sessions failed on the missing clear term pair"
+
 # Show the LVS stand-in failing on bad inputs
 # The first report claims a short between two far nets with no cuts near each
 # other, and the second run reads a GDS in which a Metal2 bridge joins them.

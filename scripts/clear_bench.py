@@ -27,6 +27,7 @@ RTL_COPIES = [
     ("rtl", None, True, None, []),
     ("clear-removed", CASES / "bad_video_clear_removed.patch", True, PHASES, [CLEARED, ON_EDGE]),
     ("clear-tied-off", CASES / "bad_video_clear_tied_off.patch", True, PHASES, [CLEARED]),
+    ("datapath-clear-off", CASES / "mutant_datapath_clear_off.patch", True, PHASES, [CLEARED]),
     ("main-bench", None, False, 0, [NO_HOLD_OFF]),
 ]
 
@@ -274,7 +275,7 @@ def main():
         print(f"clear_bench: PASS, dp_clear passed in the wrapper on {args.netlist}", flush=True)
     else:
         print("clear_bench: PASS, dp_clear passed in the wrapper on rtl/, and failed with the clear removed, "
-              "with the clear tied off and in the main bench alone", flush=True)
+              "with the clear tied off, with the datapath clear term tied off and in the main bench alone", flush=True)
 
 
 if __name__ == "__main__":

@@ -15,6 +15,12 @@ runs 12 and 29. Its sign-off gives SIGNOFF OPEN on one item that is held to be
 a fault of the check, so the design is not signed off by the command's
 verdict. The last section lists that item and what it means for you.
 
+Release 1.2 (run 40) is built by run 33's floorplan, pad ring and macro
+placement scripts, with the same outline, and mends three faults of the RTL
+(README). The timing tables, scan
+chain lengths and hand-off figures below have not been rebuilt from its
+layout, so take its sign-off figures from the README and runs/r40.
+
 
 Pads
 ----

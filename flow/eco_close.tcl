@@ -92,8 +92,56 @@ foreach miss $setup_misses {
     puts "ECO close: [lindex $miss 0] setup at [lindex $miss 1] ([lindex $miss 2] ns) is not repaired here"
   }
 }
-if {$func_setup > 0} {
-  repair_timing -setup -setup_margin $close_setup_margin -sequence "sizeup"
+# repair_timing is not used here: with the extracted parasitics read, its first
+# resize called into the global router, which has no routes in this session,
+# and crashed (run 40). Each driver on the miss's path whose output slews over
+# 0.5 ns at slow takes the next stronger size instead, in up to four passes.
+set setup_resized 0
+foreach miss $setup_misses {
+  lassign $miss mode name
+  if {$mode ne "func"} {
+    continue
+  }
+  set endpoint [get_pins -quiet $name]
+  if {$endpoint eq ""} {
+    error "ECO close: listed setup endpoint $name is not in the database"
+  }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set path [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0]
+    if {$path eq "" || [get_property $path slack] >= $close_setup_margin} {
+      break
+    }
+    set changed 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.5} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set cell [[$inst getMaster] getName]
+      set stronger [eco_stronger_cell $cell]
+      if {$stronger eq ""} {
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$stronger] 0]
+      puts "ECO close: setup at $name, [$inst getName] $cell to $stronger"
+      incr setup_resized
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  set path [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0]
+  if {$path ne ""} {
+    puts [format "ECO close: setup at %s now %.3f ns at slow" $name [get_property $path slack]]
+  }
+}
+if {$setup_resized > 0} {
+  eco_legalize
   estimate_parasitics -placement
   read_extracted
 }

@@ -308,7 +308,13 @@ capture (runs/r29).
        It also times the clear term to the 20 D pins, setup at slow and hold at
        fast.
      - clear-path report, seen failing on release 1.0.1
-     - @E1@
+     - ``make clear-paths-fail``: the report fails at both corners on a copy
+       whose first ``vid_lv`` register is off the clear term. Its search for
+       clear paths to the pads was seen failing in its ECO form on release
+       1.0.1's layout (run 38: the clear path to all 20 outputs, 14.084 ns at
+       slow). On run 40's ECO database, before its closing session, it finds
+       no clear path to the pads, with the clear term at +4.002 ns of setup at
+       slow and +0.172 ns of hold at fast.
    * - E2
      - In zero-delay RTL the engines clear at the write edge, so the video
        registers load 0 at the next rising ``vid_div`` edge with or without the
@@ -324,7 +330,8 @@ capture (runs/r29).
        ``clear-bench-netlist``)
      - ``make clear-bench``: the run passes on the RTL, fails in all four
        phases with the clear removed and with the clear tied to 0, and fails in
-       the main bench without the wrapper. @E2@ Holding the synchronizer's
+       the main bench without the wrapper. The netlist check has run only on a synthesized netlist, since run 40
+       ended in its ECO stage. Holding the synchronizer's
        output reaches inside the design, which the sign-off's bench may not,
        so the sign-off does not run it, and its mutant that ties the clear term
        to 0 survives there (README, known weaknesses).
@@ -340,7 +347,7 @@ capture (runs/r29).
        sets 0, 1, 7, 9, 16, 24 and 31, prints facet 0)
      - Fails before the mend (11 errors, set 0 word 0 reads ``ffffffff``,
        ``00000000`` and ``55555555``), passes after it (``make
-       mend-bench-fail``, ``make mend-bench``). @F1@
+       mend-bench-fail``, ``make mend-bench``).
    * - F2
      - ``scan_en`` high with ``test_mode`` low corrupts the registers behind
        clock gates and, in the netlist, shifts every scan flop.
@@ -352,7 +359,7 @@ capture (runs/r29).
        printed with ``scan_en`` held high and toggling), on RTL and, in the
        sign-off's gatesim, on the final netlist; ``make floorplan-check-fail``
      - Fails before the mend (30 errors, ``IMAGE_LINES`` reads 0 for
-       0x2407), passes after it. @F2@
+       0x2407), passes after it. In the sign-off's gatesim it has not yet run on a final netlist.
    * - F3
      - A link reset lets the line writer sample the FIFO's empty flag and head
        word while ``rst_fifo_rd_n`` clears them, on an untimed path, so

@@ -50,9 +50,14 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    37     make signoff, stopped    -5.394 (d)   n/a          n/a       0          n/a        61%         r37_release_1_0_1_attempt.rst
    38     1.1 ECO trial (run 36)   +0.242       0            +0.100 f  0          n/a        61%         r38_video_reset_eco_trial.rst
    39     make signoff, gate fail  +0.310       0            +0.101 f  0          n/a        61%         r39_release_1_0_1_second_attempt.rst
+   40     ECO fail (crash)         -0.265 (e)   -0.595       +0.100 f  0          n/a        61%         r40_rtl_mends.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
+(e) run 40's figures are the ECO stage's checking sessions on its extracted
+database before the closing session, func at slow; hold is func at fast; the
+first route stage left 175 overflows, and the second, with more Metal3 and
+Metal5 capacity, none.
 \** DRC of the sign-off command on the run 08 GDS, before the ECO: 34 density
 items (one global, 33 windows) and one TopMetal2 spacing item. Runs 08 and 09 give
 extracted slack; their hold figure is at the fast corner loaded alone (f).
@@ -123,4 +128,7 @@ The RTL is frozen at commit ``b953032``, the RTL that runs 04b, 08 and 09
 implement. From here on an RTL change needs a reason from a report, a review or
 a failing test, and its run record names it. Run 25 changed ``engine_prefetch``
 at commit ``5a66076`` for the failing ``make missing-pixel-check`` of run 24,
-and runs 26, 29 and 33 implement it.
+and runs 26, 29 and 33 implement it. Commit ``72f33af`` mends three faults
+found at the chip's ports (MBIST abort, ``scan_en`` with ``test_mode`` low,
+link reset crossing) and takes in the video output clear, each with a bench
+run that fails before it, and run 40 implements it (r40_rtl_mends.rst).

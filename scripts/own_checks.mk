@@ -116,8 +116,9 @@ clear-paths:
 	echo "clear-paths: PASS, reports in $(CLEAR_PATHS_DIR)"
 
 # Show the clear-path report failing on a copy whose first vid_lv register
-# takes its D from its own output, so that the clear term misses one D pin.
-# The copy is timed with the final database's extraction.
+# takes its D from its own output, so that the clear term from dp_reset and
+# from dp_hold misses one D pin (two pairs). The copy is timed with the final
+# database's extraction.
 CLEAR_PATHS_BAD = $(CHECKS_BAD)/clear_paths
 
 .PHONY: clear-paths-fail
@@ -130,7 +131,7 @@ clear-paths-fail:
 	  CLEAR_PATHS_SPEF=$(CLEAR_PATHS_SPEF) CLEAR_PATHS_DIR=$(CLEAR_PATHS_BAD)/report > $(CLEAR_PATHS_BAD)/check.log 2>&1; then \
 	  echo "clear-paths-fail: FAIL, the report passed a copy with a D pin off the clear term"; exit 1; fi
 	@for corner in slow fast; do \
-	  grep -q "clear paths: $$corner corner FAIL, 1 clear term pairs missing" $(CLEAR_PATHS_BAD)/check.log || \
+	  grep -q "clear paths: $$corner corner FAIL, 2 clear term pairs missing" $(CLEAR_PATHS_BAD)/check.log || \
 	    { cat $(CLEAR_PATHS_BAD)/check.log; echo "clear-paths-fail: FAIL, the $$corner session failed for another reason"; exit 1; }; \
 	done
 	@echo "clear-paths-fail: PASS, both sessions failed on the missing clear term pair"

@@ -43,7 +43,8 @@ OpenROAD (signal 11 in the global router's callback), so the stage failed and
 nothing reached finish. The closing session now sizes those drivers itself
 (commit `bb10926`); on a copy of run 40's ECO database that took all seven to
 +0.336 ns or better. One `make signoff` from a clean checkout of the head is
-the next release run; it takes about 5 h on this machine.
+the next release run; by run 40's stage times it takes about 5 h on this
+machine.
 
 ## Targets
 
@@ -156,7 +157,7 @@ with wrapper benches for the video output clear and the link reset;
 coverage and mutants; constraints in three modes; scan stitching and a
 designed clock tree; a flow from synthesis to a filled, seal-ringed GDS;
 hand-off views that are read back; the project's own checks, each seen to
-fail on a bad input; and `make signoff` to the end (runs 22, 26, 33 and 40).
+fail on a bad input; and `make signoff` to the end (runs 22, 26 and 33).
 In run 33 every target of the specification that the sign-off and the own
 checks measure is met. Release 1.2's RTL, bench and source groups pass
 (lock, design, bench 17 of 17 items with 12 runs, coverage, mutants), and CI
@@ -166,7 +167,6 @@ Open, each with its figure in `signoff/pending`:
 
 - Release 1.2: run 40's ECO stage failed in its closing session (above); the
   fix has run on a copy of its database, not through `make signoff`.
-
 - Routing, `top_layer` (`tool:`): the item counts the nets between each bond
   pad and its I/O cell, whose pins lie on TopMetal2 in the kit's pad cells,
   and signoff 1.6d still does in run 33. The own check `signal-layers` (every

@@ -155,6 +155,8 @@ session (``5_3_eco.odb`` and its corner extractions):
    hold-buffers            0.88% of the cell area: 710 delay cells (523 ``holdN``, 132
                            ``eco_hold_N``, 36 ``sram_hold_N``, 14 ``eco_test_hold_N``, 5
                            ``eco_electrical_hold_N``); the resizer's names alone give 523
+   hold-buffers, bad copy  fails at 12.77% on a copy with 11,040 unconnected delay cells
+                           under the flow's own hold names (``bad_hold_buffers_flow.tcl``)
    floorplan check         0 failures on the placed database
    ======================  ===================================================================
 

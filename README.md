@@ -97,7 +97,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 | `make final` | every flow stage to the filled, seal-ringed GDS (`build/flow/results/final.gds`) |
 | `make handoff` | the hand-off views in `build/flow/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make signoff` | rebuilds everything, runs the full sign-off and, beside it, the project's own checks (`make own-checks`), then `make lvs-shorts` on the sign-off's report and `make clear-paths` |
-| `make clear-paths` | the paths from `dp_reset` and `dp_hold` to the video pads with the timer's preset and clear arcs, which must find none, and the clear term to the 20 video D pins, setup at slow and hold at fast |
+| `make clear-paths`, `make clear-paths-fail` | the paths from `dp_reset` and `dp_hold` to the video pads with the timer's preset and clear arcs, which must find none, and the clear term to the 20 video D pins, setup at slow and hold at fast; shows it failing on a copy with one video register off the clear term |
 | `make lvs-shorts`, `make lvs-shorts-fail` | traces both nets of each short that the sign-off's LVS reports in the drawn layers of the final GDS, and passes only where they are apart and have cuts 0.22 um or closer, which the sign-off's extraction merges; shows it failing on an unexplained short, a drawn bridge, an unread list and a missing report |
 | `make eco-gate-fail` | turns the delay cells in front of the bank inputs of the ECO stage's database into buffers and shows the stage's gate failing on the hold miss |
 | `make floorplan-check-fail` | shows the floorplan check failing on a placed copy with one scan flop's SCE on the raw `scan_en` |

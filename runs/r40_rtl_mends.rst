@@ -134,7 +134,20 @@ each driver on the path of a func setup miss whose output slews over 0.5 ns at
 slow takes the next stronger size, in up to four passes. On a copy of run 40's
 ECO database the first closing round took all seven misses to between +0.336
 and +1.426 ns at slow with 16 resizes, before their nets were routed again.
-The fix has not been through a ``make signoff``.
+After those 23 nets were routed and extracted, the checking sessions gave:
+
+.. code-block:: text
+
+   func slow: setup WNS 0.200 TNS 0.000, hold WNS 0.205 TNS 0.000
+   func fast: setup WNS 5.177 TNS 0.000, hold WNS 0.096 TNS 0.000
+   shift fast: setup WNS 7.611 TNS 0.000, hold WNS 0.096 TNS 0.000
+   capture fast: setup WNS 6.835 TNS 0.000, hold WNS 0.096 TNS 0.000
+   ECO close, round 2: 2 pins below the hold margin, 0 setup endpoints below 0.10 ns
+
+Every slack was then positive in every mode at every corner, with two pins
+4 ps under the 0.10 ns hold margin for the second round. The second round and
+the gate had not ended when the session closed. The fix has not been through
+a ``make signoff``.
 
 Checks on the ECO database
 --------------------------

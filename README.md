@@ -42,7 +42,8 @@ behind `buf_1` repeaters), and the closing session's `repair_timing` crashed
 OpenROAD (signal 11 in the global router's callback), so the stage failed and
 nothing reached finish. The closing session now sizes those drivers itself
 (commit `bb10926`); on a copy of run 40's ECO database that took all seven to
-+0.336 ns or better. One `make signoff` from a clean checkout of the head is
++0.336 ns or better, and after the closing rounds the stage's gate passed in
+every mode at every corner. One `make signoff` from a clean checkout of the head is
 the next release run; by run 40's stage times it takes about 5 h on this
 machine.
 

@@ -146,7 +146,9 @@ After those 23 nets were routed and extracted, the checking sessions gave:
 
 Every slack was then positive in every mode at every corner, with two pins
 4 ps under the 0.10 ns hold margin, which the second round repaired, and the
-stage's gate then passed (``ECO gate: every mode passes at every corner``).
+stage's gate then passed (``ECO gate: every mode passes at every corner``),
+with func setup +0.200 ns at slow and hold +0.100 ns in func, +0.101 ns in
+shift and +0.100 ns in capture at fast.
 That copy was not taken on to finish, the GDS or the sign-off, and the fix
 has not been through a ``make signoff``.
 

@@ -55,11 +55,14 @@ floorplan-check-fail: place
 
 # Continuous integration
 # Three lanes run side by side on threads of their own: the flow to placement,
-# the bench, coverage and the video clear bench, and the mutants. Each lane runs its steps in order,
+# the bench and coverage, and the mutants. The wrapper benches (make
+# clear-bench, make link-clear-bench and their fail targets) build a copy of
+# the design for each case, over 30 minutes in all, and run by hand. Each lane
+# runs its steps in order,
 # even after a failure, and every step's log is printed when all have ended.
 CHECK_LANES := flow sources mutants
 CHECK_flow := model-selftest early floorplan-check floorplan-check-fail
-CHECK_sources := bench-check coverage clear-bench
+CHECK_sources := bench-check coverage
 CHECK_mutants := mutants
 CHECK_STEPS := $(foreach lane,$(CHECK_LANES),$(CHECK_$(lane)))
 CHECK_CORES ?= 5

@@ -92,7 +92,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, in three lanes side by side: the model self-test, the flow through placement, `signoff run --early` on the placed database, the floorplan check and its failing case; `signoff run --only lock,design,bench`, coverage and `make clear-bench`; and mutants |
+| `make check` | the test command, in three lanes side by side: the model self-test, the flow through placement, `signoff run --early` on the placed database, the floorplan check and its failing case; `signoff run --only lock,design,bench` and coverage; and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, macros, scan replacement, power grid, placement (`build/flow/results/`) |
 | `make final` | every flow stage to the filled, seal-ringed GDS (`build/flow/results/final.gds`) |
@@ -214,6 +214,9 @@ Known weaknesses, listed and not closed:
   next rising `vid_div` edge, longer than the reset tree does, accepts an
   output change up to 3 ns after a rising `vid_clk` edge, and covers neither
   the `test_mode` gating of the clear term nor a `dp_reset` during `dp_hold`.
+- CI runs neither wrapper bench nor the before-mend targets, whose Verilator
+  builds, one a case, take over 30 minutes in all; they ran by hand on the
+  commits of runs/r40.
 - `test=mbist_abort` aborts no earlier than 520 core cycles after the start,
   because two SPI frames' last edges are at least 498 cycles apart at the
   pads.

@@ -12,13 +12,14 @@ faults found at the chip's ports after release 1.0.
 
 The status column gives the result of each cover and the run that gave it.
 Run 12 was the first ``make signoff`` from a clean checkout, and most rows
-give its figures. Runs 22, 26 and 33 were the next clean ``make signoff``
+give its figures. Runs 22, 26, 33 and 42 were the next clean ``make signoff``
 runs that passed timing. In each, setup and hold pass in every mode and
 corner, the clock targets and IR drop pass, and every bench run passes on the
 synthesized and the final netlist, ``test=mbist`` included. Where a row's
-cover is one of those checks, run 33's result stands over the earlier ones
-(runs/r33: hold buffers 0.66% of the cell area, stagger spacing 2.358 to
-2.806 ns, least hold +0.082 ns in shift and capture and +0.020 ns in func).
+cover is one of those checks, run 42's result stands over the earlier ones
+(runs/r42, release 1.2: hold buffers 0.88% of the cell area with every
+stage's hold delay cells, stagger spacing 2.350 to 2.757 ns, least hold
++0.101 ns in shift, +0.100 ns in capture and func).
 Run 29, between them, missed the skew target at slow and hold in shift and
 capture (runs/r29).
 
@@ -312,9 +313,9 @@ capture (runs/r29).
        whose first ``vid_lv`` register is off the clear term. Its search for
        clear paths to the pads was seen failing in its ECO form on release
        1.0.1's layout (run 38: the clear path to all 20 outputs, 14.084 ns at
-       slow). On run 40's ECO database, before its closing session, it finds
-       no clear path to the pads, with the clear term at +4.002 ns of setup at
-       slow and +0.172 ns of hold at fast.
+       slow). On run 42's final database it finds no clear path to the pads,
+       with the clear term at +4.002 ns of setup at slow and +0.172 ns of
+       hold at fast.
    * - E2
      - In zero-delay RTL the engines clear at the write edge, so the video
        registers load 0 at the next rising ``vid_div`` edge with or without the
@@ -330,8 +331,9 @@ capture (runs/r29).
        ``clear-bench-netlist``)
      - ``make clear-bench``: the run passes on the RTL, fails in all four
        phases with the clear removed and with the clear tied to 0, and fails in
-       the main bench without the wrapper. The netlist check has run only on a synthesized netlist, since run 40
-       ended in its ECO stage. Holding the synchronizer's
+       the main bench without the wrapper. The own check
+       ``clear-bench-netlist`` passes in all four phases on run 42's final
+       netlist. Holding the synchronizer's
        output reaches inside the design, which the sign-off's bench may not,
        so the sign-off does not run it, and its mutant that ties the clear term
        to 0 survives there (README, known weaknesses).
@@ -359,7 +361,8 @@ capture (runs/r29).
        printed with ``scan_en`` held high and toggling), on RTL and, in the
        sign-off's gatesim, on the final netlist; ``make floorplan-check-fail``
      - Fails before the mend (30 errors, ``IMAGE_LINES`` reads 0 for
-       0x2407), passes after it. In the sign-off's gatesim it has not yet run on a final netlist.
+       0x2407), passes after it, and passes in the sign-off's gatesim on the
+       synthesized and the final netlist of run 42.
    * - F3
      - A link reset lets the line writer sample the FIFO's empty flag and head
        word while ``rst_fifo_rd_n`` clears them, on an untimed path, so

@@ -7,19 +7,16 @@ core runs at 120 MHz. Its protocols, registers and timing rules at the pads are
 defined in the interface document (Banburyn-LVC interface). These notes add
 what you need to put the part on a board and on a tester.
 
-Positions and timing figures come from run 33, a ``make signoff`` from a clean
-checkout of commit ``f1fe327``, unless a table or section names another run.
-Run 33 is release 1.0. It has the fifth word slot in each beam engine and run
-12's outline of 4,338 by 2,162 um, and its 78 bond-pad centres equal those of
-runs 12 and 29. Its sign-off gives SIGNOFF OPEN on one item that is held to be
-a fault of the check, so the design is not signed off by the command's
-verdict. The last section lists that item and what it means for you.
-
-Release 1.2 (run 40) is built by run 33's floorplan, pad ring and macro
-placement scripts, with the same outline, and mends three faults of the RTL
-(README). The timing tables, scan
-chain lengths and hand-off figures below have not been rebuilt from its
-layout, so take its sign-off figures from the README and runs/r40.
+Figures come from run 42, a ``make signoff`` from a clean checkout of commit
+``f4263ba``, unless a table or section names another run. Run 42 is release
+1.2. It is built by the floorplan, pad ring and macro placement scripts of
+run 33 (release 1.0, commit ``f1fe327``), with run 12's outline of 4,338 by
+2,162 um, and its 78 bond-pad centres equal those of runs 12, 29 and 33. Its
+sign-off gives SIGNOFF OPEN on one item that is held to be a fault of the
+check, so the design is not signed off by the command's verdict. The last
+section lists that item and what it means for you. The pad positions, scan
+chain lengths and shift groups below are run 33's; run 42's scan chains have
+the same lengths (1,238 and 1,237 flops).
 
 
 Pads
@@ -201,7 +198,7 @@ the final database of a finished run, with the func constraints and their 5%
 derates and with the flow's extraction scaled as in the sign-off (1.12 times
 the capacitance at slow, 0.88 times at fast). Setup slacks, delays and the
 latest times are given at slow and hold slacks at fast, with the port of each
-worst slack. In run 33 the slacks agree with the sign-off's own timing of the
+worst slack. In run 33 the slacks agreed with the sign-off's own timing of the
 same checks within 1 ps. The same command renews the tables after each full
 run.
 
@@ -210,11 +207,11 @@ simulated. The chip has no power-on reset of its own, so hold
 ``rst_n`` low until both supplies and the clocks are stable (see `Power-up and
 reset`_).
 
-In run 33 the project's IR-drop check finds 76.3 mW for the core in the
-busiest window of the printing workload and 68.8 mW in shift, at the typical
+In run 42 the project's IR-drop check finds 79.3 mW for the core in the
+busiest window of the printing workload and 68.1 mW in shift, at the typical
 corner with switching taken from an RTL run, and without the output pads' own
 power. The sign-off's power check passes on the printing workload's activity
-on the final netlist and gives 103.57 mW at the typical corner. That figure
+on the final netlist and gives 104.48 mW at the typical corner. That figure
 includes 14.8 mW in the pad cells, of which 10.2 mW is the output pads'
 switching into their 10 pF loads. It leaves out glitch power, because the
 activity comes from a simulation without cell delays.
@@ -325,7 +322,7 @@ each clock domain. What each reset clears is listed in the interface document
    ====================  ========================  ==========================================
 
 The bench run ``test=reset`` applies ``rst_n`` for 160 ns at each core-cycle
-phase of a FIFO word. In run 33 it passes on the RTL and, in the sign-off's
+phase of a FIFO word. In run 42 it passes on the RTL and, in the sign-off's
 gate-level simulation, on the synthesized and the final netlist.
 
 
@@ -379,22 +376,22 @@ Beam detect to first pixel
 
 With ``BEAM_OFFSET[b]`` = 0, the first symbol of a line must appear at the pads
 at most 12 core cycles after the ``bd`` edge reaches its pad. On the RTL the
-testbench counts at most 7 core cycles (run 33, figure
+testbench counts at most 7 core cycles (run 42, figure
 ``bench_bd_to_pixel_cycles`` and the worst line of ``test=bd``), from a ``bd``
 edge driven 0.2 ns after a ``core_clk`` edge, the worst phase for the
 synchronizer, to the change of ``vid_lv[b]``. That count has no pad delay.
 
-The delays at the pads are added from an OpenROAD timing session on run 33's
+The delays at the pads are added from an OpenROAD timing session on run 42's
 final database, with the flow's extraction at slow, the sign-off's libraries
 and the func-mode constraints. That extraction is read without the capacitance
 scaling of the tables at the pads, so the ``vid_clk`` time below can differ
-from the late figure under `Clocks`_ (by 0.08 ns in run 33).
+from the late figure under `Clocks`_.
 Only the slow corner was evaluated. ``make bd-latency`` produces this table and
 both bounds from any final database (``CHECKS_ODB``, with its slow SPEF in
 ``BD_LATENCY_SPEF``), and ``make bd-latency-fail`` shows it failing on bad
 inputs.
 
-.. table:: Latency bound at slow, run 33
+.. table:: Latency bound at slow, run 42
 
    ======================================================  ==========
    part                                                    ns
@@ -402,26 +399,27 @@ inputs.
    7 core cycles in the core (bench)                       58.31
    ``bd`` pad to the first synchronizer stage, with its    1.76
    setup time (rising edge)
-   ``core_clk`` edge at its pad to ``vid_lv[2]`` at its    10.79
+   ``core_clk`` edge at its pad to ``vid_lv[3]`` at its    11.23
    pad, the latest of the four beams
-   total                                                   70.86
+   total                                                   71.30
    ======================================================  ==========
 
-70.86 ns is 8.51 core cycles, so the bound is 9 core cycles against the limit of
-12. It leaves out the synchronizer's own clock arrival (2.760 ns after the
+71.30 ns is 8.56 core cycles, so the bound is 9 core cycles against the limit of
+12. It leaves out the synchronizer's own clock arrival (2.736 ns after the
 ``core_clk`` edge at its pad), which only shortens the latency. If the count
 is taken to the first rising edge of ``vid_clk`` at which the receiver samples
 ``vid_lv[b]`` high, that edge comes one ``vid_clk`` period after the launching
-edge and reaches its pad 8.22 ns after its ``core_clk`` edge. The bound
-is then 58.31 + 1.76 + 16.66 + 8.22 = 84.95 ns, or 10.20 cycles, so 11 core
-cycles, within 12. On the databases of runs 12, 22, 26 and 29 the same sums
-gave 70.44 to 71.03 ns and 84.60 to 85.17 ns. The gate-level runs of
-``test=workload`` on run 33's final netlist count 8 cycles (7 on the
+edge and reaches its pad 8.38 ns after its ``core_clk`` edge. The bound
+is then 58.31 + 1.76 + 16.66 + 8.38 = 85.11 ns, or 10.22 cycles, so 11 core
+cycles, within 12. On the databases of runs 12, 22, 26, 29 and 33 the same
+sums gave 70.44 to 71.03 ns and 84.60 to 85.17 ns. The gate-level runs of
+``test=workload`` on run 33's final netlist counted 8 cycles (7 on the
 synthesized netlist), because the delay cells that the simulation models with
 their typical delay move the video outputs past a ``core_clk`` edge. Those
-cells are also inside the 10.79 ns above, so the two cannot simply be added.
-Added all the same, 8 cycles and run 33's pad delays give 93.28 ns to the
-sampling edge of ``vid_clk``, 12 core cycles, exactly the limit.
+cells are also inside the 11.23 ns above, so the two cannot simply be added.
+Added all the same, 8 cycles and run 42's pad delays give 93.44 ns to the
+sampling edge of ``vid_clk``, 11.22 cycles, so 12 core cycles, exactly the
+limit.
 
 
 SPI port
@@ -479,7 +477,7 @@ document (section Printing). At the board they come down to these rules:
   set. A new image starts with a datapath reset.
 
 The bench runs ``test=start`` (start, stop, image end, resets in mid-print)
-and ``test=bd`` (bounce, early edges, index near the cutoff) pass in run 33 on
+and ``test=bd`` (bounce, early edges, index near the cutoff) pass in run 42 on
 the RTL and on the synthesized and the final netlist.
 
 
@@ -522,7 +520,7 @@ banks. An abort (``dp_hold`` cleared or ``link_ready`` rising during the test)
 ends with ``mbist_done`` 1 and ``mbist_pass`` 0, and ``rst_n`` clears the
 result.
 
-``test=mbist`` passes in run 33 on the RTL and, in the sign-off's gate-level
+``test=mbist`` passes in run 42 on the RTL and, in the sign-off's gate-level
 simulation, on the synthesized and the final netlist.
 
 
@@ -540,14 +538,14 @@ and the segment length is set by a trim code that the chip calibrates against
 1. With ``test_mode`` and ``scan_en`` low and ``core_clk`` at 8.33 ns, pulse
    ``rst_n``.
 2. Poll ``STATUS.cal_done`` over SPI until it is 1, or wait 400 core cycles.
-   Read ``CAL_CODE`` for the record. The layout of run 33 calibrates to code 2
-   at slow, 9 at typical and 15 at fast (own check shift-groups), the codes
+   Read ``CAL_CODE`` for the record. The layouts of runs 33 and 42 calibrate
+   to code 2 at slow, 9 at typical and 15 at fast (own check shift-groups), the codes
    that the shift constraints hold. Run 12's and run 22's layouts calibrated
    to 1, 8 and 15.
 3. Stop ``core_clk`` low and hold ``test_clk`` low, then raise ``test_mode``.
    Keep it high to the end of the test.
 4. Shift with ``scan_en`` = 1 for 1,238 ``test_clk`` cycles (the longest
-   chain of run 33), capture with ``scan_en`` = 0, and shift again.
+   chain of runs 33 and 42), capture with ``scan_en`` = 0, and shift again.
 5. To leave test mode, stop ``test_clk`` low, lower ``test_mode``, restart
    ``core_clk`` and pulse ``rst_n``.
 
@@ -636,7 +634,7 @@ least 2.363 ns of hold slack (fast), as the shift group timing report gives
 them. Other application times were not analysed. Static timing holds
 ``scan_en`` constant, so its window rests on the derivation in the
 specification (section Scan and shift stagger) and on the own check scan-shift.
-In run 33 that check shifts a pattern through all 8 chains of the final netlist
+In run 42 that check shifts a pattern through all 8 chains of the final netlist
 with ``scan_en`` changed at 29.0 and 37.9 ns and passes, using the typical
 delays of the stagger cells and no wire delay. No test patterns (ATPG) or fault
 coverage figures exist yet.
@@ -648,9 +646,13 @@ Hand-off views
 ``make handoff`` writes the views of the chip into ``build/flow/handoff/`` from
 the final database, the same one that ``make signoff`` judges, and then reads
 every view back. A failed item fails the target, and ``make handoff-check``
-runs the same checks on views already written. The views described here were
-written from run 33's database, and all 45 items of the check passed. If a
-later run is released, its views must be written again from its own database.
+runs the same checks on views already written. The tables of this section
+describe the views written from run 33's database. Run 42's views were written
+from its own final database beside its sign-off, and all 45 items of the check
+passed there as in run 33; through run 42's Liberty views the video outputs
+show at most 0.050 ns more setup slack and 0.031 ns more hold slack than on
+the netlist, and the SPEF leaves 652 drivers unannotated (the 56 port nets and
+596 drivers without loads).
 
 The timing views are written in func mode, each corner in an OpenROAD session
 of its own. The corners are those of `Supplies and corners`_, with the SRAMs
@@ -825,10 +827,12 @@ These points were not cross-checked:
 Open items
 ----------
 
-Run 33 is release 1.0. Its sign-off gives SIGNOFF OPEN with one open item,
-so the design is not signed off by the command's verdict. DRC, with the kit's
-extra rules, LVS and the die area goal pass. The items below stand in the
-sign-off's list of open items, each with its figure from run 33.
+Run 42 is release 1.2. Its sign-off gives SIGNOFF OPEN with one open item,
+so the design is not signed off by the command's verdict. DRC with the kit's
+main decks, fill and grid rules, LVS and the die area pass; the kit's extra
+DRC rules were not run on this layout (they passed on run 33's). The items
+below stand in the sign-off's list of open items, each with its figure from
+run 42.
 
 .. table::
 
@@ -838,20 +842,20 @@ sign-off's list of open items, each with its figure from run 33.
    top routing layer   56 bond-pad nets counted on TopMetal2, held to    No change to the chip is expected.
                        be a fault of the check                           Every routed signal wire lies on
                                                                          Metal1 to Metal5 (own check
-                                                                         signal-layers, 78,092 nets).
-   LVS shorts          the kit's extraction rules join two Via1 to Via4  None in run 33, whose LVS passes
+                                                                         signal-layers, 78,000 nets).
+   LVS shorts          the kit's extraction rules join two Via1 to Via4  None in run 42, whose LVS passes
                        cuts of different nets at the minimum spacing of  (22 of 22 items). The own check
                        0.22 um into one contact, so the sign-off's LVS   lvs-shorts traces any reported
                        can report a short that is not drawn (seen in     short in the drawn layers of the
                        run 26)                                           final GDS and passes.
    ==================  ================================================  ====================================
 
-In run 33, setup passes in every mode at every corner (least +0.189 ns in func
-at slow), and so does hold (least +0.020 ns in func at fast, on
-``vid_lv[3]``, and +0.082 ns in shift and capture). Slew and capacitance pass,
+In run 42, setup passes in every mode at every corner (least +0.200 ns in func
+at slow), and so does hold (least +0.100 ns in func and capture at fast and
++0.101 ns in shift). Slew and capacitance pass,
 and so do the sign-off's clock checks and the own check clock-targets, with a
-core skew of 0.529 ns and a G3 skew in shift of 0.477 ns at slow, against
+core skew of 0.352 ns and a G3 skew in shift of 0.351 ns at slow, against
 0.6 ns. IR drop passes in the sign-off and in the own check, which finds at
-most 0.754% at 1.25 times the peak power, against 2%. The bench passes on the
+most 0.872% at 1.25 times the peak power, against 2%. The bench passes on the
 final netlist, MBIST included, and the sign-off's power check passes on the
 workload's activity.

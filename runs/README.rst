@@ -51,6 +51,8 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    38     1.1 ECO trial (run 36)   +0.242       0            +0.100 f  0          n/a        61%         r38_video_reset_eco_trial.rst
    39     make signoff, gate fail  +0.310       0            +0.101 f  0          n/a        61%         r39_release_1_0_1_second_attempt.rst
    40     ECO fail (crash)         -0.265 (e)   -0.595       +0.100 f  0          n/a        61%         r40_rtl_mends.rst
+   41     make signoff, stopped    n/a          n/a          n/a       0          n/a        61%         r42_release_1_2.rst
+   42     make signoff, clean      +0.200       0            +0.100 f  0          0          61%         r42_release_1_2.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
@@ -58,6 +60,13 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
 database before the closing session, func at slow; hold is func at fast; the
 first route stage left 175 overflows, and the second, with more Metal3 and
 Metal5 capacity, none.
+Run 41 was stopped in its ECO stage when the machine was replaced, and left
+no database; its route stage had repeated run 40's second route to the via.
+Run 42's figures are the sign-off command's on the final layout of one
+``make signoff`` from a clean checkout of commit ``f4263ba``, release 1.2;
+its hold figure is the least of every mode at fast (func and capture), and
+it passes in every mode and corner. Its route stage repeated run 40's second
+route to the via.
 \** DRC of the sign-off command on the run 08 GDS, before the ECO: 34 density
 items (one global, 33 windows) and one TopMetal2 spacing item. Runs 08 and 09 give
 extracted slack; their hold figure is at the fast corner loaded alone (f).
@@ -131,4 +140,5 @@ at commit ``5a66076`` for the failing ``make missing-pixel-check`` of run 24,
 and runs 26, 29 and 33 implement it. Commit ``72f33af`` mends three faults
 found at the chip's ports (MBIST abort, ``scan_en`` with ``test_mode`` low,
 link reset crossing) and takes in the video output clear, each with a bench
-run that fails before it, and run 40 implements it (r40_rtl_mends.rst).
+run that fails before it, and runs 40 and 42 implement it (r40_rtl_mends.rst,
+r42_release_1_2.rst).

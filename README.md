@@ -8,16 +8,17 @@ two core cycles each. Every beam follows its own sub-scan correction
 (registration, skew, bow) and in-scan magnification (pitch), and a fixed-point
 recursive least-squares estimator keeps the 32 coefficient sets (4 beams by 8
 facets) up to date from four registration-mark sensors. The chip is flat on
-IHP SG13G2 at 120 MHz: a pad ring of 78 pads, 13 SRAM macros and about 76,000
+IHP SG13G2 at 120 MHz: a pad ring of 78 pads, 13 SRAM macros and about 79,000
 standard cells at the end of the flow.
 
-![Final layout, run 33](runs/images/final_r33.png)
+![Final layout, run 42](runs/images/final_r42.png)
 
-Release 1.0 is run 33, one `make signoff` from a clean checkout of commit
-`f1fe327` (runs/r33). Its sign-off gives SIGNOFF OPEN on one `tool:` row, the
-routing check's count of the bond-pad nets on TopMetal2, so the design is
-**not signed off** by the command's verdict, and every limit in the table
-below is met by it. Release 1.2 is not made yet.
+Release 1.2 is run 42, one `make signoff` from a clean checkout of commit
+`f4263ba` with an empty build folder (runs/r42). Its sign-off gives SIGNOFF
+OPEN on one `tool:` row, the routing check's count of the bond-pad nets on
+TopMetal2, so the design is **not signed off** by the command's verdict; every
+other check of the sign-off passes, every own check passes, and every limit in
+the table below is met by it.
 
 Release 1.2 holds three mends of the RTL of release 1.0 for faults found at
 the chip's ports: an MBIST aborted by clearing `dp_hold` no longer leaves
@@ -29,56 +30,41 @@ section Datapath reset at the video pads). That change was first built as an
 ECO on the release 1.0.1 database (release 1.1), and `eco/` keeps those
 scripts and patches outside the build; they run at commit `4584448` (`make
 eco-signoff` there). Releases 1.0.1 and 1.1 were never made, and their flow
-fixes and video output change are part of release 1.2.
-
-Run 40 laid release 1.2 out from synthesis in a fresh clone with an empty
-build folder (runs/r40). Its first global route left 175 overflows at the
-mouths of the channel between the bank rows, which more Metal3 and Metal5
-capacity cleared (commit `7ffa162`). Detailed routing ended with 0
-violations, and the ECO stage met every hold margin in every mode and corner,
-but after the electrical and test-mode sessions seven func setup endpoints at
-slow were below the 0.10 ns margin (worst -0.265 ns, MBIST compare paths
-behind `buf_1` repeaters), and the closing session's `repair_timing` crashed
-OpenROAD (signal 11 in the global router's callback), so the stage failed and
-nothing reached finish. The closing session now sizes those drivers itself
-(commit `bb10926`); on a copy of run 40's ECO database that took all seven to
-+0.336 ns or better, and after the closing rounds the stage's gate passed in
-every mode at every corner. One `make signoff` from a clean checkout of the head is
-the next release run; by run 40's stage times it takes about 5 h on this
-machine.
+fixes and video output change are part of release 1.2. Release 1.0 is run 33
+(commit `f1fe327`, runs/r33).
 
 ## Targets
 
-Every figure is from run 33 (runs/r33), release 1.0, unless it names another run.
+Every figure is from run 42 (runs/r42), release 1.2, unless it names another run.
 
-| target | limit | run 33 | source |
+| target | limit | run 42 | source |
 |---|---|---|---|
-| setup, every mode, slow with 5% OCV | slack >= 0 | +0.189 ns func, +2.352 ns capture, +5.983 ns shift | sign-off |
-| hold, every mode, slow, typical and fast | slack >= 0 | func +0.134 ns slow, +0.088 typical, +0.020 fast; shift and capture +0.278 slow, +0.170 typical, +0.082 fast | sign-off |
-| core skew | <= 0.6 ns | 0.529 ns slow, 0.416 typical, 0.347 fast | own check |
-| skew within each shift group | <= 0.6 ns | at slow G0 0.356, G1 0.270, G2 0.154, G3 0.477 ns | own check |
-| core insertion delay | <= 3.5 ns | 3.380 ns slow, 2.272 typical | own check |
+| setup, every mode, slow with 5% OCV | slack >= 0 | +0.200 ns func, +3.061 ns capture, +5.437 ns shift | sign-off |
+| hold, every mode, slow, typical and fast | slack >= 0 | func +0.205 ns slow, +0.148 typical, +0.100 fast; shift +0.306 slow, +0.181 typical, +0.101 fast; capture +0.306 slow, +0.181 typical, +0.100 fast | sign-off |
+| core skew | <= 0.6 ns | 0.352 ns slow, 0.265 typical, 0.228 fast | own check |
+| skew within each shift group | <= 0.6 ns | at slow G0 0.313, G1 0.250, G2 0.192, G3 0.351 ns | own check |
+| core insertion delay | <= 3.5 ns | 3.287 ns slow, 2.202 typical | own check |
 | clock slew, port skew, pulse widths | sign-off limits | pass (21 of 21 items) | sign-off |
-| hold buffers | < 10% of cell area | 0.66%, counting only the resizer's cells as the check then did; run 40's ECO database, before its closing session, 0.88% with every stage's hold delay cells (710: 523 `holdN`, 132 `eco_hold_N`, 36 `sram_hold_N`, 14 `eco_test_hold_N`, 5 `eco_electrical_hold_N`) | own check |
-| static IR drop at 1.25 x peak, per rail | <= 2% | printing VDD 0.754%, VSS 0.672%; shift VDD 0.712%, VSS 0.721% | own check |
-| shift stagger between group mean arrivals | 2.5 +/- 0.5 ns | 2.358 to 2.806 ns at codes 2, 9 and 15, which calibration reaches on this layout | own check |
+| hold buffers | < 10% of cell area | 0.88%: 712 delay cells, 11,627 um2 (523 `holdN`, 132 `eco_hold_N`, 36 `sram_hold_N`, 14 `eco_test_hold_N`, 5 `eco_electrical_hold_N`, 2 `eco_close_hold_N`) | own check |
+| static IR drop at 1.25 x peak, per rail | <= 2% | printing VDD 0.748%, VSS 0.722%; shift VDD 0.799%, VSS 0.872% | own check |
+| shift stagger between group mean arrivals | 2.5 +/- 0.5 ns | 2.350 to 2.757 ns at codes 2, 9 and 15, which calibration reaches on this layout | own check |
 | shift groups | <= 30% of flops each | 26.5, 28.2, 23.2, 22.1% | own check |
 | slew and capacitance | sign-off limits | pass (28 of 28 items) | sign-off |
-| DRC | clean | pass, with the kit's extra rules (3 of 3 items); the 1,034 `Pad.fR` markers inside the kit's pad cells are not counted | sign-off |
-| die area | <= 9,380,000 um2 | 9,378,756 um2 (4,338 by 2,162 um) | sign-off goals |
+| DRC | clean | pass (3 of 3 items) with the kit's main decks, fill and grid rules; the kit's extra rules were not run (passed in runs 10, 26 and 33); the 1,034 `Pad.fR` markers inside the kit's pad cells are not counted | sign-off |
+| die area | <= 9,380,000 um2 | 9,378,756 um2 (4,338 by 2,162 um) | sign-off |
 | LVS | clean | pass (22 of 22 items) | sign-off |
-| bench and MBIST on the final netlist | pass | pass (20 of 20 items) | sign-off |
-| power | reported | 103.57 mW at typical on the bench's workload, pads included; 76.31 mW printing and 68.82 mW shift for the core in the own IR check's window | sign-off, own check |
+| bench and MBIST on the final netlist | pass | pass (24 of 24 items) | sign-off |
+| power | reported | 104.48 mW at typical on the bench's workload, pads included; 79.27 mW printing and 68.09 mW shift for the core in the own IR check's window | sign-off, own check |
 | line time | <= 30,720 core cycles | 30,720 | sign-off bench |
-| beam detect to first pixel | <= 12 core cycles | 11 to the sampling edge of `vid_clk` at slow with pad delays and the bench's 7 (84.95 ns); 9 to the change of `vid_lv` (70.86 ns) | `make bd-latency`, integration notes |
+| beam detect to first pixel | <= 12 core cycles | 11 to the sampling edge of `vid_clk` at slow with pad delays and the bench's 7 (85.11 ns); 9 to the change of `vid_lv` (71.30 ns) | `make bd-latency`, integration notes |
 | last mark to all 32 sets in effect | <= 30,000 core cycles | 4,383 to 7,976 with all 32 sets measured (four sensors, eight facets); 1,817 in the bench's revolution, in which few sets carry a measurement | RTL at the ports; sign-off bench |
 | coverage | 90% lines and branches | pass (3 of 3 items) | sign-off |
-| mutants | sign-off bars | pass (2 of 2 items); one control survivor, killed at the engine by `make mutant-kill` | sign-off, runs/r23 |
-| hand-off views | read back | 45 of 45 items | `make handoff` |
-| cells | 31,000 planned as placed | 78,837 standard cells (1.32 mm2) | flow |
+| mutants | sign-off bars | pass (2 of 2 items) with three survivors (below) | sign-off |
+| hand-off views | read back | pass: every view read back, 45 items (`make handoff` beside the sign-off, on the same build) | `make handoff` |
+| cells | 31,000 planned as placed | 78,686 standard cells (1.32 mm2) | flow |
 
-The cell count is more than twice the plan's. Synthesis gave 67,272 cells in
-run 26, and the tree, repair and ECO add the rest.
+The cell count is more than twice the plan's. Synthesis gives 67,077 cells in
+run 42, and the tree, repair and ECO add the rest.
 
 ## Tools
 
@@ -130,8 +116,10 @@ rerun only when the content of its inputs changes.
 
 On one machine at one thread count the route stage repeats byte for byte, and
 so does extraction (runs/r36). Two runs of one commit are not bound to repeat
-from detailed routing on, and runs 33 and 35 parted there, so the ECO, the fill
-and the sign-off's figures can differ between two clean runs of one commit. The
+from detailed routing on, and runs 33 and 35 parted there (runs 40 and 41 on
+one machine and run 42 on another, each at 12 threads, did not: their routes
+have the same 626,383 vias), so the ECO, the fill and the sign-off's figures can differ between two
+clean runs of one commit. The
 ECO stage therefore judges its own extraction, and its gate fails the stage on
 any negative setup or hold slack in any mode at any corner (specification,
 section Flow).
@@ -158,25 +146,21 @@ with wrapper benches for the video output clear and the link reset;
 coverage and mutants; constraints in three modes; scan stitching and a
 designed clock tree; a flow from synthesis to a filled, seal-ringed GDS;
 hand-off views that are read back; the project's own checks, each seen to
-fail on a bad input; and `make signoff` to the end (runs 22, 26 and 33).
-In run 33 every target of the specification that the sign-off and the own
-checks measure is met. Release 1.2's RTL, bench and source groups pass
-(lock, design, bench 17 of 17 items with 12 runs, coverage, mutants), and CI
-passed on commit `17ef237`. Its layout has not yet reached the sign-off.
+fail on a bad input; and `make signoff` to the end (runs 22, 26, 33 and 42).
+In run 42, release 1.2, every target of the specification that the sign-off
+and the own checks measure is met.
 
 Open, each with its figure in `signoff/pending`:
 
-- Release 1.2: run 40's ECO stage failed in its closing session (above); the
-  fix has run on a copy of its database, not through `make signoff`.
 - Routing, `top_layer` (`tool:`): the item counts the nets between each bond
   pad and its I/O cell, whose pins lie on TopMetal2 in the kit's pad cells,
-  and signoff 1.6d still does in run 33. The own check `signal-layers` (every
-  routed signal wire on Metal1 to Metal5, 78,092 nets in run 33) stands in for
+  and signoff 1.6d still does in run 42. The own check `signal-layers` (every
+  routed signal wire on Metal1 to Metal5, 78,000 nets in run 42) stands in for
   it.
 - LVS, `shorts` (`tool:`): the sign-off's extraction, with the kit's Magic
   input rules, joins two Via1 to Via4 cuts of different nets at the minimum
   spacing of 0.22 um into one contact. Run 26 had one such short between two
-  nets that are apart in the drawn layers (runs/r26). Runs 29 and 33 have
+  nets that are apart in the drawn layers (runs/r26). Runs 29, 33 and 42 have
   none and pass, so nothing fails under the row, which stays because the fault
   is in the extraction. `make lvs-shorts`, run after the sign-off, traces any
   reported short in the drawn layers.
@@ -184,7 +168,8 @@ Open, each with its figure in `signoff/pending`:
 Known weaknesses, listed and not closed:
 
 - The sign-off's mutant run on release 1.2's RTL passes its bars with three
-  survivors (`make mutants` on commit `d9a6ce7`). Engine 3's walk-done term
+  survivors, the same in the sign-off of run 42 as in `make mutants` on commit
+  `d9a6ce7`. Engine 3's walk-done term
   (`engine_prefetch.sv` line 151) is killed by the engine miter of `make
   mutant-kill`, but the chip bench watches the pads, where by analysis it
   cannot show (runs/r23). The datapath clear term's `test_mode` stuck at 0
@@ -234,9 +219,9 @@ Known weaknesses, listed and not closed:
   multicycle to `vid_clk` (integration notes, section Hand-off views). Only
   OpenSTA has read the views. The early views of the release 1.1 ECO
   (`make eco-handoff` at commit `4584448`) are not part of this build.
-- The bench's twelve RTL runs take 122 s in all under the sign-off command on
-  a loaded machine (the ten runs of release 1.0 took 104 s in run 33), over
-  the 40 s guide.
+- The bench's twelve RTL runs take 117 s in all under the sign-off command in
+  run 42 (the ten runs of release 1.0 took 104 s in run 33), over the 40 s
+  guide.
 - The shift constraints hold the stagger codes that calibration reached on
   earlier layouts (2, 9 and 15). The replica's timing includes its wires and
   clock arrivals, so a new layout can move the codes, and only the own check

@@ -506,10 +506,10 @@ then writes all 16 words back with the valid bit cleared. A set without a valid
 measurement is written back unchanged.
 
 "In effect" means that the last word of set 31 is written. With all 32 sets
-measured, the update takes about 250 cycles per set (16 reads, 52 products on
-one pipelined multiplier, a 32-step reciprocal, 16 writes), and set 31 is
-written 4,383 to 7,976 cycles after the ``mark`` pad edge that ends the
-revolution, against the limit of 30,000. A set without a valid measurement
+measured, the update takes about 210 cycles per set (16 reads, 52 products on
+one pipelined multiplier, a 32-step reciprocal, 16 writes), and the last word
+of set 31 is written about 6,760 cycles after the ``mark`` pad edge that ends
+the revolution, against the limit of 30,000. A set without a valid measurement
 takes only its reads and writes.
 Each engine takes the new set at its next prepare.
 

@@ -57,7 +57,7 @@ Every figure is from run 42 (runs/r42), release 1.2, unless it names another run
 | power | reported | 104.48 mW at typical on the bench's workload, pads included; 79.27 mW printing and 68.09 mW shift for the core in the own IR check's window | sign-off, own check |
 | line time | <= 30,720 core cycles | 30,720 | sign-off bench |
 | beam detect to first pixel | <= 12 core cycles | 11 to the sampling edge of `vid_clk` at slow with pad delays and the bench's 7 (85.11 ns); 9 to the change of `vid_lv` (71.30 ns) | `make bd-latency`, integration notes |
-| last mark to all 32 sets in effect | <= 30,000 core cycles | 4,383 to 7,976 with all 32 sets measured (four sensors, eight facets); 1,817 in the bench's revolution, in which few sets carry a measurement | RTL at the ports; sign-off bench |
+| last mark to all 32 sets in effect | <= 30,000 core cycles | about 6,760 with all 32 sets measured (four sensors, eight facets); 1,817 in the bench's revolution, in which few sets carry a measurement | RTL at the ports; sign-off bench |
 | coverage | 90% lines and branches | pass (3 of 3 items) | sign-off |
 | mutants | sign-off bars | pass (2 of 2 items) with three survivors (below) | sign-off |
 | hand-off views | read back | pass: every view read back, 45 items (`make handoff` beside the sign-off, on the same build) | `make handoff` |

@@ -61,7 +61,7 @@ floorplan-check-fail: place
 # runs its steps in order,
 # even after a failure, and every step's log is printed when all have ended.
 CHECK_LANES := flow sources mutants
-CHECK_flow := model-selftest early floorplan-check floorplan-check-fail
+CHECK_flow := model-selftest antenna-strict-fail early floorplan-check floorplan-check-fail
 CHECK_sources := bench-check coverage
 CHECK_mutants := mutants
 CHECK_STEPS := $(foreach lane,$(CHECK_LANES),$(CHECK_$(lane)))
@@ -93,17 +93,21 @@ check: cases
 
 # Full sign-off from a clean checkout, and the own checks
 # The own checks read the final extraction at every corner and print their log
-# when the sign-off ends. The LVS stand-in reads the sign-off's report and runs
+# when the sign-off ends; the strict antenna check on the GDS runs beside them. The LVS stand-in reads the sign-off's report and runs
 # last, beside the clear-path report. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 signoff: cases final
 	@mkdir -p $(CHECKS_BUILD); \
 	$(MAKE) own-checks CHECKS_SPEF=build/flow/results/final.spef > $(CHECKS_BUILD)/own-checks.log 2>&1 & \
 	own=$$!; \
+	$(MAKE) --no-print-directory antenna-strict > $(CHECKS_BUILD)/antenna-strict.log 2>&1 & \
+	antenna=$$!; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || status=1; \
 	cat $(CHECKS_BUILD)/own-checks.log; \
+	wait $$antenna || status=1; \
+	cat $(CHECKS_BUILD)/antenna-strict.log; \
 	$(MAKE) --no-print-directory lvs-shorts || status=1; \
 	$(MAKE) --no-print-directory clear-paths || status=1; \
 	exit $$status

@@ -1175,6 +1175,35 @@ would take those layers over the 60% global maximum. The SRAM
 outlines are kept free of fill on Metal1 to Metal4, the layers that the macros
 use.
 
+Antennas
+~~~~~~~~
+
+The technology's antenna ratio is 200: metal area, summed over the layers up
+to the one being etched, over the gate area that it joins, where a driver or
+diode protects the gate only from the layer whose metal joins it. The SRAMs and
+the pad cells are hardened blocks. Their own wires and gates are in the GDS,
+but the router's check and the sign-off's antenna check read only their LEF
+abstracts, and an SRAM's own wire from a pin to its gates takes up to 41% of the
+ratio by itself. Every input of a hardened block therefore has a diode
+(``sg13g2_antennanp``) on its net beside the pin, and every standard-cell input
+that a block drives has one beside its cell, since the block's driver joins
+that net only on the block's pin layer. The route stage places them after the
+repairs at global route, before the changed nets are routed, and legalizes
+them: a block pin's diode stands in the first row beyond the 10 um halo or the
+35 um core gap, within 50 um of the pin, and a gate's within 30 um. Each ECO
+session that puts a cell in front of a block pin gives the new net its own
+diode before it legalizes, and the finish stage fails on a block pin or driven
+gate without a diode on its net. The router's antenna repair (a 30% ratio
+margin at global route, and up to three rounds after detailed routing) works
+on the top-level wires as before.
+
+The project's check ``antenna-strict`` measures the ratios on the final GDS,
+with the blocks' metal and gates, by the kit's antenna deck changed so that a
+diode or driver counts only from the layer that joins it; the kit's own deck
+counts one that any higher metal joins. A ratio up to 220 may stand against
+the limit of 200 ('signoff help closing'), and the check fails on any above
+it.
+
 
 Flow
 ----

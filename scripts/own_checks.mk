@@ -49,6 +49,48 @@ CHECK_ir-drop = $(PYTHON) scripts/ir_drop.py --odb $(CHECKS_ODB) $(CHECKS_TYPICA
 # every pad of the ring needs, so this check reads the routed wires alone.
 CHECK_signal-layers = $(PYTHON) scripts/signal_layers.py --def $(CHECKS_DEF)
 
+# Antenna ratios on the GDS with the hardened blocks' own metal and gates
+# The kit's deck, changed at run time so that a driver or diode counts only
+# from the layer that joins it (scripts/antenna_strict.py). It takes over half
+# an hour on the chip, so make signoff runs it beside the other own checks
+# rather than among them.
+ANTENNA_STRICT = $(PYTHON) scripts/antenna_strict.py
+ANTENNA_STRICT_THREADS ?= 4
+
+.PHONY: antenna-strict antenna-strict-fail
+antenna-strict:
+	$(ANTENNA_STRICT) --gds $(CHECKS_GDS) --top banburyn --work $(CHECKS_BUILD)/antenna_strict \
+	  --threads $(ANTENNA_STRICT_THREADS)
+
+# Show the strict antenna check failing on bad layouts
+# tests/cases/antenna_cases.py draws one gate with a Metal1 plate of ratio 300:
+# alone, and with a diode joined only through Metal2, which the kit's own deck
+# passes. Both must fail; the plate with its diode on Metal1, and a plate of
+# ratio 210, which may stand, must pass; a missing GDS must fail.
+ANTENNA_STRICT_BAD := $(CHECKS_BUILD)/antenna_strict_bad
+antenna-strict-fail:
+	@rm -rf $(ANTENNA_STRICT_BAD) && mkdir -p $(ANTENNA_STRICT_BAD)
+	@klayout -b -r tests/cases/antenna_cases.py -rd out=$(ANTENNA_STRICT_BAD)/cases
+	@failed=""; \
+	run_case() { \
+	  name=$$1; expect=$$2; message=$$3; echo "== $$name"; \
+	  if $(ANTENNA_STRICT) --gds $(ANTENNA_STRICT_BAD)/cases/$$name.gds --top ANT --threads 1 \
+	    --work $(ANTENNA_STRICT_BAD)/$$name > $(ANTENNA_STRICT_BAD)/$$name.log 2>&1; \
+	  then result=pass; else result=fail; fi; \
+	  cat $(ANTENNA_STRICT_BAD)/$$name.log; \
+	  if [ $$result != $$expect ]; then echo "$$name: expected $$expect, got $$result"; failed="$$failed $$name"; \
+	  elif ! grep -q "$$message" $(ANTENNA_STRICT_BAD)/$$name.log; then \
+	    echo "$$name: $$result without '$$message'"; failed="$$failed $$name"; \
+	  else echo "$$name: $$result as expected"; fi; \
+	}; \
+	run_case bad_metal1 fail "over: Ant.b_Metal1 ratio 300.0"; \
+	run_case bad_high_join fail "over: Ant.b_Metal1 ratio 300.0"; \
+	run_case missing fail "FAIL no GDS"; \
+	run_case good pass "PASS, no ratio above 220 (0 between"; \
+	run_case stands pass "PASS, no ratio above 220 (1 between"; \
+	if [ -n "$$failed" ]; then echo "antenna-strict-fail: FAIL ($$failed )"; exit 1; fi; \
+	echo "antenna-strict-fail: PASS, the check failed on both bad layouts and passed the good ones"
+
 # Beam detect to first pixel at the pads, slow corner
 # This is a report for the integration notes rather than an own check, so it
 # stays out of OWN_CHECKS. BD_CORE_CYCLES replaces the bench's in-core count.

@@ -78,12 +78,13 @@ Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `make check` | the test command, in three lanes side by side: the model self-test, the flow through placement, `signoff run --early` on the placed database, the floorplan check and its failing case; `signoff run --only lock,design,bench` and coverage; and mutants |
+| `make check` | the test command, in three lanes side by side: the model self-test, the strict antenna check's failing and passing cases, the flow through placement, `signoff run --early` on the placed database, the floorplan check and its failing case; `signoff run --only lock,design,bench` and coverage; and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, macros, scan replacement, power grid, placement (`build/flow/results/`) |
 | `make final` | every flow stage to the filled, seal-ringed GDS (`build/flow/results/final.gds`) |
 | `make handoff` | the hand-off views in `build/flow/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
-| `make signoff` | rebuilds everything, runs the full sign-off and, beside it, the project's own checks (`make own-checks`), then `make lvs-shorts` on the sign-off's report and `make clear-paths` |
+| `make signoff` | rebuilds everything, runs the full sign-off and, beside it, the project's own checks (`make own-checks`) and `make antenna-strict`, then `make lvs-shorts` on the sign-off's report and `make clear-paths` |
+| `make antenna-strict`, `make antenna-strict-fail` | the antenna ratios on the final GDS with the SRAMs' and pad cells' own metal and gates, by a copy of the kit's antenna deck made at run time in `build/` in which a diode or driver counts only from the layer that joins it; fails on any ratio above 220 (the limit is 200, and up to 220 may stand) and lists those between. The second draws one gate with a Metal1 plate (`tests/cases/antenna_cases.py`) and shows the check failing on it alone, with a diode joined only through Metal2 (which the kit's own deck passes) and on a missing GDS, and passing with the diode on Metal1 and at a ratio of 210 |
 | `make clear-paths`, `make clear-paths-fail` | the paths from `dp_reset` and `dp_hold` to the video pads with the timer's preset and clear arcs, which must find none, and the clear term to the 20 video D pins, setup at slow and hold at fast; shows it failing on a copy with one video register off the clear term |
 | `make lvs-shorts`, `make lvs-shorts-fail` | traces both nets of each short that the sign-off's LVS reports in the drawn layers of the final GDS, and passes only where they are apart and have cuts 0.22 um or closer, which the sign-off's extraction merges; shows it failing on an unexplained short, a drawn bridge, an unread list and a missing report |
 | `make eco-gate-fail` | turns the delay cells in front of the bank inputs of the ECO stage's database into buffers and shows the stage's gate failing on the hold miss |

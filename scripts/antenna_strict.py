@@ -148,6 +148,10 @@ def main():
     parser.add_argument("--limit", type=float, default=200.0, help="the technology's ratio")
     parser.add_argument("--stand", type=float, default=220.0, help="the ratio that may stand")
     args = parser.parse_args()
+    # The deck reads a relative path from the layout's folder, so every path
+    # it gets is absolute
+    args.gds = os.path.abspath(args.gds)
+    args.work = os.path.abspath(args.work)
 
     if not os.path.isfile(args.gds):
         fail(f"no GDS: {args.gds}")

@@ -499,7 +499,6 @@ proc repair_hold {} {
 
 # Legalize the new and resized cells only
 proc legalize {} {
-  place_block_diodes eco_pin_diode
   set locked {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
@@ -514,7 +513,6 @@ proc legalize {} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  report_block_diodes "diodes after ECO repair"
 }
 
 # Remove the wires of every net whose pins were added, moved or resized

@@ -261,7 +261,6 @@ if {$hold_cells == 0} {
 }
 
 # Legalize the new cells only
-place_block_diodes eco_test_pin_diode
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -276,7 +275,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-report_block_diodes "diodes after test-mode hold repair"
 
 # Remove the wires of the changed nets
 set touched [dict create]

@@ -180,15 +180,8 @@ proc delay_sram_inputs {} {
 }
 delay_sram_inputs
 repair_timing -hold -hold_margin 0.1 -max_utilization 75 -max_buffer_percent 20
-
-# Diodes beside the pins of the hardened blocks
-# Placed after the repairs, so that each sits on the net of its pin as routed
-# (see flow/diodes.tcl).
-source flow/diodes.tcl
-place_block_diodes pin_diode
 detailed_placement
 check_placement -verbose
-report_block_diodes "diodes at global route"
 
 # Route the changed nets
 # Only the nets that the repair touched are routed again, so that the other

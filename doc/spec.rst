@@ -1183,19 +1183,15 @@ to the one being etched, over the gate area that it joins, where a driver or
 diode protects the gate only from the layer whose metal joins it. The SRAMs and
 the pad cells are hardened blocks. Their own wires and gates are in the GDS,
 but the router's check and the sign-off's antenna check read only their LEF
-abstracts, and an SRAM's own wire from a pin to its gates takes up to 41% of the
-ratio by itself. Every input of a hardened block therefore has a diode
-(``sg13g2_antennanp``) on its net beside the pin, and every standard-cell input
-that a block drives has one beside its cell, since the block's driver joins
-that net only on the block's pin layer. The route stage places them after the
-repairs at global route, before the changed nets are routed, and legalizes
-them: a block pin's diode stands in the first row beyond the 10 um halo or the
-35 um core gap, within 50 um of the pin, and a gate's within 30 um. Each ECO
-session that puts a cell in front of a block pin gives the new net its own
-diode before it legalizes, and the finish stage fails on a block pin or driven
-gate without a diode on its net. The router's antenna repair (a 30% ratio
-margin at global route, and up to three rounds after detailed routing) works
-on the top-level wires as before.
+abstracts, and an SRAM's own wire from a pin to its gates takes up to 41% of
+the ratio by itself. The flow's antenna repair (a 30% ratio margin at global
+route, and up to three rounds after detailed routing and in each ECO session)
+works on the top-level wires, so a net at a block's pin can break the ratio
+in the GDS while both checks pass. A diode beside each block input and beside
+each gate that a block drives protects them; placed after the repair at
+global route, such diodes broke the fanout limit of 8 on 350 nets, and the
+ECO's repair of those nets missed setup by 3.4 ns (runs/r43), so the flow
+places none yet.
 
 The project's check ``antenna-strict`` measures the ratios on the final GDS,
 with the blocks' metal and gates, by the kit's antenna deck changed so that a

@@ -53,6 +53,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    40     ECO fail (crash)         -0.265 (e)   -0.595       +0.100 f  0          n/a        61%         r40_rtl_mends.rst
    41     make signoff, stopped    n/a          n/a          n/a       0          n/a        61%         r42_release_1_2.rst
    42     make signoff, clean      +0.200       0            +0.100 f  0          0          61%         r42_release_1_2.rst
+   43     make signoff, ECO miss   -3.411 (f)   -109.39      +0.077 f  0          n/a        61%         r43_block_pin_diodes.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
@@ -67,6 +68,10 @@ Run 42's figures are the sign-off command's on the final layout of one
 its hold figure is the least of every mode at fast (func and capture), and
 it passes in every mode and corner. Its route stage repeated run 40's second
 route to the via.
+(f) run 43's figures are the ECO stage's checking sessions on its extracted
+database before the closing rounds, func at slow; hold is func at fast. Its
+route stage placed diodes at the hardened blocks' pins, which broke the
+fanout limit, and the ECO's repair of those nets made buffer chains.
 \** DRC of the sign-off command on the run 08 GDS, before the ECO: 34 density
 items (one global, 33 windows) and one TopMetal2 spacing item. Runs 08 and 09 give
 extracted slack; their hold figure is at the fast corner loaded alone (f).

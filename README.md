@@ -17,8 +17,11 @@ Release 1.2 is run 42, one `make signoff` from a clean checkout of commit
 `f4263ba` with an empty build folder (runs/r42). Its sign-off gives SIGNOFF
 OPEN on one `tool:` row, the routing check's count of the bond-pad nets on
 TopMetal2, so the design is **not signed off** by the command's verdict; every
-other check of the sign-off passes, every own check passes, and every limit in
-the table below is met by it.
+other check of the sign-off passes, every own check of that run passes, and
+every limit in the table below is met by it. The strict antenna check on the
+GDS (`make antenna-strict`), added since, has not run on it, and its layout
+is not known to meet the antenna ratio at the hardened blocks' pins (Known
+weaknesses).
 
 Release 1.2 holds three mends of the RTL of release 1.0 for faults found at
 the chip's ports: an MBIST aborted by clearing `dp_hold` no longer leaves
@@ -167,6 +170,20 @@ Open, each with its figure in `signoff/pending`:
   reported short in the drawn layers.
 
 Known weaknesses, listed and not closed:
+
+- Antennas at the hardened blocks' pins: the router's repair and the
+  sign-off's antenna check read the SRAMs' and pad cells' LEF abstracts, and
+  the flow places no diode of its own at their pins, so a net at a block pin
+  can break the ratio in the GDS while both pass (specification, section
+  Antennas). A clean rebuild of commit `7f8a660` (release 1.2's flow), not a
+  run of `runs/`, measured 221 against 200 on Metal3 with the strict deck at
+  the estimator SRAM's `A_BIST_ADDR[5]`; `make antenna-strict` fails on any
+  ratio above 220 and has not run on a released layout. Run 43 placed a diode
+  beside every block input and every gate that a block drives: its routed
+  database had no ratio above 220 (five standard-cell nets between 200.1 and
+  201.5), but the diodes broke the fanout limit on 350 nets and its ECO
+  stage missed func setup at slow by 3.411 ns, so the diodes are not in the
+  flow (runs/r43).
 
 - The sign-off's mutant run on release 1.2's RTL passes its bars with three
   survivors, the same in the sign-off of run 42 as in `make mutants` on commit

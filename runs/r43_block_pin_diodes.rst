@@ -100,8 +100,9 @@ The worst endpoints are bank 3's ``A_BIST_DIN`` pins, and bank 7's, 11's, 4's,
 3's ``A_BIST_DIN[60]`` through 40 buffers, 22 of them ``fanoutN`` cells; the
 four of those looked up in the route stage's database are not there, so the
 ECO's ``repair_design`` made them. In the route stage's database the net at that
-pin has 8 load pins and 4 diodes, and 350 of the 2,211 nets with a diode have
-more than 8 input pins, diodes counted. A diode is a load pin, and the library's fanout limit
+pin has 8 load pins and 4 diodes. Of the 2,211 nets with a diode there, 350
+have more than 8 input pins with their diodes and none without them, and the
+timer reports 146 fanout violations (117 on the global-route database). A diode is a load pin, and the library's fanout limit
 is 8. The diodes were placed after the route stage's repair, so its trees
 were built without them; the ECO's first repair split every such net, the
 new nets at block pins took diodes of their own, and each later round split
@@ -128,4 +129,11 @@ routed database before the ECO had no ratio above 220. A next run places the
 diodes before the route stage's repair, so that the repair builds each tree
 once with the diodes counted, and in the ECO gives a pin's new net the
 diode beside the pin (reconnected from the old net) instead of a new one.
-That is not run here.
+One trial of the first half ran at global route only (``ROUTE_GLOBAL_ONLY=1``,
+8 threads, from this run's clock-tree database), with the diode step of
+``b89fab0``'s route stage moved ahead of ``repair_design`` and nothing else
+changed: it placed 2,870 diodes and then stopped in ``repair_design`` with
+``EST-0104`` (inconsistent parasitics state), since the diodes' legalization
+moved cells after the global route's parasitics were estimated. It gave no
+timing or fanout figure; the step needs its parasitics estimated again after
+the diodes.

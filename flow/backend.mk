@@ -20,7 +20,7 @@ cts: stitch
 
 # Global route, antennas and detailed route
 route: cts
-	@$(STAGE) route $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/cts flow/route.tcl flow/clock_branches.tcl $(FLOW_COMMON) -- \
+	@$(STAGE) route $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/cts flow/route.tcl flow/clock_branches.tcl flow/diodes.tcl $(FLOW_COMMON) -- \
 	  $(OPENROAD) flow/route.tcl
 
 # Timing ECO on the routed database, then its extracted timing
@@ -35,7 +35,7 @@ route: cts
 # that a failing database never reaches finish.
 ECO_CLOSE_ROUNDS ?= 2
 eco: route
-	@$(STAGE) eco $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_common.tcl \
+	@$(STAGE) eco $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_common.tcl flow/diodes.tcl \
 	  flow/eco_electrical.tcl flow/eco_test_hold.tcl flow/eco_close.tcl flow/eco_check.tcl flow/eco_checks.sh \
 	  flow/extract.tcl constraints/shift.sdc constraints/capture.sdc $(FLOW_COMMON) -- \
 	  sh -c 'EXTRACT_STAGE=5_2_route $(OPENROAD) flow/extract.tcl && ECO_SESSION=video $(OPENROAD) flow/eco.tcl && \
@@ -72,7 +72,7 @@ eco-gate-fail: eco
 
 # Fill cells, final database, DEF, netlist and parasitics
 finish: eco
-	@$(STAGE) finish $(FLOW_FINAL_ODB) $(FLOW_STAMPS)/eco flow/finish.tcl $(FLOW_COMMON) -- \
+	@$(STAGE) finish $(FLOW_FINAL_ODB) $(FLOW_STAMPS)/eco flow/finish.tcl flow/diodes.tcl $(FLOW_COMMON) -- \
 	  $(OPENROAD) flow/finish.tcl
 
 # Stream-out, seal ring and fill

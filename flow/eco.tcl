@@ -499,6 +499,7 @@ proc repair_hold {} {
 
 # Legalize the new and resized cells only
 proc legalize {} {
+  place_block_diodes eco_pin_diode
   set locked {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
@@ -513,6 +514,7 @@ proc legalize {} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  report_block_diodes "diodes after ECO repair"
 }
 
 # Remove the wires of every net whose pins were added, moved or resized

@@ -11,6 +11,12 @@ set setup_margin 0.3
 set close_setup_margin 0.1
 set delay_cell sg13g2_dlygate4sd3_1
 
+# Diodes beside the pins of the hardened blocks
+# A buffer or delay cell put in front of a block's pin starts a new net, so
+# every session adds the diodes that its changes leave missing before it
+# legalizes, and routes their nets with the rest.
+source flow/diodes.tcl
+
 # Output pads whose board load lies above their Liberty limits
 # The sign-off configuration lists the same pins with the reason.
 set listed_pad_pins {pad_img_ready/pad pad_vid_clk/pad pad_vid_lv_*/pad pad_vid_data_*/pad
@@ -78,6 +84,7 @@ proc eco_unchanged {inst} {
 
 # Legalize the new and resized cells only
 proc eco_legalize {} {
+  place_block_diodes eco_close_pin_diode
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [eco_unchanged $inst]} {
@@ -90,6 +97,7 @@ proc eco_legalize {} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  report_block_diodes "diodes after closing repair"
 }
 
 # List the nets whose pins were added, moved or resized

@@ -149,6 +149,7 @@ dict for {name driver} $drivers {
 puts "ECO electrical: $bank_buffers bank pins buffered, $resized drivers resized, $driver_buffers buffered"
 
 # Legalize the new and resized cells only
+place_block_diodes eco_electrical_pin_diode
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -163,6 +164,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_block_diodes "diodes after electrical repair"
 
 # Keep func hold at its margin
 # A stronger driver or a buffer beside a bank speeds up every path through the
@@ -197,6 +199,7 @@ foreach {name slack} $below {
     [expr {min($cells, $room)}] $cells]
 }
 if {$guarded > 0} {
+  place_block_diodes eco_electrical_pin_diode
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -211,6 +214,7 @@ if {$guarded > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  report_block_diodes "diodes after electrical hold delay"
 }
 
 # Remove the wires of the changed nets

@@ -261,6 +261,7 @@ if {$hold_cells == 0} {
 }
 
 # Legalize the new cells only
+place_block_diodes eco_test_pin_diode
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -275,6 +276,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_block_diodes "diodes after test-mode hold repair"
 
 # Remove the wires of the changed nets
 set touched [dict create]

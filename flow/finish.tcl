@@ -38,6 +38,8 @@ report_checks -corner slow -path_delay max -group_path_count 5 -digits 3 > $repo
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 > $reports_dir/final_hold.rpt
 report_clock_latency -clock core_clk -digits 3
 check_antennas -report_file $reports_dir/final_antenna.rpt
+source flow/diodes.tcl
+report_block_diodes "diodes at finish"
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

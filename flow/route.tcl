@@ -118,6 +118,24 @@ puts "repair at global route: design, [clock format [clock seconds] -format %T]"
 # 500 um (below the resizer's own 1,471 um for a buffer at slow) it buffered
 # so many nets that the incremental router stopped with GRT-0232.
 global_route -start_incremental
+
+# Diodes beside the pins of the hardened blocks
+# Placed ahead of the repair, which counts them as loads (see flow/diodes.tcl),
+# and inside the incremental route, so that the nets they join are routed again.
+# A second round gives a diode to the pins that legalization took their
+# shared diode away from.
+source flow/diodes.tcl
+foreach round {1 2 3} {
+  set added [place_block_diodes pin_diode]
+  detailed_placement
+  if {$added == 0} {
+    break
+  }
+}
+estimate_parasitics -global_routing
+report_block_diodes "diodes before the repair at global route"
+report_check_types -max_fanout -violators > $reports_dir/grt_fanout_diodes.rpt
+
 repair_design -slew_margin 15 -cap_margin 15
 puts "repair at global route: setup, [clock format [clock seconds] -format %T]"
 if {[core_setup_slack] < 0.0} {
@@ -180,8 +198,11 @@ proc delay_sram_inputs {} {
 }
 delay_sram_inputs
 repair_timing -hold -hold_margin 0.1 -max_utilization 75 -max_buffer_percent 20
+# The delay cells at the SRAM pins start new nets: their pins' diodes follow
+place_block_diodes pin_diode
 detailed_placement
 check_placement -verbose
+report_block_diodes "diodes at global route"
 
 # Route the changed nets
 # Only the nets that the repair touched are routed again, so that the other
@@ -201,7 +222,7 @@ connect_supplies
 estimate_parasitics -global_routing
 report_timing_state "after repair at global route"
 set repaired_setup_slack [core_setup_slack]
-report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports_dir/grt_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports_dir/grt_electrical.rpt
 
 # Repair antennas
 # The ratio margin leaves room for the longer wires of detailed routing.

@@ -35,6 +35,21 @@ set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 
+# Diodes beside the pins of the hardened blocks
+# Placed before global routing, so that the repair at global route counts them
+# as loads (see flow/diodes.tcl). A second round gives a diode to the pins that
+# legalization took their shared diode away from.
+source flow/diodes.tcl
+foreach round {1 2 3} {
+  set added [place_block_diodes pin_diode]
+  detailed_placement
+  if {$added == 0} {
+    break
+  }
+}
+connect_supplies
+report_block_diodes "diodes before global route"
+
 # Global route
 # The stage stops here if any overflow is left, keeping the database for a look.
 pin_access
@@ -105,6 +120,7 @@ estimate_parasitics -global_routing
 report_branches "routed tree" [measure_branches]
 lassign [clock_spread "tree after routed balancing"] routed_skew routed_insertion
 report_timing_state "after routed balancing"
+report_check_types -max_fanout -violators > $reports_dir/grt_fanout_diodes.rpt
 
 # Repair at global route
 # Slew and capacitance are repaired on every run, since a few hundred long nets
@@ -118,24 +134,6 @@ puts "repair at global route: design, [clock format [clock seconds] -format %T]"
 # 500 um (below the resizer's own 1,471 um for a buffer at slow) it buffered
 # so many nets that the incremental router stopped with GRT-0232.
 global_route -start_incremental
-
-# Diodes beside the pins of the hardened blocks
-# Placed ahead of the repair, which counts them as loads (see flow/diodes.tcl),
-# and inside the incremental route, so that the nets they join are routed again.
-# A second round gives a diode to the pins that legalization took their
-# shared diode away from.
-source flow/diodes.tcl
-foreach round {1 2 3} {
-  set added [place_block_diodes pin_diode]
-  detailed_placement
-  if {$added == 0} {
-    break
-  }
-}
-estimate_parasitics -global_routing
-report_block_diodes "diodes before the repair at global route"
-report_check_types -max_fanout -violators > $reports_dir/grt_fanout_diodes.rpt
-
 repair_design -slew_margin 15 -cap_margin 15
 puts "repair at global route: setup, [clock format [clock seconds] -format %T]"
 if {[core_setup_slack] < 0.0} {

@@ -87,22 +87,23 @@ proc diode_targets {} {
   return $targets
 }
 
-# The pin a diode was placed or moved for, or ""
-# Each diode carries the name of its pin as a property, so that one that the
-# legalizer put beyond reach still counts for its pin while it stays on the
-# pin's net, and no second one is made for it.
-proc diode_pin_name {inst} {
-  set property [odb::dbStringProperty_find $inst block_diode_for]
-  return [expr {$property eq "NULL" ? "" : [$property getValue]}]
+# The name of a diode placed for a pin
+# A diode is named after the pin that it was placed for (a checksum of the
+# pin's name), so that one that the legalizer put beyond reach still counts
+# for its pin while it stays on the pin's net, and no second one is made for
+# it. A diode that moves to a new net keeps its name and serves the pins
+# within reach there. The name is the only mark, since detailed_route
+# -save_guide_updates stops in dbNet::clearGuides on a database whose
+# instances carry properties.
+set ::diode_prefix block_diode_
+
+proc diode_tag {name} {
+  return [format "%s%08x" $::diode_prefix [zlib crc32 $name]]
 }
 
-proc diode_set_pin_name {inst name} {
-  set property [odb::dbStringProperty_find $inst block_diode_for]
-  if {$property eq "NULL"} {
-    odb::dbStringProperty_create $inst block_diode_for $name
-  } else {
-    $property setValue $name
-  }
+proc diode_is_tagged {inst tag} {
+  set name [$inst getName]
+  return [expr {$name eq $tag || [string match ${tag}_* $name]}]
 }
 
 proc diode_iterm_name {iterm} {
@@ -115,9 +116,10 @@ proc diode_served {net name x y reach} {
   if {$distance >= 0 && $distance <= $reach} {
     return 1
   }
+  set tag [diode_tag $name]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[diode_is_diode $inst] && [diode_pin_name $inst] eq $name} {
+    if {[diode_is_diode $inst] && [diode_is_tagged $inst $tag]} {
       return 1
     }
   }
@@ -182,14 +184,14 @@ proc diode_free {targets} {
   foreach target $targets {
     lassign $target kind iterm net x y
     set reach [expr {$kind eq "block" ? $::diode_reach_block : $::diode_reach_gate}]
-    dict lappend reach_of [$net getId] [list $x $y $reach [diode_iterm_name $iterm]]
+    dict lappend reach_of [$net getId] [list $x $y $reach [diode_tag [diode_iterm_name $iterm]]]
   }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set free {}
   foreach inst [$block getInsts] {
     # Only the diodes placed here move; the antenna repair's stay on their nets
-    if {![diode_is_diode $inst] || [diode_pin_name $inst] eq ""} {
+    if {![diode_is_diode $inst] || ![string match ${::diode_prefix}* [$inst getName]]} {
       continue
     }
     set box [$inst getBBox]
@@ -197,11 +199,10 @@ proc diode_free {targets} {
     set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
     set net [[$inst findITerm A] getNet]
     set serves 0
-    set own [diode_pin_name $inst]
     if {$net ne "NULL" && [dict exists $reach_of [$net getId]]} {
       foreach pin [dict get $reach_of [$net getId]] {
-        lassign $pin x y reach name
-        if {(abs($cx - $x) + abs($cy - $y)) / $dbu <= $reach || $name eq $own} {
+        lassign $pin x y reach tag
+        if {(abs($cx - $x) + abs($cy - $y)) / $dbu <= $reach || [diode_is_tagged $inst $tag]} {
           set serves 1
           break
         }
@@ -218,7 +219,7 @@ proc diode_free {targets} {
 # The nearest free diode within reach is connected to the pin's net; only where
 # there is none is a new diode made, left PLACED at its first spot for the
 # caller's legalizer.
-proc place_block_diodes {prefix} {
+proc place_block_diodes {title} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::diode_cell]
@@ -226,7 +227,6 @@ proc place_block_diodes {prefix} {
   set free [diode_free $targets]
   set added 0
   set moved 0
-  set index 0
   foreach target $targets {
     lassign $target kind iterm net x y
     set reach [expr {$kind eq "block" ? $::diode_reach_block : $::diode_reach_gate}]
@@ -254,22 +254,23 @@ proc place_block_diodes {prefix} {
         $diode_pin disconnect
       }
       $diode_pin connect $net
-      diode_set_pin_name $inst $name
       incr moved
       continue
     }
-    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+    set instance_name [diode_tag $name]
+    set index 0
+    while {[$block findInst $instance_name] ne "NULL"} {
       incr index
+      set instance_name [diode_tag $name]_$index
     }
-    set inst [odb::dbInst_create $block $master ${prefix}_$index]
+    set inst [odb::dbInst_create $block $master $instance_name]
     lassign [diode_location $kind $iterm $x $y] px py
     $inst setLocation $px $py
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    diode_set_pin_name $inst $name
     incr added
   }
-  puts "block diodes ($prefix): $moved moved to a new net, $added added, [llength $free] serve no pin"
+  puts "block diodes ($title): $moved moved to a new net, $added added, [llength $free] serve no pin"
   return $added
 }
 

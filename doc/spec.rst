@@ -1187,11 +1187,26 @@ abstracts, and an SRAM's own wire from a pin to its gates takes up to 41% of
 the ratio by itself. The flow's antenna repair (a 30% ratio margin at global
 route, and up to three rounds after detailed routing and in each ECO session)
 works on the top-level wires, so a net at a block's pin can break the ratio
-in the GDS while both checks pass. A diode beside each block input and beside
-each gate that a block drives protects them; placed after the repair at
-global route, such diodes broke the fanout limit of 8 on 350 nets, and the
-ECO's repair of those nets missed setup by 3.4 ns (runs/r43), so the flow
-places none yet.
+in the GDS while both checks pass.
+
+The route stage therefore puts a diode (``sg13g2_antennanp``) on the net of
+each block input, within 50 um of the pin, and of each standard-cell input
+that a block drives, within 30 um of its cell, before global routing, and
+legalizes them; pins of one net within reach of one diode share it. A diode
+is a load pin, so the repair at global route builds its buffer trees with the
+diodes counted against the fanout limit of 8. Each diode is named after the
+pin that it was placed for (``block_diode_`` and a checksum of the pin's
+name), and counts for that pin while it stays on the pin's net, even where
+the legalizer found room only beyond reach: the two pad inputs that face the
+estimator SRAM's corner, ``pad_irq/c2p`` and ``pad_spi_miso/c2p``, have theirs
+194 and 127 um away in run 44, at the nearest rows. A buffer or delay cell put
+later in front of a block pin, at global route or in an ECO session, starts a
+new net; the diode that then serves no pin of its old net is moved to the new
+net if it is within reach, and only otherwise is a new one added. The repair
+leaves no room yet for a diode that follows its pin, which can take the new
+net over the fanout limit (92 nets after the repair at global route in run
+44). The finish stage fails on a block pin or driven gate with no diode on
+its net.
 
 The project's check ``antenna-strict`` measures the ratios on the final GDS,
 with the blocks' metal and gates, by the kit's antenna deck changed so that a

@@ -11,8 +11,8 @@ that the GDS shows with the blocks' own metal and gates. The route stage
 ended clean, and the strict antenna check on its routed database found no
 ratio above 220. The ECO stage then missed func setup at slow by up to
 3.411 ns on the MBIST's data inputs of the banks, because the diodes broke
-the fanout limit of the nets they joined. Run 43 made no release, and the
-flow places no such diodes since (specification, section Antennas).
+the fanout limit of the nets they joined. Run 43 made no release; the flow
+of run 44 places the diodes before global routing instead (runs/r44).
 
 Flow
 ----

@@ -20,8 +20,9 @@ TopMetal2, so the design is **not signed off** by the command's verdict; every
 other check of the sign-off passes, every own check of that run passes, and
 every limit in the table below is met by it. The strict antenna check on the
 GDS (`make antenna-strict`), added since, has not run on it, and its layout
-is not known to meet the antenna ratio at the hardened blocks' pins (Known
-weaknesses).
+is not known to meet the antenna ratio at the hardened blocks' pins. The flow
+on main now places diodes at those pins and has not yet run from end to end
+(Known weaknesses).
 
 Release 1.2 holds three mends of the RTL of release 1.0 for faults found at
 the chip's ports: an MBIST aborted by clearing `dp_hold` no longer leaves
@@ -172,18 +173,26 @@ Open, each with its figure in `signoff/pending`:
 Known weaknesses, listed and not closed:
 
 - Antennas at the hardened blocks' pins: the router's repair and the
-  sign-off's antenna check read the SRAMs' and pad cells' LEF abstracts, and
-  the flow places no diode of its own at their pins, so a net at a block pin
-  can break the ratio in the GDS while both pass (specification, section
-  Antennas). A clean rebuild of commit `7f8a660` (release 1.2's flow), not a
-  run of `runs/`, measured 221 against 200 on Metal3 with the strict deck at
-  the estimator SRAM's `A_BIST_ADDR[5]`; `make antenna-strict` fails on any
-  ratio above 220 and has not run on a released layout. Run 43 placed a diode
-  beside every block input and every gate that a block drives: its routed
-  database had no ratio above 220 (five standard-cell nets between 200.1 and
-  201.5), but the diodes broke the fanout limit on 350 nets and its ECO
-  stage missed func setup at slow by 3.411 ns, so the diodes are not in the
-  flow (runs/r43).
+  sign-off's antenna check read the SRAMs' and pad cells' LEF abstracts, so
+  a net at a block pin can break the ratio in the GDS while both pass
+  (specification, section Antennas). A clean rebuild of commit `7f8a660`
+  (release 1.2's flow), not a run of `runs/`, measured 221 against 200 on
+  Metal3 with the strict deck at the estimator SRAM's `A_BIST_ADDR[5]`, and
+  release 1.2's layout has not been through `make antenna-strict`. The flow
+  on main (since `4fb1d1b`) places a diode beside every block input and
+  every gate that a block drives before global routing, but it has not run
+  from end to end: run 44 reached a routed database (in two sessions, since
+  its route stage stopped in the detailed router on the diodes' properties,
+  which the flow no longer sets) whose strict check found no ratio above 220
+  and no block pin above 200; its ECO, run by hand and stopped before its
+  closing rounds, missed func setup at slow by 0.506 ns on the extracted
+  repair (run 43: 3.411 ns), at the `A_BIST_DIN` pins of banks 3 and 7.
+  The route stage's repair leaves nets over the fanout limit of 8 where a
+  pin's diode followed the pin to a new branch (92 in run 44), which the
+  ECO's repair then splits into buffer chains; a second repair round for
+  them, tried at global route, did not converge (92, then 84 violators;
+  runs/r44). No layout with the diodes has reached the GDS stage or the
+  sign-off.
 
 - The sign-off's mutant run on release 1.2's RTL passes its bars with three
   survivors, the same in the sign-off of run 42 as in `make mutants` on commit

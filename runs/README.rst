@@ -54,7 +54,7 @@ the row says otherwise, and slack before the clock tree is with ideal clocks.
    41     make signoff, stopped    n/a          n/a          n/a       0          n/a        61%         r42_release_1_2.rst
    42     make signoff, clean      +0.200       0            +0.100 f  0          0          61%         r42_release_1_2.rst
    43     make signoff, ECO miss   -3.411 (f)   -109.39      +0.077 f  0          n/a        61%         r43_block_pin_diodes.rst
-   44     route, ECO by hand       -0.506 (g)   -4.290       +0.075 f  0          n/a        61%         r44_diodes_before_repair.rst
+   44     route, ECO by hand       -0.477 (g)   -4.113       +0.101 f  0          n/a        61%         r44_diodes_before_repair.rst
    =====  =======================  ===========  ===========  ========  =========  ========  ==========  =========================
 
 \* from a trial global route of an earlier placement of the same netlist.
@@ -73,10 +73,9 @@ route to the via.
 database before the closing rounds, func at slow; hold is func at fast. Its
 route stage placed diodes at the hardened blocks' pins, which broke the
 fanout limit, and the ECO's repair of those nets made buffer chains.
-(g) run 44's figures are the ECO's checking sessions, run by hand on its
-extracted database after the repair session, func at slow; hold is func at
-fast. Its route stage placed the diodes before global routing and ran in
-two sessions; the ECO was stopped before its closing rounds.
+(g) run 44's figures are the ECO stage's checking sessions on its extracted
+database before the closing rounds, func at slow; hold is func at fast. Its route stage placed the diodes before global routing and ran in
+two sessions; the ECO was stopped in its first closing round.
 \** DRC of the sign-off command on the run 08 GDS, before the ECO: 34 density
 items (one global, 33 windows) and one TopMetal2 spacing item. Runs 08 and 09 give
 extracted slack; their hold figure is at the fast corner loaded alone (f).

@@ -114,9 +114,8 @@ ECO stage (by hand, on ``4fb1d1b``'s scripts)
 ---------------------------------------------
 
 The stage's command chain ran from 00:52 with the routed database of step 2,
-its diodes renamed (step 3), and was stopped at 02:50, in its test-mode hold
-sessions, when the session's results were written; it reached no closing
-round and no gate. Its four repair rounds buffered the bank pins over 0.5 ns
+its diodes renamed (step 3), and was stopped in its first closing round,
+when the session's results were written; it reached no gate. Its four repair rounds buffered the bank pins over 0.5 ns
 of slew and put delay cells in front of hold-critical pins, and the diodes
 followed the pins to their new nets:
 
@@ -157,6 +156,25 @@ fanout buffers of one load each: the ECO's repair splitting a net that a
 moved diode had taken over the fanout limit. The electrical session then
 repaired the five pins over their limits on the extracted wires (two bank
 pins buffered, two drivers resized, two diodes moved and two added).
+The test-mode hold sessions put 27 delay cells in front of 27 pins. The
+stage's checking sessions on the extraction after them, every mode at every
+corner, before the first closing round:
+
+.. code-block:: text
+
+   func slow: setup WNS -0.477 TNS -4.113, hold WNS 0.267 TNS 0.000, 0 drivers without full parasitics
+   func slow: 0 hold and 25 setup endpoints below their margins (0.10, 0.10 ns), 0 electrical violations beyond the listed pad pins
+   func typical: setup WNS 2.900 TNS 0.000, hold WNS 0.162 TNS 0.000
+   func fast: setup WNS 4.848 TNS 0.000, hold WNS 0.101 TNS 0.000
+   shift fast: setup WNS 7.562 TNS 0.000, hold WNS 0.101 TNS 0.000
+   capture slow: setup WNS 2.332 TNS 0.000, hold WNS 0.301 TNS 0.000
+   capture fast: setup WNS 6.604 TNS 0.000, hold WNS 0.101 TNS 0.000
+   (shift slow and typical, capture typical: no endpoint below its margin)
+   ECO close, round 1: 0 pins below the hold margin, 25 setup endpoints below 0.10 ns, 0 pins over a slew or capacitance limit
+
+So func setup at slow, on the banks' MBIST data inputs, was the one miss left
+for the closing rounds, whose sizing did not reach a chain of buffers in run
+43.
 
 Trial of a second repair at global route
 ----------------------------------------

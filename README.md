@@ -184,9 +184,10 @@ Known weaknesses, listed and not closed:
   from end to end: run 44 reached a routed database (in two sessions, since
   its route stage stopped in the detailed router on the diodes' properties,
   which the flow no longer sets) whose strict check found no ratio above 220
-  and no block pin above 200; its ECO, run by hand and stopped before its
-  closing rounds, missed func setup at slow by 0.506 ns on the extracted
-  repair (run 43: 3.411 ns), at the `A_BIST_DIN` pins of banks 3 and 7.
+  and no block pin above 200; its ECO, run by hand and stopped in its first
+  closing round, missed func setup at slow by 0.477 ns on the extraction
+  before the closing rounds (run 43: 3.411 ns), at the `A_BIST_DIN` pins of
+  banks 3 and 7, with every other mode and corner passing.
   The route stage's repair leaves nets over the fanout limit of 8 where a
   pin's diode followed the pin to a new branch (92 in run 44), which the
   ECO's repair then splits into buffer chains; a second repair round for

@@ -74,8 +74,9 @@ database before the closing rounds, func at slow; hold is func at fast. Its
 route stage placed diodes at the hardened blocks' pins, which broke the
 fanout limit, and the ECO's repair of those nets made buffer chains.
 (g) run 44's figures are the ECO stage's checking sessions on its extracted
-database before the closing rounds, func at slow; hold is func at fast. Its route stage placed the diodes before global routing and ran in
-two sessions; the ECO was stopped in its first closing round.
+database before the closing rounds, func at slow; hold is func at fast. Its
+route stage placed the diodes before global routing and ran in two sessions;
+the ECO was stopped in its first closing round.
 \** DRC of the sign-off command on the run 08 GDS, before the ECO: 34 density
 items (one global, 33 windows) and one TopMetal2 spacing item. Runs 08 and 09 give
 extracted slack; their hold figure is at the fast corner loaded alone (f).

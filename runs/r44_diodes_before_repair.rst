@@ -173,8 +173,19 @@ corner, before the first closing round:
    ECO close, round 1: 0 pins below the hold margin, 25 setup endpoints below 0.10 ns, 0 pins over a slew or capacitance limit
 
 So func setup at slow, on the banks' MBIST data inputs, was the one miss left
-for the closing rounds, whose sizing did not reach a chain of buffers in run
-43.
+for the closing rounds. The first closing round sized drivers on those paths
+and left the predicted slack where it was, as in run 43, whose closing
+sizing did not reach a chain of buffers either:
+
+.. code-block:: text
+
+   ECO close: predicted func slow setup WNS -0.477, hold WNS 0.253
+   ECO close: predicted func fast setup WNS 3.584, hold WNS 0.101
+   ECO close: 7 nets to route again
+   ECO close: router violations 0
+
+The stage was stopped there, before the extraction of that round and its
+gate.
 
 Trial of a second repair at global route
 ----------------------------------------
